@@ -1,0 +1,146 @@
+# ---------------------------------------------------------------------------
+# Makefile  Implementation flow of the receive codec
+# ---------------------------------------------------------------------------
+
+THREADS     ?= 4
+FLOW_HOME   ?= /opt/orfs/flow
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+PYTHON      ?= python3
+NICE        ?= nice -n 10
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR  := build/kit/lib
+FLOW_DIR     := flow
+
+export FLOW_HOME FLOW_DIR KIT_LIB_DIR THREADS
+
+.DELETE_ON_ERROR:
+.PHONY: all ci lane lane-synth lane-floorplan lane-pdn lane-gpl lane-place \
+        check-floorplan clean clean-lane FORCE
+
+all: lane
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage's stamp holds the hashes of its inputs and settings, and is rewritten
+# only when they change, so a stage is redone on content and never on dates.
+define update_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_VALUES)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Kit libraries
+# ---------------------------------------------------------------------------
+
+# Yosys and ABC read no compressed Liberty, so the corners in use are unpacked once
+KIT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT, \
+              $(foreach group,AO_$(vt)_$(corner)_nldm_211120 INVBUF_$(vt)_$(corner)_nldm_220122 \
+                              OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120 \
+                              SEQ_$(vt)_$(corner)_nldm_220123, \
+                $(KIT_LIB_DIR)/asap7sc7p5t_$(group).lib)))
+
+$(KIT_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+$(KIT_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Lane partition
+# ---------------------------------------------------------------------------
+
+LANE         := build/rx_lane
+LANE_JSON    := designs/rx_lane.json
+LANE_FILES   := $(if $(wildcard $(LANE_JSON)), \
+                  $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_JSON)), \
+                  $(wildcard rtl/*.sv))
+LANE_SDC     := constraints/rx_lane_func.sdc
+LANE_SHIFT   := constraints/rx_lane_shift.sdc
+CHIEN_WIDTH  ?=
+LANE_PARAMS  := $(if $(CHIEN_WIDTH),CHIEN_WIDTH=$(CHIEN_WIDTH))
+SESSION      := $(FLOW_DIR)/session.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/rx_lane.tcl
+LANE_ENV     := DESIGN=rx_lane OUT_DIR=$(LANE) SDC=$(LANE_SDC) SDC_SHIFT=$(LANE_SHIFT)
+
+lane:           lane-place
+lane-synth:     $(LANE)/synth.v
+lane-floorplan: $(LANE)/floorplan.odb
+lane-pdn:       $(LANE)/pdn.odb
+lane-gpl:       $(LANE)/global_place.odb
+lane-place:     $(LANE)/placed.odb
+
+# Synthesis
+LANE_SYNTH   := PERIOD_PS=888.9 ABC_DRIVER=BUFx2_ASAP7_75t_R ABC_LOAD=3.9
+
+$(LANE)/stamps/synth.sum: STAMP_VALUES = $(LANE_PARAMS) $(LANE_SYNTH)
+$(LANE)/stamps/synth.sum: $(LANE_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/kit.tcl FORCE
+	$(update_stamp)
+
+$(LANE)/synth.v: $(LANE)/stamps/synth.sum | $(KIT_LIBS)
+	@mkdir -p $(LANE)/logs
+	$(LANE_ENV) $(LANE_SYNTH) PARAMETERS='$(LANE_PARAMS)' FILES='$(strip $(LANE_FILES))' \
+	  $(NICE) $(YOSYS) -q -l $(LANE)/logs/synth.log -c $(FLOW_DIR)/synth.tcl
+
+# Floorplan
+$(LANE)/stamps/floorplan.sum: $(LANE)/synth.v $(FLOW_DIR)/lane_floorplan.tcl $(SESSION) $(LANE_SDC) FORCE
+	$(update_stamp)
+
+$(LANE)/floorplan.odb: $(LANE)/stamps/floorplan.sum
+	$(LANE_ENV) STAGE=floorplan $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE)/logs/floorplan.log \
+	  $(FLOW_DIR)/lane_floorplan.tcl
+
+# Power grid
+$(LANE)/stamps/pdn.sum: $(LANE)/floorplan.odb $(FLOW_DIR)/lane_pdn.tcl $(SESSION) FORCE
+	$(update_stamp)
+
+$(LANE)/pdn.odb: $(LANE)/stamps/pdn.sum
+	$(LANE_ENV) STAGE=pdn $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE)/logs/pdn.log \
+	  $(FLOW_DIR)/lane_pdn.tcl
+
+# Global placement
+$(LANE)/stamps/global_place.sum: $(LANE)/pdn.odb $(FLOW_DIR)/global_place.tcl $(SESSION) $(LANE_SDC) FORCE
+	$(update_stamp)
+
+$(LANE)/global_place.odb: $(LANE)/stamps/global_place.sum
+	$(LANE_ENV) STAGE=global_place $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE)/logs/global_place.log \
+	  $(FLOW_DIR)/global_place.tcl
+
+# Repair and detailed placement
+$(LANE)/stamps/placed.sum: $(LANE)/global_place.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report_timing.tcl $(SESSION) \
+                           $(LANE_SDC) $(LANE_SHIFT) FORCE
+	$(update_stamp)
+
+$(LANE)/placed.odb: $(LANE)/stamps/placed.sum
+	$(LANE_ENV) STAGE=detail_place $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE)/logs/detail_place.log \
+	  $(FLOW_DIR)/detail_place.tcl
+	$(LANE_ENV) STAGE=report MODE=func DATABASE=placed $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LANE)/logs/placed_timing_func.log $(FLOW_DIR)/report_timing.tcl
+	$(LANE_ENV) STAGE=report MODE=shift DATABASE=placed SDC=$(LANE_SHIFT) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(LANE)/logs/placed_timing_shift.log $(FLOW_DIR)/report_timing.tcl
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+check-floorplan: lane-place
+	$(LANE_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) tests/check_floorplan.tcl
+
+ci: lane-gpl check-floorplan
+
+# ---------------------------------------------------------------------------
+# Cleaning
+# ---------------------------------------------------------------------------
+
+clean-lane:
+	rm -rf $(LANE)
+
+clean:
+	rm -rf build/rx_lane build/rx_codec build/kit

@@ -1,0 +1,179 @@
+// ---------------------------------------------------------------------------
+// deskew_slice.sv  Lane skew buffer with marker capture
+// ---------------------------------------------------------------------------
+
+module deskew_slice #(
+  parameter logic [2:0] LANE = 3'd0
+) (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic [43:0] dec_data,
+  input  logic        dec_valid,
+  input  logic        dec_last,
+  input  logic        dec_fail,
+  input  logic        lane_locked,
+
+  input  logic        enable,
+  input  logic        aligned,
+  input  logic        read,
+
+  output logic        locked,
+  output logic        has_word,
+  output logic        head_marker,
+  output logic        marker_valid,
+  output logic        overflow,
+
+  output logic [43:0] word_data,
+  output logic        word_last,
+  output logic        word_fail
+);
+
+  localparam logic [43:0] MARKER = {41'h1E7_8B52_DC2E, LANE};
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+
+  logic [43:0] data_q;
+  logic        valid_q;
+  logic        last_q;
+  logic        fail_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_q  <= '0;
+      valid_q <= 1'b0;
+      last_q  <= 1'b0;
+      fail_q  <= 1'b0;
+      locked  <= 1'b0;
+    end else begin
+      data_q  <= dec_data;
+      valid_q <= dec_valid;
+      last_q  <= dec_last;
+      fail_q  <= dec_fail;
+      locked  <= lane_locked;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointers and status
+  // ---------------------------------------------------------------------------
+
+  logic [5:0] write_pointer;
+  logic [5:0] read_pointer;
+  logic [5:0] marker_address;
+  logic       full;
+  logic       write;
+  logic       marker_match;
+
+  logic       read_enable;
+  logic [4:0] read_address;
+  logic [5:0] occupied;
+
+  // The entry being read stays occupied until the memory has read it
+  assign occupied     = write_pointer - read_pointer + {5'd0, read_enable};
+  assign full         = occupied[5];
+  assign has_word     = write_pointer != read_pointer;
+  assign write        = valid_q && enable && !full;
+  assign marker_match = data_q == MARKER;
+  assign overflow     = valid_q && enable && full && aligned;
+  assign head_marker  = marker_valid && (read_pointer == marker_address);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+    end else if (write) begin
+      write_pointer <= write_pointer + 6'd1;
+    end
+  end
+
+  // An unaligned slice keeps its marker at the head and discards every word
+  // ahead of it. A full unaligned slice has missed its join, so it drops all.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+    end else if (read) begin
+      read_pointer <= read_pointer + 6'd1;
+    end else if (!aligned) begin
+      if (write && marker_match) begin
+        read_pointer <= write_pointer;
+      end else if (marker_valid && !full) begin
+        read_pointer <= marker_address;
+      end else begin
+        read_pointer <= write_pointer + {5'd0, write};
+      end
+    end
+  end
+
+  // Marker capture
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      marker_valid   <= 1'b0;
+      marker_address <= '0;
+    end else if (write && marker_match) begin
+      marker_valid   <= 1'b1;
+      marker_address <= write_pointer;
+    end else if (read && head_marker) begin
+      marker_valid   <= 1'b0;
+    end else if (!aligned && full) begin
+      marker_valid   <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer memory
+  // ---------------------------------------------------------------------------
+
+  // The read is registered before the memory so its pins see no decision logic
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_enable  <= 1'b0;
+      read_address <= '0;
+    end else begin
+      read_enable  <= read;
+      read_address <= read_pointer[4:0];
+    end
+  end
+
+  logic [45:0] read_data;
+
+  sram_2p_32x46 u_buffer (
+    .rdata_out (read_data),
+    .raddr_in  (read_address),
+    .ren_in    (read_enable),
+    .wdata_in  ({fail_q, last_q, data_q}),
+    .waddr_in  (write_pointer[4:0]),
+    .wen_in    (write),
+    .wmask_in  ({46{1'b1}}),
+    .rclk      (clk),
+    .wclk      (clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read data register
+  // ---------------------------------------------------------------------------
+
+  logic read_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_done <= 1'b0;
+      word_data <= '0;
+      word_last <= 1'b0;
+      word_fail <= 1'b0;
+    end else begin
+      read_done <= read_enable;
+      if (read_done) begin
+        word_data <= read_data[43:0];
+        word_last <= read_data[44];
+        word_fail <= read_data[45];
+      end else begin
+        word_data <= '0;
+        word_last <= 1'b0;
+        word_fail <= 1'b0;
+      end
+    end
+  end
+
+endmodule

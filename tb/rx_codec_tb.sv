@@ -1,0 +1,1934 @@
+// ---------------------------------------------------------------------------
+// rx_codec_tb.sv  Self-checking testbench of the receive codec
+// ---------------------------------------------------------------------------
+
+module rx_codec_tb;
+
+  import codec_tb_pkg::*;
+  import codec_encode_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===========================================================================
+  // Ports
+  // ===========================================================================
+  logic         core_clk      = 1'b0;
+  logic         cfg_clk       = 1'b0;
+  logic         core_rst_n    = 1'b0;
+  logic         cfg_rst_n     = 1'b0;
+  logic         rclk          [LANES];
+  logic         phy_rst_n     [LANES];
+  logic [31:0]  phy_data      [LANES];
+  logic         phy_valid     [LANES];
+
+  logic [255:0] out_data;
+  logic         out_valid;
+  logic         out_first;
+  logic         out_error;
+  logic         out_ready     = 1'b0;
+
+  logic [11:0]  s_axi_awaddr  = '0;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_wdata   = '0;
+  logic [3:0]   s_axi_wstrb   = '0;
+  logic         s_axi_wvalid  = 1'b0;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready  = 1'b0;
+  logic [11:0]  s_axi_araddr  = '0;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready  = 1'b0;
+  logic         cfg_irq;
+
+  logic         scan_clk      = 1'b0;
+  logic         scan_mode     = 1'b0;
+  logic         scan_en       = 1'b0;
+  logic [25:0]  scan_in       = '0;
+  logic [25:0]  scan_out;
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      rclk[lane]      = 1'b0;
+      phy_rst_n[lane] = 1'b0;
+      phy_data[lane]  = '0;
+      phy_valid[lane] = 1'b0;
+    end
+  end
+
+  rx_codec dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .rclk0         (rclk[0]),
+    .phy0_rst_n    (phy_rst_n[0]),
+    .phy0_data     (phy_data[0]),
+    .phy0_valid    (phy_valid[0]),
+    .rclk1         (rclk[1]),
+    .phy1_rst_n    (phy_rst_n[1]),
+    .phy1_data     (phy_data[1]),
+    .phy1_valid    (phy_valid[1]),
+    .rclk2         (rclk[2]),
+    .phy2_rst_n    (phy_rst_n[2]),
+    .phy2_data     (phy_data[2]),
+    .phy2_valid    (phy_valid[2]),
+    .rclk3         (rclk[3]),
+    .phy3_rst_n    (phy_rst_n[3]),
+    .phy3_data     (phy_data[3]),
+    .phy3_valid    (phy_valid[3]),
+    .rclk4         (rclk[4]),
+    .phy4_rst_n    (phy_rst_n[4]),
+    .phy4_data     (phy_data[4]),
+    .phy4_valid    (phy_valid[4]),
+    .rclk5         (rclk[5]),
+    .phy5_rst_n    (phy_rst_n[5]),
+    .phy5_data     (phy_data[5]),
+    .phy5_valid    (phy_valid[5]),
+    .rclk6         (rclk[6]),
+    .phy6_rst_n    (phy_rst_n[6]),
+    .phy6_data     (phy_data[6]),
+    .phy6_valid    (phy_valid[6]),
+    .rclk7         (rclk[7]),
+    .phy7_rst_n    (phy_rst_n[7]),
+    .phy7_data     (phy_data[7]),
+    .phy7_valid    (phy_valid[7]),
+    .out_data      (out_data),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_first     (out_first),
+    .out_error     (out_error),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .cfg_irq       (cfg_irq),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ===========================================================================
+  // Run settings
+  // ===========================================================================
+  string        test_name          = "workload";
+  logic [31:0]  seed               = 32'd1;
+  real          period_ns          = 0.8889;
+  real          core_period_ps     = 888.9;
+  longint       watchdog_ns        = 40000;
+  logic [63:0]  test_random;
+  logic [63:0]  lane_random        [LANES];
+  logic [63:0]  ready_random;
+  bit           setup_done         = 1'b0;
+
+  // Lane sources
+  real          rclk_period_ps     [LANES];
+  real          rclk_wander        [LANES];
+  real          rclk_phase_ps      [LANES];
+  int           skew_cycles        [LANES];
+  int           junk_bits          [LANES];
+  int           first_codeword     = 12;
+  longint       stream_base_ps     = 300000;
+  longint       lane_start_ps      [LANES];
+  bit           lane_started       [LANES];
+  bit           lane_stopped       [LANES];
+  logic [511:0] lane_codeword      [LANES];
+  int           lane_position      [LANES];
+  int           lane_index         [LANES];
+  longint       lane_index_ps      [LANES];
+
+  // PHY reset requests, keyed to the codeword phase of the stream
+  int           phy_request        [LANES];
+  longint       phy_release_earliest [LANES];
+  bit           phy_armed          [LANES];
+  longint       phy_assert_at      [LANES];
+  longint       phy_release_at     [LANES];
+
+  // Error injection and expected counts
+  bit           random_errors      [LANES];
+  int           random_error_percent = 0;
+  bit           count_errors       [LANES];
+  longint       expected_corrected [LANES];
+  longint       expected_failed    [LANES];
+  int           inject_plan        [longint];
+  logic [511:0] failed_codeword    [longint];
+
+  // Expected lane state for each block
+  byte          lane_mode          [LANES][MAX_BLOCKS];
+
+  // Output checker state
+  logic [255:0] block_rows         [ROWS];
+  int           row_index          = 0;
+  bit           block_error_flag;
+  longint       block_first_ps;
+  int           next_block         = -1;
+  bit           allow_skip         = 1'b0;
+  int           skipped_blocks     = 0;
+  int           last_block         = -1;
+  int           blocks_checked     = 0;
+  int           blocks_with_error  = 0;
+  longint       rows_taken         = 0;
+  bit           lane_was_data      [LANES];
+  bit           lane_switched      [LANES];
+  longint       block_time         [MAX_BLOCKS];
+  bit           hold_pending       = 1'b0;
+  logic [257:0] hold_value;
+  int           core_reset_cycles  = 0;
+
+  // Output ready pattern
+  int           ready_low_left     = 0;
+  int           ready_random_low   = 0;
+  int           ready_burst_first  = 0;
+  int           ready_hold_last    = 0;
+  bit           ready_default      = 1'b1;
+
+  // Unmapped addresses read in the register test
+  logic [11:0]  values_unmapped    [6] = '{12'h024, 12'h0FC, 12'h10C, 12'h180, 12'h800, 12'hFFC};
+
+  // Register model
+  logic [7:0]   model_lane_enable  = 8'hFF;
+  logic [31:0]  model_threshold    = 32'h0000_0804;
+  logic [31:0]  model_irq_enable   = 32'h0;
+
+  // Results
+  int           failures           = 0;
+  string        first_failure      = "";
+  bit           finishing          = 1'b0;
+
+  // ===========================================================================
+  // Reporting
+  // ===========================================================================
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures == 1)
+      first_failure = message;
+    if (failures <= 25)
+      $display("BENCH FAIL at %0d ns: %s", now_ps() / 1000, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("NOTE at %0d ns: %s", now_ps() / 1000, message);
+  endfunction
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    $display("SUMMARY test=%s seed=%0d blocks=%0d error_blocks=%0d skipped=%0d rows=%0d failures=%0d",
+             test_name, seed, blocks_checked, blocks_with_error, skipped_blocks, rows_taken, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_failure);
+    $finish;
+  endtask
+
+  task automatic wait_until_ps(input longint target);
+    longint now;
+
+    now = now_ps();
+    if (target > now)
+      #((target - now) * 1ps);
+  endtask
+
+  task automatic wait_ns(input longint delay);
+    #(delay * 1ns);
+  endtask
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+  event core_pre;
+  event cfg_pre;
+
+  // core_clk from +period_ns; cfg_clk rises on every second core_clk rising edge
+  initial begin : core_clock
+    real base;
+
+    wait (setup_done);
+    base = 2000.0;
+    for (longint k = 0; ; k++) begin
+      wait_until_ps(longint'(base + k * core_period_ps));
+      core_clk = 1'b1;
+      cfg_clk  = (k % 2 == 0);
+      wait_until_ps(longint'(base + k * core_period_ps + core_period_ps / 2.0));
+      core_clk = 1'b0;
+      wait_until_ps(longint'(base + (k + 1) * core_period_ps) - 100);
+      -> core_pre;
+      if ((k + 1) % 2 == 0)
+        -> cfg_pre;
+    end
+  end
+
+  // Recovered clocks, each with its own phase and a slow frequency wander
+  for (genvar lane = 0; lane < LANES; lane++) begin : recovered_clock
+    initial begin
+      real time_ps;
+      real period;
+
+      wait (setup_done);
+      time_ps = 2000.0 + rclk_phase_ps[lane];
+      for (longint k = 0; ; k++) begin
+        period = rclk_period_ps[lane] * (((k / 1024) % 2 == 0) ? 1.0 + rclk_wander[lane] : 1.0 - rclk_wander[lane]);
+        wait_until_ps(longint'(time_ps));
+        rclk[lane] = 1'b1;
+        wait_until_ps(longint'(time_ps + period / 2.0));
+        rclk[lane] = 1'b0;
+        time_ps = time_ps + period;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Lane sources
+  // ===========================================================================
+  function automatic longint codeword_key(input int lane, input int index);
+    return (longint'(lane) << 40) | longint'(index);
+  endfunction
+
+  function automatic int random_below(inout logic [63:0] state, input int limit);
+    return int'(next_random(state) % 32'(limit));
+  endfunction
+
+  // Codeword of a lane with the planned or random errors applied
+  function automatic logic [511:0] make_codeword(input int lane, input int index);
+    logic [483:0] payload;
+    logic [511:0] codeword;
+    logic [511:0] mask;
+    int           count;
+    int           kind;
+    int           position;
+    int           marker_bit;
+    longint       key;
+
+    for (int k = 0; k < 11; k++)
+      payload[44 * k +: 44] = payload_word(seed, lane, 11 * index + k);
+    codeword = bch_encode(payload);
+
+    // Error count and kind
+    key   = codeword_key(lane, index);
+    count = 0;
+    kind  = 0;
+    if (inject_plan.exists(key)) begin
+      count = inject_plan[key] % 16;
+      kind  = inject_plan[key] / 16;
+    end else if (random_errors[lane] && random_below(lane_random[lane], 100) < random_error_percent) begin
+      count = 1 + random_below(lane_random[lane], 3);
+    end
+
+    // Positions; a failing codeword leaves a marker word intact
+    marker_bit = -1;
+    for (int k = 0; k < 11; k++)
+      if ((11 * index + k) % MARKER_PERIOD == 0)
+        marker_bit = 44 * k;
+    mask = '0;
+    for (int e = 0; e < count; e++) begin
+      do begin
+        if (kind == 1)
+          position = 484 + random_below(lane_random[lane], 28);
+        else
+          position = random_below(lane_random[lane], 512);
+      end while (mask[position] || (count >= 4 && marker_bit >= 0 && position >= marker_bit && position < marker_bit + 44));
+      mask[position] = 1'b1;
+    end
+
+    // Expected outcome
+    if (count >= 4) begin
+      failed_codeword[key] = mask;
+      if (count_errors[lane])
+        expected_failed[lane]++;
+    end else if (count_errors[lane]) begin
+      expected_corrected[lane] += count;
+    end
+    return codeword ^ mask;
+  endfunction
+
+  function automatic int phy_block(input int lane);
+    longint position;
+
+    position = longint'(lane_index[lane]) * 484 + ((lane_position[lane] < 484) ? lane_position[lane] : 484);
+    return int'(position / BLOCK_BITS);
+  endfunction
+
+  // Next PHY word of a lane; the stream runs on while phy_valid is held low
+  task automatic phy_next(input int lane, output logic [31:0] word, output logic valid);
+    int phase;
+
+    if (!lane_started[lane] && now_ps() >= lane_start_ps[lane])
+      lane_started[lane] = 1'b1;
+    phase = lane_position[lane] % 512;
+
+    // Reset edges keyed to the codeword phase of the word launched now
+    if (lane_started[lane] && phy_request[lane] == 1 && phase >= 353 && phase <= 384) begin
+      phy_release_at[lane] = now_ps() + longint'(17.0 * rclk_period_ps[lane]) + 300;
+      phy_assert_at[lane]  = phy_release_at[lane] - 20000;
+      phy_armed[lane]      = 1'b1;
+      phy_request[lane]    = 0;
+    end
+    if (lane_started[lane] && phy_request[lane] == 2 && now_ps() >= phy_release_earliest[lane] && phase >= 385 && phase <= 416) begin
+      phy_release_at[lane] = now_ps() + 300;
+      phy_assert_at[lane]  = -1;
+      phy_armed[lane]      = 1'b1;
+      phy_request[lane]    = 0;
+    end
+
+    if (!lane_started[lane]) begin
+      word  = next_random(lane_random[lane]);
+      valid = 1'b0;
+      return;
+    end
+
+    if (lane_position[lane] <= 480) begin
+      word = lane_codeword[lane][lane_position[lane] +: 32];
+      lane_position[lane] += 32;
+    end else begin
+      for (int j = 0; j < 32; j++) begin
+        if (lane_position[lane] == 512) begin
+          lane_index[lane]++;
+          lane_index_ps[lane] = now_ps();
+          lane_codeword[lane] = make_codeword(lane, lane_index[lane]);
+          lane_position[lane] = 0;
+        end
+        word[j] = lane_codeword[lane][lane_position[lane]];
+        lane_position[lane]++;
+      end
+    end
+    valid = !lane_stopped[lane];
+    if (!valid)
+      word = next_random(lane_random[lane]);
+  endtask
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : phy_source
+    // Data changes 550 to 650 ps after each rclk rising edge
+    always @(posedge rclk[lane]) begin
+      logic [31:0] word;
+      logic        valid;
+      int          delay_ps;
+
+      phy_next(lane, word, valid);
+      delay_ps = 550 + random_below(lane_random[lane], 101);
+      #(delay_ps * 1ps);
+      phy_data[lane]  = word;
+      phy_valid[lane] = valid;
+    end
+
+    // Reset pulses and releases
+    initial begin
+      forever begin
+        wait (phy_armed[lane]);
+        if (phy_assert_at[lane] >= 0) begin
+          wait_until_ps(phy_assert_at[lane]);
+          phy_rst_n[lane] = 1'b0;
+        end
+        wait_until_ps(phy_release_at[lane]);
+        phy_rst_n[lane] = 1'b1;
+        phy_armed[lane] = 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Expected data
+  // ===========================================================================
+  function automatic logic [43:0] received_word(input int lane, input int index);
+    logic [43:0]  word;
+    logic [511:0] mask;
+    longint       key;
+
+    word = payload_word(seed, lane, index);
+    key  = codeword_key(lane, index / 11);
+    if (failed_codeword.exists(key)) begin
+      mask = failed_codeword[key];
+      word = word ^ mask[44 * (index % 11) +: 44];
+    end
+    return word;
+  endfunction
+
+  // Model-file pattern: marker, else {lane, index[19:0], ~index[19:0]}
+  function automatic logic [43:0] pattern_word(input int lane, input int index);
+    logic [19:0] low;
+
+    if (index % MARKER_PERIOD == 0)
+      return marker_word(lane);
+    low = index[19:0];
+    return {4'(lane), low, ~low};
+  endfunction
+
+  function automatic logic [31:0] stream_row(input int lane, input int block, input int row, input bit pattern);
+    longint      position;
+    int          index;
+    int          offset;
+    logic [87:0] pair;
+
+    position = longint'(block) * BLOCK_BITS + 32 * row;
+    index    = int'(position / 44);
+    offset   = int'(position % 44);
+    if (pattern)
+      pair = {pattern_word(lane, index + 1), pattern_word(lane, index)};
+    else
+      pair = {received_word(lane, index + 1), received_word(lane, index)};
+    return pair[offset +: 32];
+  endfunction
+
+  function automatic logic [31:0] lane_row(input int lane, input int block, input int row);
+    return stream_row(lane, block, row, 1'b0);
+  endfunction
+
+  function automatic bit block_has_failure(input int lane, input int block);
+    int first_index;
+    int last_index;
+
+    first_index = int'(longint'(block) * BLOCK_BITS / 44);
+    last_index  = int'((longint'(block) * BLOCK_BITS + BLOCK_BITS - 1) / 44);
+    for (int index = first_index / 11; index <= last_index / 11; index++)
+      if (failed_codeword.exists(codeword_key(lane, index)))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] assembled(input int lane, input int row);
+    logic [255:0] value;
+
+    value = block_rows[bitrev8(8'(row))];
+    return value[32 * lane +: 32];
+  endfunction
+
+  function automatic void set_mode(input int lane, input int first, input int last, input byte mode);
+    for (int block = (first < 0 ? 0 : first); block <= last && block < MAX_BLOCKS; block++)
+      lane_mode[lane][block] = mode;
+  endfunction
+
+  // ===========================================================================
+  // Output checker
+  // ===========================================================================
+  function automatic bit block_matches(input int block);
+    for (int lane = 0; lane < LANES; lane++)
+      if (assembled(lane, 0) != 0 && assembled(lane, 0) == lane_row(lane, block, 0) && assembled(lane, 1) == lane_row(lane, block, 1))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int newest_phy_block();
+    int newest;
+
+    newest = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (phy_block(lane) > newest)
+        newest = phy_block(lane);
+    return newest;
+  endfunction
+
+  function automatic int identify_block();
+    int first;
+
+    if (next_block >= 0 && block_matches(next_block))
+      return next_block;
+    first = (next_block >= 0) ? next_block + 1 : 0;
+    for (int block = first; block <= newest_phy_block() + 1 && block < MAX_BLOCKS; block++)
+      if (block_matches(block))
+        return block;
+    if (next_block >= 0)
+      return next_block;
+    return -1;
+  endfunction
+
+  function automatic byte classify(input int lane, input int block, output int first_bad);
+    int          count;
+    logic [31:0] expected;
+    logic [31:0] seen;
+
+    count = 0;
+    while (count < ROWS && assembled(lane, count) == lane_row(lane, block, count))
+      count++;
+    first_bad = count;
+    if (count == ROWS)
+      return CLASS_DATA;
+    seen     = assembled(lane, count);
+    expected = lane_row(lane, block, count);
+    if ((seen & ~expected) != 0)
+      return CLASS_BAD;
+    for (int row = count + 1; row < ROWS; row++)
+      if (assembled(lane, row) != 0) begin
+        first_bad = row;
+        return CLASS_BAD;
+      end
+    if (count == 0 && seen == 0)
+      return CLASS_ZERO;
+    return CLASS_PART;
+  endfunction
+
+  function automatic void check_block();
+    int   block;
+    int   first_bad;
+    byte  lane_class;
+    byte  mode;
+    bit   known;
+    bit   value;
+    bit   any_error;
+    bit   all_known;
+    string text;
+
+    block = identify_block();
+    if (block < 0) begin
+      fail("output block matches no block of the lane streams");
+      return;
+    end
+    if (next_block >= 0 && block != next_block) begin
+      if (block < next_block)
+        fail($sformatf("block %0d delivered again or out of order (expected %0d)", block, next_block));
+      else if (!allow_skip)
+        fail($sformatf("block %0d delivered, expected %0d: %0d block(s) lost", block, next_block, block - next_block));
+      skipped_blocks += block - next_block;
+      note($sformatf("blocks %0d to %0d not delivered", next_block, block - 1));
+    end else if (next_block < 0 && block % BLOCKS_A_PERIOD != 0) begin
+      fail($sformatf("first block after a start is block %0d, not at a marker", block));
+    end
+
+    any_error = 1'b0;
+    all_known = 1'b1;
+    text      = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_class = classify(lane, block, first_bad);
+      mode       = lane_mode[lane][block];
+      known      = 1'b1;
+      value      = 1'b0;
+      text       = {text, $sformatf(" %0d:%s", lane, class_name(lane_class))};
+      if (lane_class == CLASS_BAD) begin
+        fail($sformatf("block %0d lane %0d row %0d (output row %0d): expected %08h or zero, seen %08h (mode %s)",
+                       block, lane, first_bad, bitrev8(8'(first_bad)), lane_row(lane, block, first_bad),
+                       assembled(lane, first_bad), mode_name(mode)));
+        known = 1'b0;
+      end else begin
+        case (mode)
+          MODE_DATA: begin
+            if (lane_class != CLASS_DATA)
+              fail($sformatf("block %0d lane %0d: expected data in every row, seen %s (first zero row %0d)",
+                             block, lane, class_name(lane_class), first_bad));
+            value = block_has_failure(lane, block);
+          end
+          MODE_OFF: begin
+            if (lane_class != CLASS_ZERO)
+              fail($sformatf("block %0d lane %0d: disabled lane not zero, seen %s", block, lane, class_name(lane_class)));
+          end
+          MODE_UNALIGN: begin
+            if (lane_class != CLASS_ZERO)
+              fail($sformatf("block %0d lane %0d: unaligned lane not zero, seen %s", block, lane, class_name(lane_class)));
+            value = 1'b1;
+          end
+          MODE_JOIN: begin
+            if (lane_class == CLASS_DATA) begin
+              if (!lane_was_data[lane] && block % BLOCKS_A_PERIOD != 0)
+                fail($sformatf("block %0d lane %0d: lane joined away from its marker", block, lane));
+              value = block_has_failure(lane, block);
+            end else if (lane_class == CLASS_ZERO) begin
+              if (lane_was_data[lane])
+                fail($sformatf("block %0d lane %0d: lane dropped after it had joined", block, lane));
+              value = 1'b1;
+            end else begin
+              fail($sformatf("block %0d lane %0d: joining lane with a partial block", block, lane));
+            end
+          end
+          MODE_DATA_OFF: begin
+            if (lane_class == CLASS_DATA) begin
+              if (lane_switched[lane])
+                fail($sformatf("block %0d lane %0d: data after the lane was disabled", block, lane));
+              value = block_has_failure(lane, block);
+            end else if (lane_class == CLASS_ZERO) begin
+              lane_switched[lane] = 1'b1;
+            end else begin
+              fail($sformatf("block %0d lane %0d: lane disabled within a block", block, lane));
+            end
+          end
+          MODE_OFF_ON: begin
+            if (lane_class == CLASS_DATA) begin
+              if (!lane_was_data[lane] && block % BLOCKS_A_PERIOD != 0)
+                fail($sformatf("block %0d lane %0d: enabled lane joined away from its marker", block, lane));
+              value = block_has_failure(lane, block);
+            end else if (lane_class == CLASS_ZERO) begin
+              known = 1'b0;
+            end else begin
+              fail($sformatf("block %0d lane %0d: enabled lane with a partial block", block, lane));
+            end
+          end
+          default: begin
+            known = 1'b0;
+          end
+        endcase
+      end
+      if (known && value)
+        any_error = 1'b1;
+      if (!known)
+        all_known = 1'b0;
+      lane_was_data[lane] = (lane_class == CLASS_DATA);
+    end
+
+    if (any_error && !block_error_flag)
+      fail($sformatf("block %0d: out_error low, expected high (lanes%s)", block, text));
+    if (all_known && !any_error && block_error_flag)
+      fail($sformatf("block %0d: out_error high, expected low (lanes%s)", block, text));
+
+    if (block < MAX_BLOCKS)
+      block_time[block] = block_first_ps;
+    if (block_error_flag)
+      blocks_with_error++;
+    blocks_checked++;
+    last_block = block;
+    next_block = block + 1;
+  endfunction
+
+  // Rows are taken at the edge that follows this sample point
+  always @(core_pre) begin
+    if (!core_rst_n) begin
+      core_reset_cycles++;
+      if (core_reset_cycles > 3 && out_valid === 1'b1)
+        fail("out_valid high during core reset");
+      row_index    = 0;
+      hold_pending = 1'b0;
+      next_block   = -1;
+      for (int lane = 0; lane < LANES; lane++)
+        lane_was_data[lane] = 1'b0;
+    end else begin
+      core_reset_cycles = 0;
+      if (hold_pending) begin
+        if (out_valid !== 1'b1)
+          fail("out_valid fell before the row was taken");
+        else if ({out_data, out_first, out_error} !== hold_value)
+          fail("output row changed while out_ready was low");
+      end
+      hold_pending = (out_valid === 1'b1) && !out_ready;
+      hold_value   = {out_data, out_first, out_error};
+      if (out_valid === 1'b1 && out_ready) begin
+        if ($isunknown({out_data, out_first, out_error}))
+          fail("unknown bits on the output bus");
+        if (row_index == 0) begin
+          if (out_first !== 1'b1)
+            fail("out_first low on the first row of a block");
+          block_error_flag = out_error;
+          block_first_ps   = now_ps() + 100;
+          if (ready_burst_first > 0)
+            ready_low_left = ready_burst_first;
+        end else begin
+          if (out_first !== 1'b0)
+            fail($sformatf("out_first high on row %0d of a block", row_index));
+          if (out_error !== block_error_flag)
+            fail($sformatf("out_error changed on row %0d of a block", row_index));
+        end
+        block_rows[row_index] = out_data;
+        row_index++;
+        rows_taken++;
+        if (row_index == ROWS - 1 && ready_hold_last > 0)
+          ready_low_left = ready_hold_last;
+        if (row_index == ROWS) begin
+          check_block();
+          row_index = 0;
+        end
+      end
+    end
+  end
+
+  // out_ready changes 100 ps after the edge
+  always @(posedge core_clk) begin
+    #(100ps);
+    if (ready_low_left > 0) begin
+      out_ready = 1'b0;
+      ready_low_left--;
+    end else if (ready_random_low > 0) begin
+      out_ready = (random_below(ready_random, 100) >= ready_random_low);
+    end else begin
+      out_ready = ready_default;
+    end
+  end
+
+  // ===========================================================================
+  // AXI4-Lite manager
+  // ===========================================================================
+  semaphore write_lock = new(1);
+  semaphore read_lock  = new(1);
+  int       cfg_reset_cycles = 0;
+  int       aw_count;
+  int       w_count;
+  int       b_count;
+  int       ar_count;
+  int       r_count;
+  bit       b_hold;
+  bit       r_hold;
+  logic [1:0]  b_hold_value;
+  logic [33:0] r_hold_value;
+
+  task automatic to_cfg_drive();
+    @(posedge cfg_clk);
+    #(100ps);
+  endtask
+
+  task automatic to_cfg_sample();
+    @(cfg_pre);
+  endtask
+
+  task automatic cfg_cycles(input int count);
+    repeat (count) begin
+      to_cfg_sample();
+      to_cfg_drive();
+    end
+  endtask
+
+  // order 0: AW and W together, 1: AW first, 2: W first; gap in cfg_clk cycles
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input int order = 0, input int gap = 0);
+    bit         accepted;
+    logic [1:0] response;
+
+    write_lock.get(1);
+    to_cfg_drive();
+    fork
+      begin
+        if (order == 2)
+          cfg_cycles(gap);
+        s_axi_awaddr  = address;
+        s_axi_awvalid = 1'b1;
+        do begin
+          to_cfg_sample();
+          accepted = s_axi_awready;
+          to_cfg_drive();
+        end while (!accepted);
+        s_axi_awvalid = 1'b0;
+      end
+      begin
+        if (order == 1)
+          cfg_cycles(gap);
+        s_axi_wdata  = data;
+        s_axi_wstrb  = strobe;
+        s_axi_wvalid = 1'b1;
+        do begin
+          to_cfg_sample();
+          accepted = s_axi_wready;
+          to_cfg_drive();
+        end while (!accepted);
+        s_axi_wvalid = 1'b0;
+      end
+    join
+    cfg_cycles(random_below(test_random, 3));
+    s_axi_bready = 1'b1;
+    do begin
+      to_cfg_sample();
+      accepted = s_axi_bvalid;
+      response = s_axi_bresp;
+      to_cfg_drive();
+    end while (!accepted);
+    s_axi_bready = 1'b0;
+    if (response !== 2'b00)
+      fail($sformatf("write to %03h: response %0d", address, response));
+    model_write(address, data, strobe);
+    write_lock.put(1);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    bit         accepted;
+    logic [1:0] response;
+
+    if ($test$plusargs("debug")) $display("DBGR %0d read %03h start", now_ps(), address); // DEBUGTMP
+    read_lock.get(1);
+    if ($test$plusargs("debug")) $display("DBGR %0d got lock", now_ps()); // DEBUGTMP
+    to_cfg_drive();
+    if ($test$plusargs("debug")) $display("DBGR %0d drive", now_ps()); // DEBUGTMP
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    do begin
+      to_cfg_sample();
+      accepted = s_axi_arready;
+      to_cfg_drive();
+    end while (!accepted);
+    s_axi_arvalid = 1'b0;
+    cfg_cycles(random_below(test_random, 3));
+    s_axi_rready = 1'b1;
+    do begin
+      to_cfg_sample();
+      accepted = s_axi_rvalid;
+      data     = s_axi_rdata;
+      response = s_axi_rresp;
+      to_cfg_drive();
+    end while (!accepted);
+    s_axi_rready = 1'b0;
+    if (response !== 2'b00)
+      fail($sformatf("read of %03h: response %0d", address, response));
+    if ($isunknown(data))
+      fail($sformatf("read of %03h: unknown bits %08h", address, data));
+    read_lock.put(1);
+    if ($test$plusargs("debug")) $display("DBGR %0d read %03h = %08h", now_ps()/1000, address, data); // DEBUGTMP
+  endtask
+
+  task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+
+    axi_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: read %03h gave %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  // Register model: fields of the writable registers, byte strobes, W1C
+  function automatic void model_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] bytes;
+
+    for (int b = 0; b < 4; b++)
+      bytes[8 * b +: 8] = {8{strobe[b]}};
+    case ({address[11:2], 2'b00})
+      REG_LANE_ENABLE: model_lane_enable = (model_lane_enable & ~bytes[7:0]) | (data[7:0] & bytes[7:0]);
+      REG_THRESHOLD:   model_threshold   = (model_threshold & ~bytes) | (data & bytes & 32'h0000_1F1F);
+      REG_IRQ_ENABLE:  model_irq_enable  = (model_irq_enable & ~bytes) | (data & bytes & 32'h0003_FFFF);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void model_reset();
+    model_lane_enable = 8'hFF;
+    model_threshold   = 32'h0000_0804;
+    model_irq_enable  = 32'h0;
+  endfunction
+
+  // Protocol checks, sampled just before each cfg_clk edge
+  always @(cfg_pre) begin
+    if (!cfg_rst_n || !core_rst_n) begin
+      cfg_reset_cycles++;
+      if (cfg_reset_cycles > 3 && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1))
+        fail($sformatf("AXI ready high during %s reset", cfg_rst_n ? "core" : "cfg"));
+      aw_count = 0;
+      w_count  = 0;
+      b_count  = 0;
+      ar_count = 0;
+      r_count  = 0;
+      b_hold   = 1'b0;
+      r_hold   = 1'b0;
+    end else begin
+      cfg_reset_cycles = 0;
+      if (b_hold && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_hold_value))
+        fail("bvalid or bresp changed before bready");
+      if (r_hold && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_hold_value))
+        fail("rvalid or rdata changed before rready");
+      b_hold       = s_axi_bvalid === 1'b1 && !s_axi_bready;
+      r_hold       = s_axi_rvalid === 1'b1 && !s_axi_rready;
+      b_hold_value = s_axi_bresp;
+      r_hold_value = {s_axi_rresp, s_axi_rdata};
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        aw_count++;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        w_count++;
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        ar_count++;
+      if (s_axi_bvalid === 1'b1 && (b_count >= aw_count || b_count >= w_count))
+        fail("write response without a complete write");
+      if (s_axi_rvalid === 1'b1 && r_count >= ar_count)
+        fail("read data without a read address");
+      if (s_axi_bvalid === 1'b1 && s_axi_bready)
+        b_count++;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready)
+        r_count++;
+    end
+  end
+
+  // ===========================================================================
+  // Test helpers
+  // ===========================================================================
+  task automatic wait_block(input int block, input longint timeout_ns);
+    longint limit;
+
+    limit = now_ps() + timeout_ns * 1000;
+    while (last_block < block && now_ps() < limit)
+      wait_ns(20);
+    if (last_block < block)
+      fail($sformatf("block %0d not delivered within %0d ns (last block %0d)", block, timeout_ns, last_block));
+  endtask
+
+  task automatic wait_phy_block(input int block);
+    int slowest;
+
+    do begin
+      wait_ns(10);
+      slowest = phy_block(0);
+      for (int lane = 1; lane < LANES; lane++)
+        if (phy_block(lane) < slowest)
+          slowest = phy_block(lane);
+    end while (slowest < block);
+  endtask
+
+  // Wait until the slowest lane's PHY is the given fraction into a block
+  task automatic wait_phy_point(input real point);
+    int  slowest;
+    real position;
+
+    forever begin
+      wait_ns(5);
+      slowest = 0;
+      for (int lane = 1; lane < LANES; lane++)
+        if (phy_block(lane) < phy_block(slowest))
+          slowest = lane;
+      position = (real'(lane_index[slowest]) * 484.0 + real'(lane_position[slowest] < 484 ? lane_position[slowest] : 484)) / 8192.0;
+      if (position >= point)
+        break;
+    end
+  endtask
+
+  function automatic int slowest_phy_block();
+    int slowest;
+
+    slowest = phy_block(0);
+    for (int lane = 1; lane < LANES; lane++)
+      if (phy_block(lane) < slowest)
+        slowest = phy_block(lane);
+    return slowest;
+  endfunction
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input longint timeout_ns, input string what);
+    logic [31:0] data;
+    longint      limit;
+
+    limit = now_ps() + timeout_ns * 1000;
+    do begin
+      axi_read(REG_STATUS, data);
+      if ((data & mask) == value)
+        return;
+      if ($test$plusargs("debug")) $display("DBGR %0d wait", now_ps()); // DEBUGTMP
+      wait_ns(40);
+      if ($test$plusargs("debug")) $display("DBGR %0d waited", now_ps()); // DEBUGTMP
+    end while (now_ps() < limit);
+    fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", what, data, value, mask));
+  endtask
+
+  // First period start whose marker codeword the lane's PHY has not begun yet
+  function automatic int next_join_block(input int lane);
+    int period;
+
+    period = 0;
+    while ((period * MARKER_PERIOD) / 11 <= lane_index[lane])
+      period++;
+    return period * BLOCKS_A_PERIOD;
+  endfunction
+
+  // Codeword index that carries a given payload bit
+  function automatic int codeword_of_bit(input longint position);
+    return int'(position / 484);
+  endfunction
+
+  task automatic check_counters(input string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_read(REG_CORRECTED + 12'(16 * lane), 32'(expected_corrected[lane]), $sformatf("%s CORRECTED_%0d", what, lane));
+      check_read(REG_FAILED + 12'(16 * lane), 32'(expected_failed[lane]), $sformatf("%s FAILED_%0d", what, lane));
+      check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("%s LOCK_LOSSES_%0d", what, lane));
+    end
+  endtask
+
+  task automatic check_block_count(input string what);
+    logic [31:0] data;
+    int          earlier;
+
+    earlier = blocks_checked;
+    axi_read(REG_BLOCK_COUNT, data);
+    if (int'(data) < earlier - 1 || int'(data) > blocks_checked)
+      fail($sformatf("%s BLOCK_COUNT %0d, blocks taken %0d to %0d", what, data, earlier, blocks_checked));
+  endtask
+
+  task automatic check_irq_pin(input bit expected, input string what);
+    to_cfg_sample();
+    if (cfg_irq !== expected)
+      fail($sformatf("%s: cfg_irq %b, expected %b", what, cfg_irq, expected));
+    to_cfg_drive();
+  endtask
+
+  function automatic void plan_failure(input int lane, input int index, input int kind);
+    inject_plan[codeword_key(lane, index)] = 4 + 16 * kind;
+  endfunction
+
+  // ===========================================================================
+  // Setup
+  // ===========================================================================
+  function automatic void setup_lanes(input real base_period_ps, input real wander);
+    int early;
+    int late;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      rclk_period_ps[lane] = base_period_ps;
+      rclk_wander[lane]    = wander * real'(random_below(test_random, 1001)) / 1000.0;
+      rclk_phase_ps[lane]  = real'(random_below(test_random, 1250));
+      skew_cycles[lane]    = random_below(test_random, 25);
+      junk_bits[lane]      = random_below(test_random, 128);
+    end
+    early = random_below(test_random, LANES);
+    late  = (early + 1 + random_below(test_random, LANES - 1)) % LANES;
+    skew_cycles[early] = 0;
+    skew_cycles[late]  = 24;
+  endfunction
+
+  function automatic void start_streams();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_start_ps[lane] = stream_base_ps + longint'(skew_cycles[lane] * core_period_ps)
+                            - longint'(real'(junk_bits[lane]) * rclk_period_ps[lane] / 32.0);
+      lane_index[lane]    = first_codeword - 1;
+      lane_position[lane] = 512 - junk_bits[lane];
+      lane_codeword[lane] = {16{next_random(lane_random[lane])}};
+      for (int block = 0; block < MAX_BLOCKS; block++)
+        lane_mode[lane][block] = (block < BLOCKS_A_PERIOD) ? MODE_ANY : MODE_DATA;
+    end
+  endfunction
+
+  task automatic release_resets();
+    wait_ns(40);
+    to_cfg_drive();
+    core_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      phy_rst_n[lane] = 1'b1;
+  endtask
+
+  function automatic void show_setup();
+    for (int lane = 0; lane < LANES; lane++)
+      note($sformatf("lane %0d: rclk %.3f ps wander %.1f ppm phase %.0f ps, skew %0d cycles, %0d bits ahead of the first codeword",
+                     lane, rclk_period_ps[lane], rclk_wander[lane] * 1.0e6, rclk_phase_ps[lane], skew_cycles[lane], junk_bits[lane]));
+  endfunction
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Sustained traffic and throughput
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    int  window_first;
+    int  window_last;
+    real gbps;
+    real source;
+
+    setup_lanes(1249.75, 0.0);
+    random_error_percent = 25;
+    start_streams();
+    show_setup();
+    setup_done = 1'b1;
+    release_resets();
+    check_read(REG_ID, ID_VALUE, "ID");
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+
+    // Correctable errors from lock on
+    wait_status(32'h0000_00FF, 32'h0000_00FF, 6000, "all lanes locked");
+    for (int lane = 0; lane < LANES; lane++) begin
+      count_errors[lane]  = 1'b1;
+      random_errors[lane] = 1'b1;
+    end
+    wait_block(11, 3000);
+    check_read(REG_STATUS, 32'h0000_FFFF, "all lanes locked and aligned");
+
+    // 27 blocks keep the block boundary at the same codeword phase (8192 * 27 = 4 mod 484)
+    window_first = 13;
+    window_last  = window_first + 27;
+    wait_block(window_last, 12000);
+    for (int lane = 0; lane < LANES; lane++)
+      random_errors[lane] = 1'b0;
+    gbps   = real'(window_last - window_first) * 256.0 * 256.0 * 1000.0 / real'(block_time[window_last] - block_time[window_first]);
+    source = 8.0 * 32.0 / (rclk_period_ps[0] / 1000.0) * 484.0 / 512.0;
+    note($sformatf("output blocks %0d to %0d: %0d ps; source payload rate %.3f Gb/s", window_first, window_last,
+                   block_time[window_last] - block_time[window_first], source));
+    $display("FIGURE throughput_gbps %.3f", gbps);
+    if (gbps < source * 0.999)
+      fail($sformatf("throughput %.3f Gb/s below the source rate %.3f Gb/s", gbps, source));
+
+    // Counters and status after the traffic
+    wait_block(window_last + 2, 2000);
+    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after traffic");
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clean traffic");
+    check_irq_pin(1'b0, "cfg_irq after clean traffic");
+    check_counters("workload");
+    check_block_count("workload");
+    check_read(REG_BLOCK_DROPS, 32'h0, "BLOCK_DROPS");
+    check_read(REG_OVERFLOWS, 32'h0, "OVERFLOWS");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Correctable errors, failed codewords, their counters and interrupts
+  // ---------------------------------------------------------------------------
+  task automatic test_errors();
+    int          straddle_lane;
+    int          parity_lane;
+    int          straddle_index;
+    logic [31:0] data;
+    logic [31:0] expected;
+
+    setup_lanes(1250.125, 100.0e-6);
+    random_error_percent = 40;
+    start_streams();
+    show_setup();
+    setup_done = 1'b1;
+
+    // A failed codeword across the boundary of blocks 14 and 15, one with only parity errors in block 17
+    straddle_lane  = random_below(test_random, LANES);
+    parity_lane    = (straddle_lane + 1 + random_below(test_random, LANES - 1)) % LANES;
+    straddle_index = codeword_of_bit(longint'(15) * BLOCK_BITS);
+    plan_failure(straddle_lane, straddle_index, 0);
+    plan_failure(parity_lane, codeword_of_bit(longint'(17) * BLOCK_BITS + 4000), 1);
+    note($sformatf("failed codeword %0d on lane %0d spans blocks 14 and 15; parity-only failure on lane %0d in block 17",
+                   straddle_index, straddle_lane, parity_lane));
+
+    release_resets();
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+    wait_status(32'h0000_00FF, 32'h0000_00FF, 6000, "all lanes locked");
+    for (int lane = 0; lane < LANES; lane++) begin
+      count_errors[lane]  = 1'b1;
+      random_errors[lane] = 1'b1;
+    end
+    if (lane_index[straddle_lane] >= straddle_index)
+      fail("the failed codeword was sent before the lanes locked");
+    wait_block(13, 3000);
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS before the failures");
+    check_irq_pin(1'b0, "cfg_irq before the failures");
+
+    // Interrupt bits of the failures
+    wait_block(18, 3000);
+    expected = (32'h1 << (8 + straddle_lane)) | (32'h1 << (8 + parity_lane));
+    check_read(REG_IRQ_STATUS, expected, "IRQ_STATUS after two failed codewords");
+    check_irq_pin(1'b1, "cfg_irq after failed codewords");
+    axi_write(REG_IRQ_STATUS, 32'h1 << (8 + straddle_lane));
+    check_read(REG_IRQ_STATUS, 32'h1 << (8 + parity_lane), "IRQ_STATUS after clearing one bit");
+    check_irq_pin(1'b1, "cfg_irq with one bit left");
+    axi_write(REG_IRQ_ENABLE, 32'h0001_0000);
+    check_irq_pin(1'b0, "cfg_irq with the bit masked");
+    axi_write(REG_IRQ_STATUS, 32'h0);
+    check_read(REG_IRQ_STATUS, 32'h1 << (8 + parity_lane), "IRQ_STATUS after writing zero");
+    axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing all");
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+    check_irq_pin(1'b0, "cfg_irq with nothing pending");
+
+    // Counters once the last corrupted codeword has left
+    wait_block(20, 2000);
+    for (int lane = 0; lane < LANES; lane++)
+      random_errors[lane] = 1'b0;
+    wait_block(22, 2000);
+    check_counters("errors");
+    check_block_count("errors");
+    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after errors");
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after correctable errors only");
+    check_read(REG_BLOCK_DROPS, 32'h0, "BLOCK_DROPS");
+    check_read(REG_OVERFLOWS, 32'h0, "OVERFLOWS");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Threshold changes in traffic, a late lane, loss of lock
+  // ---------------------------------------------------------------------------
+  task automatic test_sync();
+    int          late_lane;
+    int          join_block;
+    int          fail_index;
+    int          fail_block;
+    logic [31:0] data;
+    logic [31:0] values [4];
+
+    setup_lanes(1249.875, 100.0e-6);
+    late_lane = random_below(test_random, LANES);
+    for (int lane = 0; lane < LANES; lane++)
+      if (skew_cycles[lane] == 24 && lane != late_lane)
+        skew_cycles[lane] = 12;
+    skew_cycles[late_lane] = 24;
+    if (skew_cycles[(late_lane + 1) % LANES] != 0 && skew_cycles[(late_lane + 2) % LANES] != 0)
+      skew_cycles[(late_lane + 1) % LANES] = 0;
+    // Locks about four codewords ahead of the marker of period 2
+    junk_bits[late_lane] = 353;
+    start_streams();
+    set_mode(late_lane, BLOCKS_A_PERIOD, MAX_BLOCKS - 1, MODE_JOIN);
+    show_setup();
+    setup_done = 1'b1;
+    release_resets();
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+
+    fork
+      // Late lane: it must join at the first marker sent after its lock is seen
+      begin
+        wait_status(32'h1 << late_lane, 32'h1 << late_lane, 12000, "late lane locked");
+        join_block = next_join_block(late_lane);
+        set_mode(late_lane, join_block, MAX_BLOCKS - 1, MODE_DATA);
+        note($sformatf("lane %0d locked during PHY codeword %0d; it must carry data from block %0d", late_lane, lane_index[late_lane], join_block));
+      end
+      // Threshold changes while the other lanes carry traffic
+      begin
+        values = '{32'h0000_0703, 32'h0000_0804, 32'h0000_1F1F, 32'h0000_0804};
+        wait_block(11, 5000);
+        for (int step = 0; step < 4; step++) begin
+          wait_phy_point(12.3 + step * 0.7);
+          axi_write(REG_THRESHOLD, values[step], 4'hF, step % 3, step);
+          check_read(REG_THRESHOLD, values[step], "THRESHOLD readback");
+        end
+      end
+    join
+
+    wait_block(join_block + 1, 6000);
+    for (int lane = 0; lane < LANES; lane++)
+      check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d after threshold changes", lane));
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after threshold changes");
+    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS with the late lane joined");
+
+    // Loss threshold 2: two failed codewords in a row drop lock, one alone does not
+    axi_write(REG_THRESHOLD, 32'h0000_0204);
+    fail_index = lane_index[1] + 12;
+    fail_block = int'(longint'(fail_index) * 484 / BLOCK_BITS);
+    plan_failure(1, fail_index, 0);
+    plan_failure(1, fail_index + 1, 0);
+    plan_failure(0, fail_index, 0);
+    set_mode(1, fail_block - 1, fail_block + 1, MODE_ANY);
+    set_mode(1, fail_block + 2, MAX_BLOCKS - 1, MODE_JOIN);
+    wait_block(fail_block + 3, 3000);
+    check_read(REG_LOCK_LOSSES + 12'(16 * 1), 32'h1, "LOCK_LOSSES_1 after two failed codewords");
+    check_read(REG_LOCK_LOSSES, 32'h0, "LOCK_LOSSES_0 after one failed codeword");
+    check_read(REG_FAILED + 12'(16 * 1), 32'h2, "FAILED_1");
+    check_read(REG_FAILED, 32'h1, "FAILED_0");
+    check_read(REG_IRQ_STATUS, 32'h0000_0302, "IRQ_STATUS after the loss of lock");
+    check_irq_pin(1'b1, "cfg_irq after the loss of lock");
+    axi_read(REG_STATUS, data);
+    if (data[9] !== 1'b0)
+      fail($sformatf("lane 1 still aligned after its loss of lock (STATUS %08h)", data));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Each reset alone in traffic, at the minimum length, and all together
+  // ---------------------------------------------------------------------------
+  task automatic test_resets();
+    int          reset_lane;
+    int          block;
+    int          join_block;
+    logic [31:0] data;
+
+    setup_lanes(1250.25, 0.0);
+    start_streams();
+    show_setup();
+    setup_done = 1'b1;
+    release_resets();
+    axi_write(REG_IRQ_ENABLE, 32'h0002_AAAA);
+    wait_block(11, 5000);
+
+    // Register values that the cfg reset must keep
+    axi_write(REG_THRESHOLD, 32'h0000_0905);
+    axi_write(REG_LANE_ENABLE, 32'h0000_007F);
+    block = slowest_phy_block();
+    set_mode(7, block - 1, block + 1, MODE_DATA_OFF);
+    set_mode(7, block + 2, MAX_BLOCKS - 1, MODE_OFF);
+
+    // phyL_rst_n alone for 20 ns, released ahead of a codeword boundary
+    reset_lane = random_below(test_random, 7);
+    wait_phy_point(12.4);
+    phy_request[reset_lane] = 1;
+    wait (phy_armed[reset_lane]);
+    block = phy_block(reset_lane);
+    set_mode(reset_lane, block - 1, block + 1, MODE_ANY);
+    set_mode(reset_lane, block + 2, MAX_BLOCKS - 1, MODE_JOIN);
+    wait (!phy_armed[reset_lane]);
+    note($sformatf("lane %0d PHY reset for 20 ns in block %0d", reset_lane, block));
+
+    // cfg_rst_n alone for 20 ns with a write address in flight, then a read in the first cycle
+    wait_ns(300);
+    write_lock.get(1);
+    read_lock.get(1);
+    to_cfg_drive();
+    s_axi_awaddr  = REG_IRQ_ENABLE;
+    s_axi_awvalid = 1'b1;
+    cfg_cycles(3);
+    cfg_rst_n     = 1'b0;
+    s_axi_awvalid = 1'b0;
+    wait_ns(20);
+    cfg_rst_n = 1'b1;
+    read_lock.put(1);
+    write_lock.put(1);
+    check_read(REG_THRESHOLD, 32'h0000_0905, "THRESHOLD after cfg reset (read in the first cycle)");
+    check_read(REG_LANE_ENABLE, 32'h0000_007F, "LANE_ENABLE after cfg reset");
+    check_read(REG_IRQ_ENABLE, 32'h0002_AAAA, "IRQ_ENABLE after cfg reset with a lost write");
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF, 4'hF, 2, 2);
+    check_read(REG_IRQ_ENABLE, 32'h0003_FFFF, "IRQ_ENABLE written W before AW after cfg reset");
+
+    // The reset lane locks again and rejoins at its marker
+    wait_status(32'h1 << reset_lane, 32'h1 << reset_lane, 6000, "reset lane locked again");
+    join_block = next_join_block(reset_lane);
+    set_mode(reset_lane, join_block, MAX_BLOCKS - 1, MODE_DATA);
+    note($sformatf("lane %0d locked again; it must carry data from block %0d", reset_lane, join_block));
+    wait_block(join_block, 6000);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != reset_lane)
+        check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d of a lane not reset", lane));
+
+    // core_rst_n alone for 20 ns, then a read in the first cycle after
+    write_lock.get(1);
+    read_lock.get(1);
+    to_cfg_drive();
+    core_rst_n = 1'b0;
+    allow_skip = 1'b1;
+    wait_ns(20);
+    core_rst_n = 1'b1;
+    model_reset();
+    read_lock.put(1);
+    write_lock.put(1);
+    check_read(REG_THRESHOLD, 32'h0000_0804, "THRESHOLD after core reset (read in the first cycle)");
+    check_read(REG_LANE_ENABLE, 32'h0000_00FF, "LANE_ENABLE after core reset");
+    check_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after core reset");
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after core reset");
+    check_read(REG_BLOCK_COUNT, 32'h0, "BLOCK_COUNT after core reset");
+    check_read(REG_FAILED + 12'(16 * reset_lane), 32'h0, "FAILED after core reset");
+    check_read(REG_LOCK_LOSSES + 12'(16 * reset_lane), 32'h0, "LOCK_LOSSES after core reset");
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+
+    // Every reset together: core and cfg for 20 ns, each PHY reset released ahead of a codeword boundary
+    wait_ns(800);
+    write_lock.get(1);
+    read_lock.get(1);
+    to_cfg_drive();
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      phy_rst_n[lane]            = 1'b0;
+      phy_release_earliest[lane] = now_ps() + 30000;
+      phy_request[lane]          = 2;
+    end
+    wait_ns(20);
+    core_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    model_reset();
+    read_lock.put(1);
+    write_lock.put(1);
+    check_read(REG_ID, ID_VALUE, "ID after all resets (read in the first cycle)");
+    check_read(REG_LANE_ENABLE, 32'h0000_00FF, "LANE_ENABLE after all resets");
+    for (int lane = 0; lane < LANES; lane++)
+      wait (phy_request[lane] == 0 && !phy_armed[lane]);
+    block = slowest_phy_block();
+    for (int lane = 0; lane < LANES; lane++)
+      set_mode(lane, 0, MAX_BLOCKS - 1, MODE_JOIN);
+    wait_status(32'h0000_00FF, 32'h0000_00FF, 6000, "all lanes locked after all resets");
+    join_block = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (next_join_block(lane) > join_block)
+        join_block = next_join_block(lane);
+    for (int lane = 0; lane < LANES; lane++)
+      set_mode(lane, join_block, MAX_BLOCKS - 1, MODE_DATA);
+    note($sformatf("all lanes locked after all resets; data expected from block %0d", join_block));
+    wait_block(join_block + 1, 6000);
+    allow_skip = 1'b0;
+    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after all resets");
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after all resets");
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_read(REG_FAILED + 12'(16 * lane), 32'h0, $sformatf("FAILED_%0d after all resets", lane));
+      check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d after all resets", lane));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lane enables mid-block, all lanes off and one back on
+  // ---------------------------------------------------------------------------
+  task automatic test_enable();
+    int lane_a;
+    int lane_b;
+    int block;
+    int rows_before;
+
+    setup_lanes(1250.0, 150.0e-6);
+    start_streams();
+    show_setup();
+    setup_done = 1'b1;
+    release_resets();
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+    wait_block(11, 5000);
+    lane_a = random_below(test_random, LANES);
+    lane_b = (lane_a + 1 + random_below(test_random, LANES - 1)) % LANES;
+
+    // Disable one lane mid-block
+    wait_phy_point(12.5);
+    axi_write(REG_LANE_ENABLE, 32'hFF & ~(32'h1 << lane_a));
+    block = slowest_phy_block();
+    set_mode(lane_a, block - 1, block + 1, MODE_DATA_OFF);
+    set_mode(lane_a, block + 2, MAX_BLOCKS - 1, MODE_OFF);
+    note($sformatf("lane %0d disabled in block %0d", lane_a, block));
+
+    // Enable it again mid-block: zeros with out_error until its marker
+    wait_phy_point(15.4);
+    axi_write(REG_LANE_ENABLE, 32'hFF);
+    block = slowest_phy_block();
+    set_mode(lane_a, block - 1, block + 1, MODE_OFF_ON);
+    set_mode(lane_a, block + 2, 21, MODE_JOIN);
+    set_mode(lane_a, 22, MAX_BLOCKS - 1, MODE_DATA);
+    note($sformatf("lane %0d enabled in block %0d", lane_a, block));
+    wait_block(23, 6000);
+    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after the lane rejoined");
+
+    // Every lane off: the output stops at a block boundary
+    wait_phy_point(23.5);
+    axi_write(REG_LANE_ENABLE, 32'h0);
+    block = slowest_phy_block();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_switched[lane] = 1'b0;
+      set_mode(lane, block - 1, block + 1, MODE_DATA_OFF);
+      set_mode(lane, block + 2, MAX_BLOCKS - 1, MODE_OFF);
+    end
+    wait_ns(1500);
+    rows_before = rows_taken;
+    wait_ns(600);
+    if (rows_taken != rows_before)
+      fail("rows delivered with every lane disabled");
+    check_read(REG_STATUS, 32'h0000_00FF, "STATUS with every lane disabled");
+
+    // One lane on again: the deskew restarts at its marker
+    allow_skip = 1'b1;
+    axi_write(REG_LANE_ENABLE, 32'h1 << lane_b);
+    block = next_join_block(lane_b);
+    set_mode(lane_b, block, MAX_BLOCKS - 1, MODE_DATA);
+    note($sformatf("only lane %0d enabled; it must restart the output at block %0d", lane_b, block));
+    next_block = block;
+    wait_block(block, 6000);
+    allow_skip = 1'b0;
+
+    // All lanes on again mid-block
+    wait_phy_point(real'(block) + 1.5);
+    axi_write(REG_LANE_ENABLE, 32'hFF);
+    block = slowest_phy_block();
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != lane_b) begin
+        set_mode(lane, block - 1, block + 1, MODE_OFF_ON);
+        set_mode(lane, block + 2, next_join_block(lane) - 1, MODE_JOIN);
+        set_mode(lane, next_join_block(lane), MAX_BLOCKS - 1, MODE_DATA);
+      end
+    wait_block(next_join_block(lane_b) + 1, 6000);
+    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS with every lane enabled again");
+    for (int lane = 0; lane < LANES; lane++)
+      check_read(REG_FAILED + 12'(16 * lane), 32'h0, $sformatf("FAILED_%0d after enable changes", lane));
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after enable changes");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // out_ready within the allowance and past it
+  // ---------------------------------------------------------------------------
+  task automatic test_ready();
+    int          skipped;
+    logic [31:0] data;
+
+    setup_lanes(1250.25, 0.0);
+    start_streams();
+    show_setup();
+    setup_done = 1'b1;
+    release_resets();
+    axi_write(REG_IRQ_ENABLE, 32'h0001_0000);
+    wait_block(11, 5000);
+
+    // Within the allowance: a 90-cycle stall at each block start, then random gaps
+    ready_burst_first = 90;
+    wait_block(14, 3000);
+    ready_burst_first = 0;
+    ready_random_low  = 20;
+    wait_block(17, 3000);
+    ready_random_low  = 0;
+
+    // Stall on the last row of a bank while the next bank fills
+    ready_hold_last = 100;
+    wait_block(19, 3000);
+    ready_hold_last = 0;
+    check_read(REG_BLOCK_DROPS, 32'h0, "BLOCK_DROPS within the allowance");
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS within the allowance");
+    check_irq_pin(1'b0, "cfg_irq within the allowance");
+
+    // Past the allowance: whole blocks dropped and counted
+    allow_skip     = 1'b1;
+    skipped        = skipped_blocks;
+    ready_low_left = 1500;
+    wait (ready_low_left == 0);
+    wait_block(last_block + 3, 3000);
+    allow_skip = 1'b0;
+    skipped    = skipped_blocks - skipped;
+    if (skipped < 1)
+      fail("no block dropped while out_ready was low for 1500 cycles");
+    check_read(REG_BLOCK_DROPS, 32'(skipped), "BLOCK_DROPS against the missing blocks");
+    check_read(REG_IRQ_STATUS, 32'h0001_0000, "IRQ_STATUS after dropped blocks");
+    check_irq_pin(1'b1, "cfg_irq after dropped blocks");
+    axi_write(REG_IRQ_STATUS, 32'h0001_0000);
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing bit 16");
+    check_irq_pin(1'b0, "cfg_irq after clearing");
+    check_block_count("ready");
+    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after the stall");
+    wait_block(last_block + 2, 2000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port: every register, strobes, ordering, collisions, single events
+  // ---------------------------------------------------------------------------
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] earlier;
+    int          index;
+    int          outcome [8];
+    int          fast_lane;
+    int          skipped;
+
+    setup_lanes(1250.0, 100.0e-6);
+    // One lane runs 2% fast, beyond the PHY's range, so that its deskew buffer overflows
+    fast_lane = 7;
+    rclk_period_ps[fast_lane] = 1225.0;
+    stream_base_ps = 1500000;
+    start_streams();
+    set_mode(fast_lane, 0, MAX_BLOCKS - 1, MODE_ANY);
+    show_setup();
+    setup_done = 1'b1;
+    release_resets();
+
+    // Reset values of every register
+    check_read(REG_ID, ID_VALUE, "ID");
+    check_read(REG_LANE_ENABLE, 32'h0000_00FF, "LANE_ENABLE reset value");
+    check_read(REG_THRESHOLD, 32'h0000_0804, "THRESHOLD reset value");
+    check_read(REG_STATUS, 32'h0, "STATUS reset value");
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS reset value");
+    check_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset value");
+    check_read(REG_BLOCK_COUNT, 32'h0, "BLOCK_COUNT reset value");
+    check_read(REG_BLOCK_DROPS, 32'h0, "BLOCK_DROPS reset value");
+    check_read(REG_OVERFLOWS, 32'h0, "OVERFLOWS reset value");
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_read(REG_CORRECTED + 12'(16 * lane), 32'h0, "CORRECTED reset value");
+      check_read(REG_FAILED + 12'(16 * lane), 32'h0, "FAILED reset value");
+      check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, "LOCK_LOSSES reset value");
+    end
+
+    // Writable fields, reserved bits, byte strobes, write orders
+    axi_write(REG_LANE_ENABLE, 32'hFFFF_FF5A, 4'hF, 1, 2);
+    check_read(REG_LANE_ENABLE, 32'h0000_005A, "LANE_ENABLE written AW first");
+    axi_write(REG_LANE_ENABLE, 32'h0000_00A5, 4'hF, 2, 3);
+    check_read(REG_LANE_ENABLE, 32'h0000_00A5, "LANE_ENABLE written W first");
+    axi_write(REG_LANE_ENABLE, 32'h0000_00FF, 4'hE);
+    check_read(REG_LANE_ENABLE, 32'h0000_00A5, "LANE_ENABLE with byte 0 not strobed");
+    axi_write(REG_LANE_ENABLE + 12'h2, 32'h0000_00FF, 4'h1);
+    check_read(REG_LANE_ENABLE + 12'h1, 32'h0000_00FF, "LANE_ENABLE with address bits 1:0 set");
+    axi_write(REG_THRESHOLD, 32'hFFFF_FFFF);
+    check_read(REG_THRESHOLD, 32'h0000_1F1F, "THRESHOLD all ones");
+    axi_write(REG_THRESHOLD, 32'h0000_0300, 4'h2);
+    check_read(REG_THRESHOLD, 32'h0000_031F, "THRESHOLD byte 1 only");
+    axi_write(REG_THRESHOLD, 32'h0000_0004, 4'h1);
+    check_read(REG_THRESHOLD, 32'h0000_0304, "THRESHOLD byte 0 only");
+    axi_write(REG_THRESHOLD, 32'h0000_0804, 4'h0);
+    check_read(REG_THRESHOLD, 32'h0000_0304, "THRESHOLD with no strobe");
+    axi_write(REG_THRESHOLD, 32'h0000_0804);
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'h4);
+    check_read(REG_IRQ_ENABLE, 32'h0003_0000, "IRQ_ENABLE byte 2 only");
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0000);
+
+    // Read-only and unmapped addresses
+    axi_write(REG_ID, 32'h0);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    axi_write(REG_BLOCK_COUNT, 32'hFFFF_FFFF);
+    axi_write(REG_CORRECTED + 12'h30, 32'hFFFF_FFFF);
+    axi_write(12'h024, 32'hFFFF_FFFF);
+    axi_write(12'h10C, 32'hFFFF_FFFF);
+    axi_write(12'hFFC, 32'hFFFF_FFFF);
+    check_read(REG_ID, ID_VALUE, "ID after a write");
+    check_read(REG_STATUS, 32'h0, "STATUS after a write");
+    check_read(REG_BLOCK_COUNT, 32'h0, "BLOCK_COUNT after a write");
+    check_read(REG_CORRECTED + 12'h30, 32'h0, "CORRECTED_3 after a write");
+    foreach (values_unmapped[i])
+      check_read(values_unmapped[i], 32'h0, $sformatf("unmapped address %03h", values_unmapped[i]));
+
+    // Read and write of one register together: the read sees the new value
+    fork
+      axi_write(REG_THRESHOLD, 32'h0000_0905);
+      check_read(REG_THRESHOLD, 32'h0000_0905, "THRESHOLD read together with its write");
+    join
+    fork
+      axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF, 4'hF, 2, 1);
+      check_read(REG_THRESHOLD, 32'h0000_0905, "THRESHOLD read beside another write");
+    join
+    axi_write(REG_THRESHOLD, 32'h0000_0804);
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Traffic
+    wait_block(11, 8000);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != fast_lane)
+        count_errors[lane] = 1'b1;
+
+    // Failed codeword alone raises cfg_irq
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0100);
+    check_irq_pin(1'b0, "cfg_irq before the failed codeword");
+    plan_failure(0, lane_index[0] + 3, 0);
+    wait_ns(400);
+    check_irq_pin(1'b1, "cfg_irq after one failed codeword on lane 0");
+    axi_read(REG_IRQ_STATUS, data);
+    if ((data & ~32'h0002_0000) !== 32'h0000_0100)
+      fail($sformatf("IRQ_STATUS %08h after one failed codeword on lane 0", data));
+    check_read(REG_FAILED, 32'h1, "FAILED_0 after one failed codeword");
+
+    // W1C against a new event: sweep the clear across the event; the bit is set when the clear is not later
+    for (int trial = 0; trial < 8; trial++) begin
+      index = lane_index[0] + 3;
+      plan_failure(0, index, 0);
+      wait (lane_index[0] == index);
+      wait_ns(20 * trial);
+      axi_write(REG_IRQ_STATUS, 32'h0000_0100);
+      wait_ns(250);
+      axi_read(REG_IRQ_STATUS, data);
+      outcome[trial] = data[8];
+      if (trial > 0 && outcome[trial] > outcome[trial - 1])
+        fail($sformatf("W1C sweep: bit 8 set again at offset %0d ns after being cleared at %0d ns", 20 * trial, 20 * (trial - 1)));
+    end
+    note($sformatf("W1C sweep of bit 8 at 0..140 ns after the codeword start: %0d%0d%0d%0d%0d%0d%0d%0d",
+                   outcome[0], outcome[1], outcome[2], outcome[3], outcome[4], outcome[5], outcome[6], outcome[7]));
+    if (outcome[0] != 1 || outcome[7] != 0)
+      fail("W1C sweep did not bracket the event");
+    check_read(REG_FAILED, 32'h9, "FAILED_0 after the sweep");
+
+    // Deskew overflow alone raises cfg_irq
+    axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    axi_write(REG_IRQ_ENABLE, 32'h0002_0000);
+    wait_ns(4000);
+    axi_read(REG_OVERFLOWS, data);
+    if (data == 0)
+      fail("no deskew overflow counted with a lane 2% fast");
+    axi_read(REG_IRQ_STATUS, data);
+    if (data !== 32'h0002_0000)
+      fail($sformatf("IRQ_STATUS %08h with only overflows expected", data));
+    check_irq_pin(1'b1, "cfg_irq after an overflow");
+
+    // Dropped block alone raises cfg_irq
+    axi_write(REG_IRQ_ENABLE, 32'h0001_0000);
+    axi_write(REG_IRQ_STATUS, 32'h0001_0000);
+    check_irq_pin(1'b0, "cfg_irq before a dropped block");
+    allow_skip     = 1'b1;
+    skipped        = skipped_blocks;
+    ready_low_left = 1200;
+    wait (ready_low_left == 0);
+    wait_block(last_block + 2, 3000);
+    allow_skip = 1'b0;
+    check_irq_pin(1'b1, "cfg_irq after a dropped block");
+    check_read(REG_BLOCK_DROPS, 32'(skipped_blocks - skipped), "BLOCK_DROPS");
+
+    // Counter read beside its increments: never decreasing, never ahead
+    for (int trial = 0; trial < 6; trial++) begin
+      earlier = blocks_checked;
+      axi_read(REG_BLOCK_COUNT, data);
+      if (int'(data) < earlier - 1 || int'(data) > blocks_checked)
+        fail($sformatf("BLOCK_COUNT %0d while %0d to %0d blocks were taken", data, earlier, blocks_checked));
+      wait_ns(37 + 31 * trial);
+    end
+
+    // Loss of lock alone raises cfg_irq
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0020);
+    axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    check_irq_pin(1'b0, "cfg_irq before the loss of lock");
+    axi_write(REG_THRESHOLD, 32'h0000_0104);
+    index = lane_index[5] + 3;
+    plan_failure(5, index, 0);
+    set_mode(5, int'(longint'(index) * 484 / BLOCK_BITS) - 1, MAX_BLOCKS - 1, MODE_ANY);
+    wait_ns(500);
+    check_irq_pin(1'b1, "cfg_irq after a loss of lock on lane 5");
+    check_read(REG_LOCK_LOSSES + 12'h50, 32'h1, "LOCK_LOSSES_5");
+    axi_read(REG_IRQ_STATUS, data);
+    if ((data & 32'h0000_FFFF) !== 32'h0000_2020)
+      fail($sformatf("IRQ_STATUS %08h after a loss of lock on lane 5", data));
+    axi_write(REG_IRQ_ENABLE, 32'h0000_0000);
+    check_irq_pin(1'b0, "cfg_irq with every cause masked");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One lane's PHY stops: the other lanes run on
+  // ---------------------------------------------------------------------------
+  task automatic test_stall();
+    int          stop_lane;
+    int          block;
+    logic [31:0] data;
+
+    setup_lanes(1249.875, 100.0e-6);
+    start_streams();
+    show_setup();
+    setup_done = 1'b1;
+    release_resets();
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+    wait_block(11, 5000);
+
+    // phy_valid low from the middle of a codeword
+    stop_lane = random_below(test_random, LANES);
+    wait_phy_point(12.4);
+    wait (lane_position[stop_lane] >= 160 && lane_position[stop_lane] < 192);
+    lane_stopped[stop_lane] = 1'b1;
+    block = phy_block(stop_lane);
+    set_mode(stop_lane, block - 1, block + 1, MODE_ANY);
+    set_mode(stop_lane, block + 2, MAX_BLOCKS - 1, MODE_JOIN);
+    note($sformatf("lane %0d PHY stopped in block %0d", stop_lane, block));
+    wait_ns(600);
+    axi_read(REG_STATUS, data);
+    if (data[8 + stop_lane] !== 1'b0 || data[15:8] !== (8'hFF & ~(8'h1 << stop_lane)))
+      fail($sformatf("STATUS %08h with lane %0d stopped", data, stop_lane));
+    axi_read(REG_FAILED + 12'(16 * stop_lane), data);
+    if (data == 0)
+      fail("no failed codeword counted for the codeword cut by the PHY stop");
+    axi_read(REG_IRQ_STATUS, data);
+    if (data[8 + stop_lane] !== 1'b1)
+      fail($sformatf("IRQ_STATUS %08h without the stopped lane's failure bit", data));
+    wait_block(block + 4, 3000);
+
+    // PHY back, the stream having run on
+    lane_stopped[stop_lane] = 1'b0;
+    wait_block(block + 7, 3000);
+    check_read(REG_BLOCK_DROPS, 32'h0, "BLOCK_DROPS with a stopped lane");
+  endtask
+
+  // ===========================================================================
+  // Cross-check against the model's case files
+  // ===========================================================================
+  logic [43:0] case_words [0:16383];
+  logic [31:0] case_rows  [0:16383];
+
+  task automatic check_case_files();
+    int          count;
+    int          base;
+    int          checked;
+    logic [483:0] payload;
+    logic [511:0] codeword;
+    logic [255:0] row;
+
+    // Error-free codeword cases against the encoder
+    for (int i = 0; i < 16384; i++)
+      case_words[i] = 'x;
+    $readmemh("tests/cases/lane_codewords.hex", case_words);
+    if ($isunknown(case_words[0])) begin
+      fail("tests/cases/lane_codewords.hex could not be read");
+      return;
+    end
+    count   = int'(case_words[0]);
+    checked = 0;
+    for (int number = 0; number < count && 28 * number + 28 < 16384; number++) begin
+      base = 1 + 28 * number;
+      if (case_words[base + 27][11:8] != 0)
+        continue;
+      for (int k = 0; k < 11; k++)
+        payload[44 * k +: 44] = case_words[base + 16 + k];
+      codeword = bch_encode(payload);
+      for (int k = 0; k < 16; k++)
+        if (codeword[32 * k +: 32] !== case_words[base + k][31:0])
+          fail($sformatf("encoder differs from codeword case %0d in word %0d", number, k));
+      checked++;
+    end
+    if (checked == 0)
+      fail("no error-free codeword case found for the encoder cross-check");
+
+    // Output rows of the pattern stream against the row assembly
+    for (int i = 0; i < 16384; i++)
+      case_rows[i] = 'x;
+    $readmemh("tests/cases/codec_rows.hex", case_rows);
+    if ($isunknown(case_rows[0])) begin
+      fail("tests/cases/codec_rows.hex could not be read");
+      return;
+    end
+    count = int'(case_rows[0]);
+    for (int address = 0; address < count && 9 * address + 9 < 16384; address++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        row[32 * lane +: 32] = stream_row(lane, address / ROWS, int'(bitrev8(8'(address % ROWS))), 1'b1);
+      for (int lane = 0; lane < LANES; lane++)
+        if (row[32 * lane +: 32] !== case_rows[1 + 9 * address + lane])
+          fail($sformatf("row assembly differs from codec_rows.hex at row %0d lane %0d", address, lane));
+    end
+    note($sformatf("case files: %0d error-free codewords and %0d output rows agree", checked, count));
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  initial begin : main
+    logic [511:0] codeword;
+    logic [483:0] payload;
+    int           position;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_period_ps = period_ns * 1000.0;
+    test_random    = mix64({seed, 32'h5EED_0001});
+    ready_random   = mix64({seed, 32'h5EED_0002});
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_random[lane]        = mix64({seed, 24'h5EED00, 8'(lane)});
+      lane_started[lane]       = 1'b0;
+      lane_stopped[lane]       = 1'b0;
+      random_errors[lane]      = 1'b0;
+      count_errors[lane]       = 1'b0;
+      expected_corrected[lane] = 0;
+      expected_failed[lane]    = 0;
+      phy_request[lane]        = 0;
+      phy_armed[lane]          = 1'b0;
+      lane_was_data[lane]      = 1'b0;
+      lane_switched[lane]      = 1'b0;
+    end
+    note($sformatf("test %s, seed %0d, core_clk %.1f ps", test_name, seed, core_period_ps));
+
+    // The encoder gives codewords, and the remainder check sees one flipped bit
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int k = 0; k < 16; k++)
+        payload[32 * k +: 32] = next_random(test_random);
+      codeword = bch_encode(payload);
+      if (bch_remainder(codeword) != 0 || ^codeword != 1'b0)
+        fail("encoder self-check: codeword not divisible by g(x) or odd weight");
+      position = random_below(test_random, 511);
+      codeword[position] = ~codeword[position];
+      if (bch_remainder(codeword) == 0)
+        fail("encoder self-check: a one-bit error left the remainder zero");
+    end
+
+    check_case_files();
+
+    case (test_name)
+      "workload": begin watchdog_ns = 30000; test_workload(); end
+      "errors":   begin watchdog_ns = 30000; test_errors();   end
+      "sync":     begin watchdog_ns = 40000; test_sync();     end
+      "resets":   begin watchdog_ns = 50000; test_resets();   end
+      "enable":   begin watchdog_ns = 40000; test_enable();   end
+      "ready":    begin watchdog_ns = 30000; test_ready();    end
+      "axi":      begin watchdog_ns = 40000; test_axi();      end
+      "stall":    begin watchdog_ns = 30000; test_stall();    end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    finish_run();
+  end
+
+  // DEBUGTMP
+  initial begin : debug_axi
+    if ($test$plusargs("debug")) begin
+      wait (setup_done);
+      wait_ns(1130);
+      repeat (20) begin
+        @(cfg_pre);
+        $display("DBG %0d rst %b%b aw %b%b w %b%b b %b%b ar %b%b r %b%b %h", now_ps()/1000, cfg_rst_n, core_rst_n, s_axi_awvalid, s_axi_awready,
+                 s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready, s_axi_rdata);
+      end
+    end
+  end
+
+  // Watchdog and early stop after many failures
+  initial begin : watchdog
+    longint limit;
+
+    #1;
+    limit = watchdog_ns;
+    while (now_ps() < limit * 1000 && failures < 25)
+      wait_ns(100);
+    if (failures < 25)
+      fail($sformatf("watchdog: test %s still running at %0d ns (arvalid %b arready %b rvalid %b awvalid %b awready %b wvalid %b wready %b bvalid %b, last block %0d)",
+                     test_name, limit, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_awvalid, s_axi_awready, s_axi_wvalid,
+                     s_axi_wready, s_axi_bvalid, last_block));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,1258 @@
+// ---------------------------------------------------------------------------
+// rx_lane_tb.sv  Self-checking testbench of the lane partition
+// ---------------------------------------------------------------------------
+
+`timescale 1ps/1ps
+
+module rx_lane_tb;
+  import bch_encode_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Limits
+  // ---------------------------------------------------------------------------
+
+  localparam int        MAX_CODEWORDS   = 16384;
+  localparam int        MARKER_PERIOD   = 2048;
+  localparam logic [43:0] MARKER_BASE   = 44'hF3C5A96E170;
+  localparam longint    RESET_LENGTH_PS = 20000;
+  localparam int        HUNT_TIMEOUT    = 70000;
+  localparam int        DRAIN_CYCLES    = 120;
+
+  // Port-level latency bound, counted from the first core_clk edge at or after
+  // the rclk edge that captures a codeword's last PHY word, to the edge that
+  // raises dec_valid with its first payload word. The decoder may take 30
+  // cycles from the first word's entry, and that entry comes at most one cycle
+  // after the start threshold's word (at most the 10th) reaches the read side,
+  // at most 4 rclk plus 4 core cycles after its capture. The last word comes 6
+  // or more rclk periods after that word, so the bound is
+  // 31 + 4 + (4 - 6) x 1250.25 / 888.9 = 32.2 cycles at the slow rclk limit.
+  localparam int        LATENCY_BOUND   = 32;
+
+  // Lock loss must show within this many cycles of the deciding dec_last
+  localparam int        LOSS_WINDOW     = 30;
+
+  // ---------------------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------------------
+
+  string       test_name;
+  int          seed           = 0;
+  real         core_period_ns = 0.0;
+  longint      core_period_fs = 0;
+  longint      rclk_period_fs = 0;
+  int          lane_number    = 0;
+
+  // ---------------------------------------------------------------------------
+  // Lane ports
+  // ---------------------------------------------------------------------------
+
+  logic        rclk               = 0;
+  logic        phy_rst_n          = 0;
+  logic [31:0] phy_data           = 0;
+  logic        phy_valid          = 0;
+  logic        core_clk           = 0;
+  logic        core_rst_n         = 0;
+  logic [43:0] dec_data;
+  logic        dec_valid;
+  logic        dec_last;
+  logic        dec_fail;
+  logic        ctl_enable         = 0;
+  logic [4:0]  ctl_lock_threshold = 0;
+  logic [4:0]  ctl_loss_threshold = 0;
+  logic        stat_locked;
+  logic        stat_lock_lost;
+  logic [1:0]  stat_corrected;
+  logic        scan_clk           = 0;
+  logic        scan_mode          = 0;
+  logic        scan_en            = 0;
+  logic [2:0]  scan_in            = 0;
+  logic [2:0]  scan_out;
+
+  rx_lane dut (
+    .rclk               (rclk),
+    .phy_rst_n          (phy_rst_n),
+    .phy_data           (phy_data),
+    .phy_valid          (phy_valid),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .dec_data           (dec_data),
+    .dec_valid          (dec_valid),
+    .dec_last           (dec_last),
+    .dec_fail           (dec_fail),
+    .ctl_enable         (ctl_enable),
+    .ctl_lock_threshold (ctl_lock_threshold),
+    .ctl_loss_threshold (ctl_loss_threshold),
+    .stat_locked        (stat_locked),
+    .stat_lock_lost     (stat_lock_lost),
+    .stat_corrected     (stat_corrected),
+    .scan_clk           (scan_clk),
+    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Failure report
+  // ---------------------------------------------------------------------------
+
+  bit          finished = 0;
+
+  task automatic fail(string reason);
+    if (!finished) begin
+      finished = 1;
+      $display("time %0t ps, core cycle %0d, test %s seed %0d", $time, core_cycle, test_name, seed);
+      $display("BENCH FAIL %s", reason);
+      $finish;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  longint      core_cycle = 0;
+
+  task automatic wait_until_fs(longint target_fs);
+    longint target_ps;
+    target_ps = (target_fs + 500) / 1000;
+    if (target_ps > $time)
+      #(target_ps - $time);
+  endtask
+
+  initial begin : core_clock
+    longint edge_fs;
+    core_clk   = 1'b0;
+    core_cycle = 0;
+    wait (core_period_fs > 0);
+    edge_fs = core_period_fs;
+    forever begin
+      wait_until_fs(edge_fs);
+      core_clk   = 1'b1;
+      core_cycle = core_cycle + 1;
+      wait_until_fs(edge_fs + core_period_fs / 2);
+      core_clk = 1'b0;
+      edge_fs  = edge_fs + core_period_fs;
+    end
+  end
+
+  initial begin : recovered_clock
+    longint edge_fs;
+    rclk = 1'b0;
+    wait (rclk_period_fs > 0);
+    edge_fs = 1000 * longint'($urandom_range(1250, 1));
+    forever begin
+      wait_until_fs(edge_fs);
+      rclk = 1'b1;
+      wait_until_fs(edge_fs + rclk_period_fs / 2);
+      rclk    = 1'b0;
+      edge_fs = edge_fs + rclk_period_fs;
+    end
+  end
+
+  initial begin : scan_clock
+    scan_clk = 1'b0;
+    forever #5000 scan_clk = ~scan_clk;
+  end
+
+  function automatic longint ppm_period_fs(int ppm);
+    return longint'(1.25e6 / (1.0 + real'(ppm) * 1.0e-6));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Transmitted codewords
+  // ---------------------------------------------------------------------------
+
+  logic [43:0] tx_true          [MAX_CODEWORDS][11];
+  logic [43:0] tx_raw           [MAX_CODEWORDS][11];
+  int          tx_errors        [MAX_CODEWORDS];
+  longint      tx_first_bit     [MAX_CODEWORDS];
+  longint      tx_first_capture [MAX_CODEWORDS];
+  longint      tx_last_capture  [MAX_CODEWORDS];
+  bit          tx_marker        [MAX_CODEWORDS];
+  bit          tx_disturbed     [MAX_CODEWORDS];
+  bit          tx_truncated     [MAX_CODEWORDS];
+  bit          tx_reference     [MAX_CODEWORDS];
+  bit          tx_reference_fail[MAX_CODEWORDS];
+  int          tx_reference_count[MAX_CODEWORDS];
+
+  // Reference cases of the model: count, then per case 16 received words,
+  // 11 payload words as delivered and a flags word
+  localparam string CASE_FILE    = "tests/cases/lane_codewords.hex";
+  localparam int    CASE_WORDS   = 28;
+  logic [43:0] case_memory [0:16383];
+  int          case_count = 0;
+  int          reference_queue [$];
+  bit          reference_previous = 0;
+
+  int          cw_generated  = 0;
+  longint      payload_words = 0;
+  longint      bits_pushed   = 0;
+  bit          stream_bits [$];
+
+  // Error plan: queued counts first, else a random count in the default range
+  int          planned_errors [$];
+  int          planned_position [$];
+  int          default_errors_min = 0;
+  int          default_errors_max = 0;
+  int          insert_bit_before  = -1;
+  int          forced_codeword    = -1;
+  int          forced_count       = 0;
+  int          pause_codeword     = -1;
+  bit          pause_at_last_word = 0;
+  int          pause_rclk_cycles  = 0;
+
+  function automatic void push_bits(bit [511:0] bits, int count);
+    for (int i = 0; i < count; i++)
+      stream_bits.push_back(bits[i]);
+    bits_pushed = bits_pushed + count;
+  endfunction
+
+  function automatic void generate_codeword();
+    int          k;
+    bit [483:0]  message;
+    bit [511:0]  codeword;
+    bit [511:0]  received;
+    bit [511:0]  pattern;
+    logic [43:0] word;
+    int          count;
+    int          fixed_position;
+    int          position;
+
+    k = cw_generated;
+    if (k >= MAX_CODEWORDS) begin
+      $display("BENCH FAIL codeword table full");
+      $finish;
+    end
+    tx_reference[k] = 1'b0;
+    tx_truncated[k] = 1'b0;
+
+    // Reference case, kept off marker positions and never two in a row
+    if (reference_queue.size() > 0 && !reference_previous
+        && (payload_words % MARKER_PERIOD) <= MARKER_PERIOD - 11 && (payload_words % MARKER_PERIOD) != 0) begin
+      int number;
+      int base;
+      number = reference_queue.pop_front();
+      base   = 1 + CASE_WORDS * number;
+      for (int w = 0; w < 16; w++)
+        received[32 * w +: 32] = case_memory[base + w][31:0];
+      for (int n = 0; n < 11; n++) begin
+        tx_true[k][n] = case_memory[base + 16 + n];
+        tx_raw[k][n]  = received[44 * n +: 44];
+      end
+      tx_reference[k]       = 1'b1;
+      tx_reference_fail[k]  = case_memory[base + 27][0];
+      tx_reference_count[k] = int'(case_memory[base + 27][5:4]);
+      tx_errors[k]          = int'(case_memory[base + 27][11:8]);
+      tx_marker[k]          = 1'b0;
+      payload_words         = payload_words + 11;
+      reference_previous    = 1'b1;
+      tx_first_bit[k]       = bits_pushed;
+      tx_first_capture[k]   = -1;
+      tx_last_capture[k]    = -1;
+      tx_disturbed[k]       = 1'b0;
+      push_bits(received, 512);
+      cw_generated = k + 1;
+      return;
+    end
+    reference_previous = 1'b0;
+
+    // Payload with markers
+    tx_marker[k] = 1'b0;
+    for (int n = 0; n < 11; n++) begin
+      if (payload_words % MARKER_PERIOD == 0) begin
+        word         = MARKER_BASE + 44'(lane_number);
+        tx_marker[k] = 1'b1;
+      end else begin
+        word = {12'($urandom), $urandom};
+      end
+      payload_words = payload_words + 1;
+      tx_true[k][n] = word;
+      for (int b = 0; b < 44; b++)
+        message[44 * n + b] = word[b];
+    end
+    codeword = bch_encode(message);
+
+    // Errors
+    fixed_position = -1;
+    if (planned_errors.size() > 0) begin
+      count          = planned_errors.pop_front();
+      fixed_position = planned_position.pop_front();
+    end else begin
+      count = $urandom_range(default_errors_max, default_errors_min);
+    end
+    if (k == forced_codeword)
+      count = forced_count;
+    if (tx_marker[k] && count >= 5)
+      count = 0;
+    pattern = '0;
+    if (fixed_position >= 0 && count > 0)
+      pattern[fixed_position] = 1'b1;
+    while ($countones(pattern) < count) begin
+      position          = $urandom_range(511, 0);
+      pattern[position] = 1'b1;
+    end
+    received     = codeword ^ pattern;
+    tx_errors[k] = count;
+    for (int n = 0; n < 11; n++)
+      tx_raw[k][n] = received[44 * n +: 44];
+
+    // Stream, with an optional inserted bit ahead of the codeword
+    if (insert_bit_before == k)
+      push_bits(512'($urandom_range(1, 0)), 1);
+    tx_first_bit[k]     = bits_pushed;
+    tx_first_capture[k] = -1;
+    tx_last_capture[k]  = -1;
+    tx_disturbed[k]     = 1'b0;
+    push_bits(received, 512);
+    cw_generated = k + 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // PHY driver
+  // ---------------------------------------------------------------------------
+
+  longint      words_sent      = 0;
+  longint      driven_word     = -1;
+  int          stamp_first     = 0;
+  int          stamp_last      = 0;
+  int          pause_left      = 0;
+  longint      pause_start_bit = -1;
+  bit          gaps_enabled    = 0;
+  longint      gap_word        = -1;
+  bit          stream_started  = 0;
+
+  function automatic void stamp_capture(longint word_index);
+    longint low;
+    longint high;
+    low  = 32 * word_index;
+    high = low + 31;
+    while (stamp_first < cw_generated && tx_first_bit[stamp_first] <= high) begin
+      tx_first_capture[stamp_first] = core_cycle + 1;
+      stamp_first                   = stamp_first + 1;
+    end
+    while (stamp_last < cw_generated && tx_first_bit[stamp_last] + 511 <= high) begin
+      tx_last_capture[stamp_last] = core_cycle + 1;
+      gap_word                    = word_index + 2;
+      stamp_last                  = stamp_last + 1;
+    end
+  endfunction
+
+  function automatic void drive_word();
+    bit [31:0] word;
+
+    if (!stream_started) begin
+      phy_valid   = 1'b0;
+      phy_data    = $urandom;
+      driven_word = -1;
+      return;
+    end
+
+    // Pause in the middle of a chosen codeword
+    if (pause_left == 0 && pause_start_bit >= 0 && 32 * words_sent >= pause_start_bit) begin
+      pause_left      = pause_rclk_cycles;
+      pause_start_bit = -1;
+    end
+    if (pause_left > 0) begin
+      pause_left  = pause_left - 1;
+      phy_valid   = 1'b0;
+      phy_data    = $urandom;
+      driven_word = -1;
+      return;
+    end
+
+    // Idle word between codewords, once the previous codeword has fully passed
+    if (gaps_enabled && words_sent == gap_word && $urandom_range(7, 0) == 0) begin
+      gap_word    = -1;
+      phy_valid   = 1'b0;
+      phy_data    = $urandom;
+      driven_word = -1;
+      for (int k = stamp_first - 1; k < cw_generated; k++)
+        if (k >= 0)
+          tx_disturbed[k] = 1'b1;
+      return;
+    end
+
+    while (stream_bits.size() < 32)
+      generate_codeword();
+    for (int j = 0; j < 32; j++)
+      word[j] = stream_bits.pop_front();
+    phy_valid   = 1'b1;
+    phy_data    = word;
+    driven_word = words_sent;
+    words_sent  = words_sent + 1;
+
+    if (pause_codeword >= 0 && pause_codeword < cw_generated) begin
+      if (pause_at_last_word) begin
+        pause_start_bit               = ((tx_first_bit[pause_codeword] + 511) / 32) * 32;
+        tx_truncated[pause_codeword]  = 1'b1;
+      end else begin
+        pause_start_bit               = tx_first_bit[pause_codeword] + 8 * 32;
+      end
+      tx_disturbed[pause_codeword] = 1'b1;
+      if (pause_codeword + 1 < MAX_CODEWORDS)
+        tx_disturbed[pause_codeword + 1] = 1'b1;
+      pause_codeword  = -1;
+    end
+  endfunction
+
+  always @(posedge rclk) begin : phy_drive
+    int delay_ps;
+    if (driven_word >= 0)
+      stamp_capture(driven_word);
+    delay_ps = $urandom_range(650, 550);
+    #(delay_ps);
+    drive_word();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checker state
+  // ---------------------------------------------------------------------------
+
+  bit          strict            = 0;
+  bit          allow_partial     = 0;
+  bit          allow_unmatched   = 0;
+  bit          hold_until_relock = 0;
+  bit          relock_seen_low   = 0;
+  longint      min_first_capture = 0;
+  int          expect_next       = 0;
+  logic [43:0] rx_words [11];
+  int          rx_count            = 0;
+  longint      rx_first_cycle      = 0;
+  longint      last_dec_last_cycle = 0;
+
+  int          delivered                = 0;
+  int          delivered_words          = 0;
+  int          corrected_bits           = 0;
+  int          failed_codewords         = 0;
+  int          miscorrections           = 0;
+  int          heavy_failed             = 0;
+  int          four_bit_failed          = 0;
+  int          reference_checked        = 0;
+  int          truncated_failed         = 0;
+  int          partial_codewords        = 0;
+  int          unmatched_codewords      = 0;
+  int          unmatched_since_lock     = 0;
+  int          latency_max              = 0;
+  int          latency_first_max        = 0;
+  int          lock_losses              = 0;
+  int          consecutive_fails        = 0;
+  int          first_match_after_relock = -1;
+  int          last_marker_delivered    = -1;
+
+  // Expected lock losses
+  bit          loss_expected         = 0;
+  longint      loss_deadline         = 0;
+  bit          slip_expected         = 0;
+  int          slip_unmatched_target = 0;
+  bit          quiet                 = 0;
+  bit          in_reset              = 0;
+  bit          disabled              = 0;
+
+  function automatic int effective(logic [4:0] threshold);
+    return (threshold == 0) ? 1 : int'(threshold);
+  endfunction
+
+  function automatic void resync(bit partial, bit unmatched, longint first_after);
+    strict            = 1'b0;
+    allow_partial     = partial;
+    allow_unmatched   = unmatched;
+    hold_until_relock = 1'b1;
+    relock_seen_low   = 1'b0;
+    min_first_capture = first_after;
+    consecutive_fails = 0;
+    unmatched_since_lock = 0;
+    first_match_after_relock = -1;
+  endfunction
+
+  function automatic bit words_equal(int k, bit raw);
+    for (int n = 0; n < 11; n++)
+      if (rx_words[n] !== (raw ? tx_raw[k][n] : tx_true[k][n]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int distance_to_raw(int k);
+    int total;
+    total = 0;
+    for (int n = 0; n < 11; n++)
+      total = total + $countones(rx_words[n] ^ tx_raw[k][n]);
+    return total;
+  endfunction
+
+  // A failed codeword may carry up to two bits that the Chien search inverted
+  // before the failure was known
+  function automatic bit near_raw(int k);
+    return distance_to_raw(k) <= 2;
+  endfunction
+
+  task automatic report_mismatch(int k, bit fail_flag, logic [1:0] count);
+    for (int j = 0; j < cw_generated; j++)
+      if (words_equal(j, 1'b0) || words_equal(j, 1'b1))
+        $display("  the payload is that of codeword %0d", j);
+    for (int n = 0; n < 11; n++)
+      $display("  word %0d got %h true %h received %h", n, rx_words[n], tx_true[k][n], tx_raw[k][n]);
+    fail($sformatf("codeword %0d (%0d errors) payload mismatch, dec_fail %0b stat_corrected %0d",
+                   k, tx_errors[k], fail_flag, count));
+  endtask
+
+  // Outcome of a codeword identified as transmitted codeword k
+  task automatic check_outcome(int k, bit fail_flag, logic [1:0] count);
+    int errors;
+    int latency;
+    errors = tx_errors[k];
+
+    if (tx_truncated[k]) begin
+      if (!fail_flag || count != 0)
+        fail($sformatf("codeword %0d with its last word missing: dec_fail %0b stat_corrected %0d",
+                       k, fail_flag, count));
+      tx_raw[k][10][43:40] = 4'b0000;
+      if (!near_raw(k))
+        report_mismatch(k, fail_flag, count);
+      truncated_failed = truncated_failed + 1;
+    end else if (tx_reference[k]) begin
+      if (fail_flag != tx_reference_fail[k] || count != tx_reference_count[k])
+        fail($sformatf("reference codeword %0d (%0d errors): dec_fail %0b stat_corrected %0d, model gives %0b and %0d",
+                       k, errors, fail_flag, count, tx_reference_fail[k], tx_reference_count[k]));
+      if (tx_reference_fail[k] ? !near_raw(k) : !words_equal(k, 1'b0))
+        report_mismatch(k, fail_flag, count);
+      reference_checked = reference_checked + 1;
+    end else if (errors <= 3) begin
+      if (fail_flag)
+        fail($sformatf("codeword %0d with %0d errors reported failed", k, errors));
+      if (count != errors)
+        fail($sformatf("codeword %0d with %0d errors: stat_corrected %0d", k, errors, count));
+      if (!words_equal(k, 1'b0))
+        report_mismatch(k, fail_flag, count);
+      corrected_bits = corrected_bits + errors;
+    end else if (errors == 4) begin
+      if (!fail_flag)
+        fail($sformatf("codeword %0d with a four-bit error not failed (stat_corrected %0d)", k, count));
+      if (count != 0)
+        fail($sformatf("failed codeword %0d: stat_corrected %0d, expected 0", k, count));
+      if (!near_raw(k))
+        report_mismatch(k, fail_flag, count);
+      four_bit_failed = four_bit_failed + 1;
+    end else begin
+      if (fail_flag) begin
+        if (count != 0)
+          fail($sformatf("failed codeword %0d: stat_corrected %0d, expected 0", k, count));
+        if (!near_raw(k))
+          report_mismatch(k, fail_flag, count);
+        heavy_failed = heavy_failed + 1;
+      end else begin
+        if (words_equal(k, 1'b0))
+          fail($sformatf("codeword %0d with %0d errors decoded to the sent payload", k, errors));
+        if (distance_to_raw(k) > count)
+          fail($sformatf("codeword %0d: %0d payload bits changed, stat_corrected %0d",
+                         k, distance_to_raw(k), count));
+        miscorrections = miscorrections + 1;
+      end
+    end
+
+    if (fail_flag)
+      failed_codewords = failed_codewords + 1;
+    if (tx_marker[k])
+      last_marker_delivered = k;
+
+    // Latency
+    if (!tx_disturbed[k] && tx_last_capture[k] >= 0) begin
+      latency = int'(rx_first_cycle - tx_last_capture[k]);
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("codeword %0d: first dec_valid %0d cycles after its last PHY word, bound %0d",
+                       k, latency, LATENCY_BOUND));
+      latency = int'(rx_first_cycle - tx_first_capture[k]);
+      if (latency > latency_first_max)
+        latency_first_max = latency;
+    end
+
+    // Failed codewords in a row
+    if (fail_flag)
+      consecutive_fails = consecutive_fails + 1;
+    else
+      consecutive_fails = 0;
+    if (strict && consecutive_fails == effective(ctl_loss_threshold)) begin
+      loss_expected = 1'b1;
+      loss_deadline = core_cycle + LOSS_WINDOW;
+    end
+  endtask
+
+  task automatic judge_codeword(bit fail_flag, logic [1:0] count);
+    int found;
+    int k;
+
+    delivered       = delivered + 1;
+    delivered_words = delivered_words + 11;
+
+    if (strict) begin
+      k = expect_next;
+      if (k >= cw_generated)
+        fail("codeword delivered ahead of the transmitter");
+      check_outcome(k, fail_flag, count);
+      expect_next = k + 1;
+      return;
+    end
+
+    found = -1;
+    for (k = expect_next; k < cw_generated && found < 0; k++) begin
+      if (tx_first_capture[k] > min_first_capture) begin
+        if (fail_flag ? near_raw(k) : words_equal(k, 1'b0))
+          found = k;
+      end
+    end
+
+    if (found < 0) begin
+      if (fail_flag && allow_partial) begin
+        $display("core cycle %0d: failed codeword that matches nothing sent (partial)", core_cycle);
+        partial_codewords    = partial_codewords + 1;
+        unmatched_since_lock = unmatched_since_lock + 1;
+      end else if (!fail_flag && allow_unmatched) begin
+        unmatched_codewords  = unmatched_codewords + 1;
+        unmatched_since_lock = unmatched_since_lock + 1;
+        if (unmatched_since_lock > 200)
+          fail("more than 200 correctable codewords that match nothing, without loss of lock");
+      end else begin
+        for (int n = 0; n < 11; n++)
+          $display("  word %0d got %h", n, rx_words[n]);
+        fail($sformatf("delivered codeword (dec_fail %0b) matches no codeword sent since %0d",
+                       fail_flag, expect_next));
+      end
+      return;
+    end
+
+    // A partial codeword whose remaining bits happen to match
+    if (fail_flag && tx_errors[found] <= 3 && allow_partial) begin
+      partial_codewords = partial_codewords + 1;
+      expect_next       = found + 1;
+      return;
+    end
+
+    if (found != expect_next || hold_until_relock)
+      $display("core cycle %0d: data resumes at codeword %0d", core_cycle, found);
+    check_outcome(found, fail_flag, count);
+    expect_next = found + 1;
+    if (!hold_until_relock && !disabled) begin
+      strict = 1'b1;
+      if (first_match_after_relock < 0)
+        first_match_after_relock = found;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Output monitor
+  // ---------------------------------------------------------------------------
+
+  logic        locked_previous = 0;
+  longint      lock_lost_cycle = 0;
+  longint      fall_deadline   = 0;
+
+  always @(negedge core_clk) begin : monitor
+    if (!finished && core_period_fs > 0) begin
+
+      // Payload words
+      if (dec_valid === 1'b1) begin
+        if (quiet)
+          fail("dec_valid during reset or before relock");
+        if (rx_count == 0)
+          rx_first_cycle = core_cycle;
+        rx_words[rx_count] = dec_data;
+        rx_count           = rx_count + 1;
+        if (dec_last === 1'b1) begin
+          if (rx_count != 11)
+            fail($sformatf("dec_last on payload word %0d of a codeword", rx_count));
+          if ($isunknown({dec_fail, stat_corrected}))
+            fail("dec_fail or stat_corrected unknown with dec_last");
+          rx_count            = 0;
+          last_dec_last_cycle = core_cycle;
+          judge_codeword(dec_fail, stat_corrected);
+        end else if (rx_count == 11) begin
+          fail("11 payload words without dec_last");
+        end else if (dec_fail !== 1'b0) begin
+          fail("dec_fail high on a payload word other than the last");
+        end
+      end else if (dec_valid !== 1'b0 && core_rst_n === 1'b1 && !in_reset) begin
+        fail("dec_valid unknown");
+      end
+
+      // Lock loss events
+      if (stat_lock_lost === 1'b1 && lock_lost_cycle == core_cycle - 1)
+        fail("stat_lock_lost high for more than one cycle");
+      if (stat_lock_lost === 1'b1) begin
+        $display("core cycle %0d: stat_lock_lost", core_cycle);
+        lock_losses     = lock_losses + 1;
+        lock_lost_cycle = core_cycle;
+        if (loss_expected) begin
+          loss_expected = 1'b0;
+          resync(1'b1, 1'b1, -1);
+        end else if (slip_expected) begin
+          if (unmatched_since_lock != slip_unmatched_target)
+            fail($sformatf("marker check lost lock after %0d slipped codewords, expected %0d",
+                           unmatched_since_lock, slip_unmatched_target));
+          if (core_cycle - last_dec_last_cycle > LOSS_WINDOW)
+            fail("marker check lost lock too late after the marker codeword");
+          slip_expected = 1'b0;
+          resync(1'b1, 1'b1, -1);
+        end else if (!strict && (unmatched_since_lock > 0 || in_reset || quiet)) begin
+          resync(allow_partial, allow_unmatched, min_first_capture);
+        end else begin
+          fail($sformatf("unexpected stat_lock_lost (strict %0b, failed in a row %0d)",
+                         strict, consecutive_fails));
+        end
+      end
+      if (loss_expected && core_cycle > loss_deadline)
+        fail($sformatf("no stat_lock_lost within %0d cycles of the %0d-th failed codeword in a row",
+                       LOSS_WINDOW, consecutive_fails));
+
+      // Lock state
+      // stat_lock_lost may come shortly before or after the fall of stat_locked
+      if (strict && stat_locked !== 1'b1 && !loss_expected)
+        fail("stat_locked low while data flows without an expected loss of lock");
+      if (locked_previous === 1'b1 && stat_locked === 1'b0 && !in_reset && !quiet
+          && core_cycle - lock_lost_cycle > LOSS_WINDOW)
+        fall_deadline = core_cycle + LOSS_WINDOW;
+      if (fall_deadline > 0 && lock_lost_cycle >= fall_deadline - 2 * LOSS_WINDOW)
+        fall_deadline = 0;
+      if (fall_deadline > 0 && core_cycle > fall_deadline)
+        fail($sformatf("stat_locked fell at core cycle %0d without stat_lock_lost", fall_deadline - LOSS_WINDOW));
+      if (stat_locked === 1'b0)
+        relock_seen_low = 1'b1;
+      if (stat_locked === 1'b1 && hold_until_relock && relock_seen_low && !in_reset) begin
+        hold_until_relock    = 1'b0;
+        quiet                = 1'b0;
+        unmatched_since_lock = 0;
+      end
+      if (stat_locked === 1'b1 && in_reset && quiet)
+        fail("stat_locked high during reset");
+      if (stat_locked !== locked_previous && !$isunknown(stat_locked))
+        $display("core cycle %0d: stat_locked %0b, next codeword sent %0d", core_cycle, stat_locked, cw_generated);
+      locked_previous = stat_locked;
+
+      // Codewords that never come
+      if (strict && rx_count == 0 && expect_next < cw_generated && tx_last_capture[expect_next] >= 0
+          && core_cycle - tx_last_capture[expect_next] > LATENCY_BOUND + 8)
+        fail($sformatf("codeword %0d not delivered %0d cycles after its last PHY word",
+                       expect_next, LATENCY_BOUND + 8));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test steps
+  // ---------------------------------------------------------------------------
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic set_ctl(logic enable, int lock_threshold, int loss_threshold);
+    @(negedge core_clk);
+    ctl_enable         = enable;
+    ctl_lock_threshold = 5'(lock_threshold);
+    ctl_loss_threshold = 5'(loss_threshold);
+  endtask
+
+  task automatic wait_strict(string what);
+    longint start;
+    start = core_cycle;
+    while (!strict) begin
+      cycles(1);
+      if (core_cycle - start > HUNT_TIMEOUT)
+        fail($sformatf("%s: no lock with matching data within %0d cycles", what, HUNT_TIMEOUT));
+    end
+  endtask
+
+  task automatic wait_codewords(int count);
+    int target;
+    longint start;
+    target = delivered + count;
+    start  = core_cycle;
+    while (delivered < target) begin
+      cycles(1);
+      if (core_cycle - start > 40 * count + 2000)
+        fail($sformatf("waiting for %0d codewords: only %0d came", count, delivered - target + count));
+    end
+  endtask
+
+  task automatic drain();
+    cycles(DRAIN_CYCLES);
+  endtask
+
+  // Reset of one or both domains at the minimum length
+  task automatic pulse_reset(bit phy, bit core, longint length_ps);
+    resync(1'b1, 1'b1, 64'h7fff_ffff_ffff_ffff);
+    in_reset = 1'b1;
+    if (phy)
+      phy_rst_n = 1'b0;
+    if (core)
+      core_rst_n = 1'b0;
+    fork
+      begin
+        cycles(10);
+        quiet    = 1'b1;
+        rx_count = 0;
+        if (stat_locked !== 1'b0)
+          fail("stat_locked still high 10 cycles after reset assertion");
+      end
+    join_none
+    #(length_ps);
+    phy_rst_n         = 1'b1;
+    core_rst_n        = 1'b1;
+    in_reset          = 1'b0;
+    min_first_capture = core_cycle;
+    quiet             = 1'b1;
+    loss_expected     = 1'b0;
+  endtask
+
+  // One-bit slip of the stream, detected at the next marker; returns the
+  // number of codewords from the first whole codeword after the pause to the
+  // first codeword delivered after relock
+  task automatic slip_and_relock(output int distance);
+    int     insert;
+    longint marker_word;
+    int     marker_codeword;
+
+    // Marker phase is set by a marker delivered after lock
+    while (last_marker_delivered < first_match_after_relock || first_match_after_relock < 0)
+      cycles(1);
+
+    insert            = cw_generated + 1;
+    marker_word       = ((longint'(insert) * 11 + MARKER_PERIOD - 1) / MARKER_PERIOD) * MARKER_PERIOD;
+    marker_codeword   = int'(marker_word / 11);
+    insert_bit_before = insert;
+    pause_codeword    = marker_codeword + 1;
+    pause_rclk_cycles = 150;
+
+    // A correctable error in the first codeword that may follow the lock
+    // separates a late start of delivery from a threshold one too high
+    forced_codeword = marker_codeword + 2 + effective(ctl_lock_threshold);
+    forced_count    = 1;
+
+    // Codewords from the slip to the marker come out shifted and correctable
+    while (expect_next < insert) begin
+      @(negedge core_clk);
+      if (!strict)
+        fail("data lost before the slip");
+    end
+    resync(1'b1, 1'b1, -1);
+    $display("core cycle %0d: bit inserted ahead of codeword %0d, marker expected in %0d",
+             core_cycle, insert, marker_codeword);
+    slip_expected         = 1'b1;
+    slip_unmatched_target = marker_codeword - insert + 1;
+
+    while (slip_expected) begin
+      cycles(1);
+      if (cw_generated > marker_codeword + 40)
+        fail("no stat_lock_lost after a one-bit slip of the stream");
+    end
+    wait_strict("relock after slip");
+    distance = first_match_after_relock - (marker_codeword + 2);
+    $display("slip: inserted ahead of codeword %0d, marker in %0d, relocked at %0d (distance %0d, lock threshold %0d)",
+             insert, marker_codeword, first_match_after_relock, distance, ctl_lock_threshold);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reference cases against the encoder and the outcome rule
+  // ---------------------------------------------------------------------------
+
+  task automatic check_reference_cases();
+    bit [483:0] message;
+    bit [511:0] received;
+    bit [511:0] difference;
+    int         base;
+    int         injected;
+    int         corrected;
+    bit         failed;
+    bit         miscorrected;
+
+    $readmemh(CASE_FILE, case_memory);
+    if ($isunknown(case_memory[0]) || case_memory[0] == 0)
+      fail({"reference cases not readable from ", CASE_FILE});
+    case_count = int'(case_memory[0]);
+    for (int number = 0; number < case_count; number++) begin
+      base = 1 + CASE_WORDS * number;
+      if ($isunknown(case_memory[base + 27]))
+        fail($sformatf("reference case %0d incomplete", number));
+      for (int w = 0; w < 16; w++)
+        received[32 * w +: 32] = case_memory[base + w][31:0];
+      for (int n = 0; n < 11; n++)
+        for (int b = 0; b < 44; b++)
+          message[44 * n + b] = case_memory[base + 16 + n][b];
+      failed       = case_memory[base + 27][0];
+      corrected    = int'(case_memory[base + 27][5:4]);
+      injected     = int'(case_memory[base + 27][11:8]);
+      miscorrected = case_memory[base + 27][13];
+      difference   = bch_encode(message) ^ received;
+      if (injected <= 3 && (failed || corrected != injected || $countones(difference) != injected))
+        fail($sformatf("reference case %0d: %0d errors not corrected as the encoder predicts", number, injected));
+      if (injected == 4 && !failed)
+        fail($sformatf("reference case %0d: four-bit error not failed", number));
+      if (failed && difference[483:0] != 0)
+        fail($sformatf("reference case %0d: failed payload differs from the received one", number));
+      if (!failed && !miscorrected && $countones(difference) != corrected)
+        fail($sformatf("reference case %0d: corrected count against the encoder", number));
+    end
+    $display("reference cases: %0d agree with the encoder", case_count);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    default_errors_min = 0;
+    default_errors_max = 3;
+    gaps_enabled       = 1'b1;
+    wait_codewords(1200);
+    if (partial_codewords != 0 || unmatched_codewords != 0)
+      fail("workload: codewords skipped or unmatched");
+  endtask
+
+  task automatic test_errors();
+    // Single errors at every position
+    for (int position = 0; position < 512; position++) begin
+      planned_errors.push_back(1);
+      planned_position.push_back(position);
+    end
+
+    // Two and three errors with one at an edge position, then at random
+    for (int i = 0; i < 120; i++) begin
+      int edges [6] = '{0, 483, 484, 510, 511, 255};
+      planned_errors.push_back(2 + i % 2);
+      planned_position.push_back((i < 60) ? edges[i % 6] : -1);
+    end
+
+    // Four-bit errors must fail, heavier ones fail or miscorrect
+    for (int i = 0; i < 200; i++) begin
+      planned_errors.push_back(4);
+      planned_position.push_back((i % 5 == 0) ? 511 : -1);
+      planned_errors.push_back(0);
+      planned_position.push_back(-1);
+    end
+    for (int i = 0; i < 120; i++) begin
+      planned_errors.push_back((i % 2 == 0) ? $urandom_range(8, 5) : $urandom_range(40, 9));
+      planned_position.push_back(-1);
+      planned_errors.push_back($urandom_range(3, 0));
+      planned_position.push_back(-1);
+    end
+    while (planned_errors.size() > 0)
+      cycles(100);
+
+    // Model's own cases, miscorrections included
+    for (int number = 0; number < case_count; number++)
+      reference_queue.push_back(number);
+    while (reference_queue.size() > 0)
+      cycles(100);
+    wait_codewords(4);
+    if (reference_checked != case_count)
+      fail($sformatf("%0d of %0d reference cases checked", reference_checked, case_count));
+    if (four_bit_failed < 200)
+      fail($sformatf("only %0d four-bit codewords checked", four_bit_failed));
+  endtask
+
+  task automatic test_sync();
+    int losses;
+
+    // Every codeword correctable but with errors
+    default_errors_min = 1;
+    default_errors_max = 3;
+    wait_codewords(300);
+    default_errors_min = 0;
+    default_errors_max = 0;
+    wait_codewords(3);
+
+    // One short of the loss threshold, then exactly at it
+    for (int threshold = 8; threshold >= 0; threshold = (threshold == 8) ? 3 : -1) begin
+      set_ctl(1'b1, 8, threshold);
+      cycles(20);
+      for (int i = 0; i < effective(5'(threshold)) - 1; i++) begin
+        planned_errors.push_back(4);
+        planned_position.push_back(-1);
+      end
+      planned_errors.push_back(0);
+      planned_position.push_back(-1);
+      for (int i = 0; i < effective(5'(threshold)); i++) begin
+        planned_errors.push_back(4);
+        planned_position.push_back(-1);
+      end
+      losses = lock_losses;
+      while (lock_losses == losses) begin
+        cycles(1);
+        if (planned_errors.size() == 0 && cw_generated > expect_next + 8 && strict)
+          fail($sformatf("no loss of lock at loss threshold %0d", threshold));
+      end
+      if (consecutive_fails != 0)
+        fail("lock monitor state not cleared");
+      wait_strict("relock after loss threshold");
+      wait_codewords(20);
+    end
+
+    // Threshold 0 is taken as 1
+    set_ctl(1'b1, 8, 0);
+    cycles(20);
+    losses = lock_losses;
+    planned_errors.push_back(4);
+    planned_position.push_back(-1);
+    while (lock_losses == losses) begin
+      cycles(1);
+      if (planned_errors.size() == 0 && cw_generated > expect_next + 8 && strict)
+        fail("no loss of lock at loss threshold 0");
+    end
+    wait_strict("relock after loss threshold 0");
+    wait_codewords(20);
+  endtask
+
+  task automatic test_slip();
+    int distance_8;
+    int distance_7;
+    int distance_1;
+    int distance_5;
+
+    // The codeword after the eighth good one should be the first delivered;
+    // one later is taken as a start of delivery at the next codeword boundary
+    slip_and_relock(distance_8);
+    if (distance_8 != 8 && distance_8 != 9)
+      fail($sformatf("relock after slip took %0d codewords at lock threshold 8", distance_8));
+    if (distance_8 == 9)
+      $display("note: delivery starts one codeword after the lock threshold is reached");
+
+    // Change 8 -> 7 in mid-traffic; the old or new value only
+    wait_codewords($urandom_range(30, 5));
+    set_ctl(1'b1, 7, 8);
+    wait_codewords(10);
+    slip_and_relock(distance_7);
+    if (distance_7 != distance_8 - 1)
+      fail($sformatf("relock took %0d codewords at threshold 7, %0d at 8", distance_7, distance_8));
+
+    set_ctl(1'b1, 0, 8);
+    wait_codewords(10);
+    slip_and_relock(distance_1);
+    if (distance_1 != distance_8 - 7)
+      fail($sformatf("relock took %0d codewords at threshold 0, %0d at 8", distance_1, distance_8));
+
+    // Core reset in a threshold handshake, then a change in the first cycle after it
+    set_ctl(1'b1, 6, 8);
+    cycles($urandom_range(2, 0));
+    pulse_reset(1'b0, 1'b1, RESET_LENGTH_PS);
+    @(negedge core_clk);
+    ctl_lock_threshold = 5'd5;
+    wait_strict("relock after core reset");
+    slip_and_relock(distance_5);
+    if (distance_5 != distance_8 - 3)
+      fail($sformatf("relock took %0d codewords at threshold 5 set after a core reset, %0d at 8",
+                     distance_5, distance_8));
+    wait_codewords(20);
+  endtask
+
+  task automatic test_resets();
+    int cases;
+    int phase_ps;
+    cases = 0;
+
+    // Each reset alone and both together, from a random point in traffic
+    for (int kind = 0; kind < 3; kind++) begin
+      wait_codewords($urandom_range(20, 2));
+      #($urandom_range(20000, 0));
+      pulse_reset(kind != 1, kind != 0, RESET_LENGTH_PS);
+      cases++;
+      wait_strict("relock after reset");
+      wait_codewords(12);
+    end
+
+    // Reset during the hunt
+    pulse_reset(1'b1, seed % 2 == 0, RESET_LENGTH_PS);
+    cycles(3000);
+    pulse_reset(seed % 2 == 1, 1'b1, RESET_LENGTH_PS);
+    wait_strict("relock after resets during the hunt");
+
+    // Reset during a threshold handshake
+    wait_codewords(5);
+    set_ctl(1'b1, 5, 8);
+    cycles($urandom_range(3, 0));
+    pulse_reset(1'b0, 1'b1, RESET_LENGTH_PS);
+    wait_strict("relock after reset in a threshold handshake");
+    wait_codewords(12);
+
+    // Assertion swept over the crossing of a codeword's last word
+    for (int step = 0; step < 6; step++) begin
+      int k;
+      wait_codewords(3);
+      k = stamp_last;
+      while (stamp_last == k)
+        #10;
+      phase_ps = (seed * 337 + step * 1931) % 9000;
+      #(phase_ps);
+      pulse_reset(step % 2 == (seed % 2), step % 2 != (seed % 2), RESET_LENGTH_PS);
+      wait_strict("relock after swept reset");
+    end
+    wait_codewords(12);
+  endtask
+
+  task automatic test_latency();
+    default_errors_min = 0;
+    default_errors_max = 3;
+    rclk_period_fs     = ppm_period_fs(-200);
+    wait_codewords(500);
+    rclk_period_fs     = ppm_period_fs(200);
+    wait_codewords(500);
+  endtask
+
+  task automatic test_enable();
+    int lengths [7] = '{1, 3, 16, 40, 200, 700, 4500};
+    int losses;
+    losses             = lock_losses;
+    default_errors_min = 0;
+    default_errors_max = 2;
+    foreach (lengths[i]) begin
+      longint off_cycle;
+      wait_codewords($urandom_range(12, 3));
+      cycles($urandom_range(15, 0));
+      @(negedge core_clk);
+      ctl_enable = 1'b0;
+      off_cycle  = core_cycle;
+      resync(1'b0, 1'b0, -1);
+      hold_until_relock = 1'b0;
+      disabled          = 1'b1;
+      while (core_cycle < off_cycle + lengths[i]) begin
+        @(negedge core_clk);
+        if (dec_valid === 1'b1 && core_cycle > off_cycle + LATENCY_BOUND + 24)
+          fail($sformatf("dec_valid %0d cycles after ctl_enable fell", core_cycle - off_cycle));
+      end
+      ctl_enable = 1'b1;
+
+      // Codewords started while disabled may still be discarded
+      cycles(LATENCY_BOUND + 24);
+      disabled = 1'b0;
+      wait_strict("data after enable");
+      if (lock_losses != losses || stat_locked !== 1'b1)
+        fail("lock lost while the lane was disabled");
+    end
+    wait_codewords(20);
+
+    // PHY stopped ahead of a codeword's last word: that codeword fails,
+    // the rest of it is dropped and the next one follows in order
+    for (int i = 0; i < 3; i++) begin
+      default_errors_max = (i == 0) ? 0 : 2;
+      pause_at_last_word = 1'b1;
+      pause_rclk_cycles  = $urandom_range(300, 40);
+      pause_codeword     = cw_generated + 1;
+      wait_codewords(12);
+      pause_at_last_word = 1'b0;
+    end
+    if (truncated_failed != 3)
+      fail($sformatf("%0d of 3 codewords with a missing last word checked", truncated_failed));
+    if (lock_losses != losses)
+      fail("lock lost at a PHY stop");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin : watchdog
+    wait (core_period_fs > 0);
+    #(64'd400_000_000);
+    fail("watchdog: run exceeded 400 us");
+  end
+
+  initial begin : run_sequence
+    string period_text;
+    int    ppm;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%s", period_text))
+      core_period_ns = period_text.atoreal();
+    else
+      core_period_ns = 0.8889;
+    void'($urandom(seed));
+    bch_init();
+
+    // Self-check of the encoder
+    begin
+      bit [483:0] message;
+      for (int i = 0; i < 484; i++)
+        message[i] = 1'($urandom);
+      if (bch_syndromes(bch_encode(message)) != 0 || ^bch_encode(message) != 1'b0
+          || generator != 28'hd612b79)
+        fail("encoder self-check");
+    end
+    check_reference_cases();
+
+    lane_number          = seed % 8;
+    ppm                  = $urandom_range(400, 0) - 200;
+    rclk_period_fs       = ppm_period_fs(ppm);
+    default_errors_min   = 0;
+    default_errors_max   = 0;
+    insert_bit_before    = -1;
+    forced_codeword      = -1;
+    pause_codeword       = -1;
+    pause_start_bit      = -1;
+    gap_word             = -1;
+    driven_word          = -1;
+    expect_next          = 0;
+    last_marker_delivered = -1;
+    first_match_after_relock = -1;
+    scan_mode            = 1'b0;
+    scan_en              = 1'b0;
+    scan_in              = '0;
+    ctl_enable           = 1'b1;
+    ctl_lock_threshold   = (test_name == "sync" || test_name == "slip") ? 5'd8 : 5'd4;
+    ctl_loss_threshold   = 5'd8;
+    phy_valid            = 1'b0;
+    phy_data             = '0;
+    phy_rst_n            = 1'b0;
+    core_rst_n           = 1'b0;
+    in_reset             = 1'b1;
+    resync(1'b1, 1'b1, -1);
+    $display("test %s seed %0d: core %0.4f ns, rclk %0d ppm, lane %0d",
+             test_name, seed, core_period_ns, ppm, lane_number);
+    core_period_fs = longint'(core_period_ns * 1.0e6);
+
+    // Stream starts at a random bit alignment
+    push_bits(512'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                    $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom}),
+              $urandom_range(511, 0));
+    stream_started = 1'b1;
+
+    #($urandom_range(30000, 25000));
+    phy_rst_n  = 1'b1;
+    #($urandom_range(3000, 0));
+    core_rst_n = 1'b1;
+    in_reset   = 1'b0;
+    quiet      = 1'b1;
+
+    wait_strict("first lock");
+    wait_codewords(5);
+
+    case (test_name)
+      "workload": test_workload();
+      "errors":   test_errors();
+      "sync":     test_sync();
+      "slip":     test_slip();
+      "resets":   test_resets();
+      "latency":  test_latency();
+      "enable":   test_enable();
+      default:    fail({"unknown test ", test_name});
+    endcase
+    drain();
+
+    $display("codewords %0d, payload words %0d, corrected bits %0d, failed %0d (four-bit %0d, heavy %0d)",
+             delivered, delivered_words, corrected_bits, failed_codewords, four_bit_failed, heavy_failed);
+    $display("miscorrections %0d, partial %0d, unmatched %0d, lock losses %0d, reference cases %0d, truncated %0d",
+             miscorrections, partial_codewords, unmatched_codewords, lock_losses, reference_checked,
+             truncated_failed);
+    $display("latency from the first PHY word up to %0d cycles", latency_first_max);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (test_name == "workload")
+      $display("FIGURE cycles %0d", core_cycle);
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
