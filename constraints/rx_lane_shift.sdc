@@ -30,9 +30,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Drivers, loads and derates
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# Clock ports are driven by a branch buffer of the top's tree
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk rclk scan_clk}]
+# The top's views are written without drivers, since write_timing_model adds the driver's delay to every arc
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  # Clock ports are driven by a branch buffer of the top's tree
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk rclk scan_clk}]
+}
 set_load 4.0 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

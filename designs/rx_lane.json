@@ -37,7 +37,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=errors +seed=2",
-      "+test=sync +seed=3",
+      "+test=sync +seed=3 +random_hunt",
       "+test=slip +seed=4",
       "+test=resets +seed=5",
       "+test=resets +seed=6",

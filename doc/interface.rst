@@ -353,8 +353,10 @@ Case                                       Outcome
 AXI read and write presented together      the write is done first; a read of the same register
                                            returns the new value
 AW before W, W before AW, or both          all are accepted; the write is done when both have come
-Counter read in the cycle of an increment  the read returns the value before the increment; the
-                                           increment is kept and shows on the next read
+Counter read in the cycle of an increment  the read returns each counter as it stood one core
+                                           period after the cfg_clk edge that accepts the read
+                                           address; a later increment is kept and shows on the
+                                           next read
 W1C write and a new event on one bit       the bit stays set
 Lane-enable write mid-block                takes effect at the next block boundary
 Lane rejoining at its marker               joins when its marker is at the head and the next read
@@ -370,7 +372,10 @@ out_ready low past the allowance           the next block is dropped whole and c
 Each reset is asserted asynchronously and released through a two-stage reset
 synchronizer in its own clock. The minimum assertion length of each reset, alone
 or together with others, is 20 ns. No port accepts a transfer while the logic
-behind it is in reset. The outcome of each reset alone is given below.
+behind it is in reset. The register port's ready outputs are registers, so a
+transfer completed at the first cfg_clk edge after ``core_rst_n`` falls is
+answered OKAY and has no effect. The outcome of each reset alone is given
+below.
 
 =============  ===========================================================
 Reset          Outcome

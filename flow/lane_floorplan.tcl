@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline and projected utilization
 # ---------------------------------------------------------------------------
 
 proc master_area {master} {
@@ -43,20 +43,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Scan flops replace the plain ones after this stage, so their extra area is counted now
-set core_area [expr {($cell_area + $scan_growth) * $area_growth / $utilization}]
-
-set site_master [[[ord::get_db] findMaster $tap_cell] getSite]
-set row_height  [expr {[$site_master getHeight] / double($dbu)}]
-set site_width  [expr {[$site_master getWidth] / double($dbu)}]
-
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+# The outline is fixed by the top's floorplan, so the synthesized area is only held against it.
+# Scan flops replace the plain ones after this stage, so their extra area is counted now.
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set projected  [expr {($cell_area + $scan_growth) * $area_growth / ($core_width * $core_height)}]
 
 utl::report [format "cell area %.1f um2, %d flops, scan growth %.1f um2" $cell_area $flops $scan_growth]
 utl::report [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+utl::report [format "utilization at freeze %.1f%%" [expr {100 * $projected}]]
+if {abs($projected - $utilization) > $utilization_window} {
+  utl::warn FLW 11 [format "utilization at freeze %.1f%% is off the planned %.0f%%" \
+    [expr {100 * $projected}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan \
   -site      $site \

@@ -13,20 +13,23 @@ set stage_corners {
   global_place  SS
   detail_place  SS
   report        SS
+  abstract      SS
 }
 
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Standard-cell area over core area at freeze
-set utilization   0.58
+# Standard-cell area over core area at freeze, and the drift allowed before the outline is redone
+set utilization         0.58
+set utilization_window  0.03
 
 # Expected growth from the synthesized netlist to freeze (repair, tree, hold buffers)
 set area_growth   1.15
 
-# Width over height of the planned 114 x 54 um lane
-set aspect_ratio  [expr {114.0 / 54.0}]
+# Core outline of 1990 sites by 178 rows, sized for the top's floorplan at 58%
+set core_width    107.460
+set core_height   48.060
 
 # Band between core and die edge that holds the pins and no cells
 set core_margin   1.08

@@ -25,6 +25,11 @@ foreach corner $corners {
   foreach lib [liberty_files $corner] {
     read_liberty -corner [string tolower $corner] $lib
   }
+  if {[info exists macro_liberty]} {
+    foreach lib [dict get $macro_liberty $corner] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -49,14 +54,52 @@ proc read_constraints {sdc} {
   }
 }
 
-# An endpoint without a timing check stops the stage
+# An endpoint without a timing check stops the stage. OpenSTA also lists endpoints that only unclocked
+# inputs reach, such as a hardened block's reset pins, even where a set_max_delay bounds them: an endpoint
+# that has a timed path is kept. Endpoints named in the level's settings as unconstrained_allowed pass
+# with their reason printed.
 proc check_constraints {} {
   utl::redirectStringBegin
-  check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set messages [utl::redirectStringEnd]
-  puts -nonewline $messages
-  if {[string trim $messages] ne ""} {
-    utl::error FLW 2 "check_setup found unconstrained or unclocked logic"
+  set faults {}
+  set listing 0
+  foreach line [split $messages "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {unconstrained endpoints} $line]} {
+      set listing 1
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      set pins [get_pins -quiet $name]
+      if {[llength $pins] == 0} {
+        set pins [get_ports -quiet $name]
+      }
+      if {[llength [find_timing_paths -to $pins -path_delay max]] > 0} continue
+      set excused 0
+      if {[info exists ::unconstrained_allowed]} {
+        foreach {pattern reason} $::unconstrained_allowed {
+          if {[string match $pattern $name]} {
+            set excused 1
+          }
+        }
+      }
+      if {!$excused} {
+        lappend faults "unconstrained endpoint $name"
+      }
+      continue
+    }
+    set listing 0
+    lappend faults $line
+  }
+  if {[info exists ::unconstrained_allowed]} {
+    foreach {pattern reason} $::unconstrained_allowed {
+      puts "allowed without timing: $pattern ($reason)"
+    }
+  }
+  if {[llength $faults] > 0} {
+    puts [join [lrange $faults 0 19] "\n"]
+    utl::error FLW 2 "check_setup found [llength $faults] unconstrained or unclocked items"
   }
 }
 

@@ -122,3 +122,16 @@ foreach lib [concat $ss_libs $macro_libs] {
 tee -o $reports/synth_stat.rpt stat {*}$stat_args
 
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
+
+# Hardened instances keep the parameters of their RTL, which their abstract does not have
+if {[llength $hardened] > 0} {
+  set handle [open $out_dir/synth.v]
+  set netlist [read $handle]
+  close $handle
+  foreach module $hardened {
+    regsub -all "(\n *$module) #\\(\n(?: *\\.\\w+\\(\[^()\n\]*\\),?\n)* *\\)" $netlist {\1} netlist
+  }
+  set handle [open $out_dir/synth.v w]
+  puts -nonewline $handle $netlist
+  close $handle
+}

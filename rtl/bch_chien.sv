@@ -51,7 +51,6 @@ module bch_chien
   logic                   load;
 
   assign advance    = !mask_valid || mask_accept;
-  assign last_group = (group == GROUP_BITS'(GROUPS - 1));
   assign load       = (locator_valid || locator_pending) && advance && (!searching || last_group);
 
   always_ff @(posedge clk) begin
@@ -65,15 +64,25 @@ module bch_chien
   end
 
   always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(locator_valid && locator_pending))
+        else $error("error locator overwritten before the search took it");
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      searching <= 1'b0;
-      group     <= '0;
+      searching  <= 1'b0;
+      group      <= '0;
+      last_group <= 1'b0;
     end else if (load) begin
-      searching <= 1'b1;
-      group     <= '0;
+      searching  <= 1'b1;
+      group      <= '0;
+      last_group <= 1'b0;
     end else if (searching && advance) begin
-      searching <= !last_group;
-      group     <= group + 1'b1;
+      searching  <= !last_group;
+      group      <= group + 1'b1;
+      last_group <= (group == GROUP_BITS'(GROUPS - 2));
     end
   end
 
@@ -173,12 +182,16 @@ module bch_chien
   // A non-zero locator of degree d has at most d roots, so a count modulo 4
   // is exact.
   function automatic logic [1:0] count_ones(input logic [CHIEN_WIDTH-1:0] bits);
-    logic [1:0] total;
-    total = '0;
+    logic [1:0] partial [CHIEN_WIDTH];
     for (int i = 0; i < CHIEN_WIDTH; i++) begin
-      total = total + 2'(bits[i]);
+      partial[i] = 2'(bits[i]);
     end
-    return total;
+    for (int span = 1; span < CHIEN_WIDTH; span = span * 2) begin
+      for (int i = 0; i < CHIEN_WIDTH; i = i + 2 * span) begin
+        partial[i] = partial[i] + partial[i + span];
+      end
+    end
+    return partial[0];
   endfunction
 
   logic [1:0] group_count;

@@ -5,7 +5,7 @@
 module bch_decoder
   import gf9_pkg::*;
 #(
-  parameter int CHIEN_WIDTH = 32
+  parameter int CHIEN_WIDTH = 64
 ) (
   input  logic         clk,
   input  logic         reset,

@@ -56,11 +56,12 @@ module counters (
   // Counters in byte segments
   // ---------------------------------------------------------------------------
 
-  // Carries between bytes come from registered flags, so no carry chain is
-  // longer than a byte. low_near holds bits [7:3] all ones from the cycle
-  // before: with at most 3 added a cycle, the low byte can only wrap from 253
-  // or more, which it can only reach from 248 or more. byte1_ones and
-  // byte2_ones are updated together with their bytes.
+  // Carries between bytes come from flags registered one cycle earlier, so
+  // no carry chain is longer than a byte. With at most 3 added a cycle, the
+  // low byte wraps only from 253 or more, which it reaches only from 248 or
+  // more (low_near). Carries into bytes 1 and 2 are at least 85 cycles apart,
+  // so their all-ones flags are never stale when used. The flags need no
+  // reset for the same reason.
   logic [31:0] count        [COUNTERS];
   logic        low_near     [COUNTERS];
   logic        byte1_ones   [COUNTERS];
@@ -81,19 +82,17 @@ module counters (
 
   always_ff @(posedge core_clk) begin
     for (int index = 0; index < COUNTERS; index++) begin
+      low_near[index]   <= &count[index][7:3];
+      byte1_ones[index] <= &count[index][15:8];
+      byte2_ones[index] <= &count[index][23:16];
+
       if (core_reset) begin
-        count[index]      <= 32'd0;
-        low_near[index]   <= 1'b0;
-        byte1_ones[index] <= 1'b0;
-        byte2_ones[index] <= 1'b0;
+        count[index] <= 32'd0;
       end else begin
         count[index][7:0]   <= count[index][7:0] + {6'd0, amount_q[index]};
         count[index][15:8]  <= count[index][15:8] + {7'd0, carry_byte1[index]};
         count[index][23:16] <= count[index][23:16] + {7'd0, carry_byte2[index]};
         count[index][31:24] <= count[index][31:24] + {7'd0, carry_byte3[index]};
-        low_near[index]     <= &count[index][7:3];
-        byte1_ones[index]   <= carry_byte1[index] ? (count[index][15:8] == 8'hFE) : (&count[index][15:8]);
-        byte2_ones[index]   <= carry_byte2[index] ? (count[index][23:16] == 8'hFE) : (&count[index][23:16]);
       end
     end
   end

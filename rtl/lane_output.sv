@@ -94,8 +94,8 @@ module lane_output #(
       hold_units <= next_units;
       room       <= (next_units <= FILL_BITS'(WORD_UNITS));
       full       <= (next_units >= FILL_BITS'(WORD_UNITS));
-      near_group <= (next_units >= FILL_BITS'(WORD_UNITS - GROUP_UNITS));
-      near_last  <= (next_units >= FILL_BITS'(WORD_UNITS - LAST_UNITS));
+      near_group <= (int'(next_units) + GROUP_UNITS >= WORD_UNITS);
+      near_last  <= (int'(next_units) + LAST_UNITS >= WORD_UNITS);
     end
   end
 

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module rx_lane #(
-  parameter int CHIEN_WIDTH = 32
+  parameter int CHIEN_WIDTH = 64
 ) (
   input  logic        rclk,
   input  logic        phy_rst_n,

@@ -117,4 +117,42 @@ package bch_encode_pkg;
     return {s5[8:0], s3[8:0], s1[8:0]};
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Five errors in c[0..510] with S1 = S3 = 0 and S5 non-zero
+  // ---------------------------------------------------------------------------
+
+  // Four random positions fix S1 and S3; a fifth position alpha^e = S1 also
+  // needs alpha^(3e) = S3, which one draw in about 511 meets
+  function automatic bit [511:0] bch_blind_pattern();
+    bit [511:0] pattern;
+    int         position [4];
+    int         s1;
+    int         s3;
+    int         power;
+    int         fifth;
+
+    forever begin
+      pattern = '0;
+      s1      = 0;
+      s3      = 0;
+      for (int n = 0; n < 4; n++) begin
+        do
+          position[n] = $urandom_range(FIELD_ORDER - 1, 0);
+        while (pattern[position[n]]);
+        pattern[position[n]] = 1'b1;
+        power = FIELD_ORDER - 1 - position[n];
+        s1    = s1 ^ gf_exp[power];
+        s3    = s3 ^ gf_exp[(3 * power) % FIELD_ORDER];
+      end
+      if (s1 == 0)
+        continue;
+      power = gf_log[s1];
+      fifth = FIELD_ORDER - 1 - power;
+      if (pattern[fifth] || gf_exp[(3 * power) % FIELD_ORDER] != s3)
+        continue;
+      pattern[fifth] = 1'b1;
+      return pattern;
+    end
+  endfunction
+
 endpackage

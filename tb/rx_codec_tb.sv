@@ -7,7 +7,7 @@ module rx_codec_tb;
   import codec_tb_pkg::*;
   import codec_encode_pkg::*;
 
-  timeunit 1ns;
+  timeunit 1ps;
   timeprecision 1ps;
 
   // ===========================================================================
@@ -220,7 +220,7 @@ module rx_codec_tb;
   // Reporting
   // ===========================================================================
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    return longint'($realtime);
   endfunction
 
   function automatic void fail(input string message);
@@ -251,37 +251,46 @@ module rx_codec_tb;
 
     now = now_ps();
     if (target > now)
-      #((target - now) * 1ps);
+      #(target - now);
   endtask
 
   task automatic wait_ns(input longint delay);
-    #(delay * 1ns);
+    #(delay * 1000);
   endtask
 
   // ===========================================================================
   // Clocks
   // ===========================================================================
-  event core_pre;
-  event cfg_pre;
+  longint core_next_rise_ps = 0;
+  longint cfg_next_rise_ps  = 0;
+
+  function automatic longint core_rise_ps(input longint k);
+    return longint'(2000.0 + k * core_period_ps);
+  endfunction
 
   // core_clk from +period_ns; cfg_clk rises on every second core_clk rising edge
   initial begin : core_clock
-    real base;
-
     wait (setup_done);
-    base = 2000.0;
     for (longint k = 0; ; k++) begin
-      wait_until_ps(longint'(base + k * core_period_ps));
+      wait_until_ps(core_rise_ps(k));
+      core_next_rise_ps = core_rise_ps(k + 1);
+      if (k % 2 == 0)
+        cfg_next_rise_ps = core_rise_ps(k + 2);
       core_clk = 1'b1;
       cfg_clk  = (k % 2 == 0);
-      wait_until_ps(longint'(base + k * core_period_ps + core_period_ps / 2.0));
+      wait_until_ps(longint'(2000.0 + k * core_period_ps + core_period_ps / 2.0));
       core_clk = 1'b0;
-      wait_until_ps(longint'(base + (k + 1) * core_period_ps) - 100);
-      -> core_pre;
-      if ((k + 1) % 2 == 0)
-        -> cfg_pre;
     end
   end
+
+  // Sample points 100 ps ahead of the next rising edge; drive points 100 ps after it
+  task automatic to_core_sample();
+    wait_until_ps(core_next_rise_ps - 100);
+  endtask
+
+  task automatic to_cfg_sample();
+    wait_until_ps(cfg_next_rise_ps - 100);
+  endtask
 
   // Recovered clocks, each with its own phase and a slow frequency wander
   for (genvar lane = 0; lane < LANES; lane++) begin : recovered_clock
@@ -430,7 +439,7 @@ module rx_codec_tb;
 
       phy_next(lane, word, valid);
       delay_ps = 550 + random_below(lane_random[lane], 101);
-      #(delay_ps * 1ps);
+      #(delay_ps);
       phy_data[lane]  = word;
       phy_valid[lane] = valid;
     end
@@ -700,7 +709,10 @@ module rx_codec_tb;
   endfunction
 
   // Rows are taken at the edge that follows this sample point
-  always @(core_pre) begin
+  always begin
+    wait (setup_done);
+    @(posedge core_clk);
+    to_core_sample();
     if (!core_rst_n) begin
       core_reset_cycles++;
       if (core_reset_cycles > 3 && out_valid === 1'b1)
@@ -751,7 +763,7 @@ module rx_codec_tb;
 
   // out_ready changes 100 ps after the edge
   always @(posedge core_clk) begin
-    #(100ps);
+    #100;
     if (ready_low_left > 0) begin
       out_ready = 1'b0;
       ready_low_left--;
@@ -780,11 +792,7 @@ module rx_codec_tb;
 
   task automatic to_cfg_drive();
     @(posedge cfg_clk);
-    #(100ps);
-  endtask
-
-  task automatic to_cfg_sample();
-    @(cfg_pre);
+    #100;
   endtask
 
   task automatic cfg_cycles(input int count);
@@ -908,7 +916,10 @@ module rx_codec_tb;
   endfunction
 
   // Protocol checks, sampled just before each cfg_clk edge
-  always @(cfg_pre) begin
+  always begin
+    wait (setup_done);
+    @(posedge cfg_clk);
+    to_cfg_sample();
     if (!cfg_rst_n || !core_rst_n) begin
       cfg_reset_cycles++;
       if (cfg_reset_cycles > 3 && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1))
@@ -1909,7 +1920,8 @@ module rx_codec_tb;
       wait (setup_done);
       wait_ns(1130);
       repeat (20) begin
-        @(cfg_pre);
+        @(posedge cfg_clk);
+        to_cfg_sample();
         $display("DBG %0d rst %b%b aw %b%b w %b%b b %b%b ar %b%b r %b%b %h", now_ps()/1000, cfg_rst_n, core_rst_n, s_axi_awvalid, s_axi_awready,
                  s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready, s_axi_rdata);
       end

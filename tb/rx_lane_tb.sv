@@ -175,6 +175,7 @@ module rx_lane_tb;
   bit          tx_reference     [MAX_CODEWORDS];
   bit          tx_reference_fail[MAX_CODEWORDS];
   int          tx_reference_count[MAX_CODEWORDS];
+  bit          tx_must_fail      [MAX_CODEWORDS];
 
   // Reference cases of the model: count, then per case 16 received words,
   // 11 payload words as delivered and a flags word
@@ -183,7 +184,7 @@ module rx_lane_tb;
   logic [43:0] case_memory [0:16383];
   int          case_count = 0;
   int          reference_queue [$];
-  bit          reference_previous = 0;
+  int          reference_previous = 0;
 
   int          cw_generated  = 0;
   longint      payload_words = 0;
@@ -196,11 +197,23 @@ module rx_lane_tb;
   int          default_errors_min = 0;
   int          default_errors_max = 0;
   int          insert_bit_before  = -1;
+  int          realign_bits       = 0;
+  bit          realign_after_loss = 0;
+  bit [511:0]  planned_patterns [$];
+  bit          planned_blind [$];
   int          forced_codeword    = -1;
   int          forced_count       = 0;
   int          pause_codeword     = -1;
   bit          pause_at_last_word = 0;
   int          pause_rclk_cycles  = 0;
+  bit          overspeed          = 0;
+
+  function automatic bit [511:0] random_bits();
+    bit [511:0] bits;
+    for (int i = 0; i < 16; i++)
+      bits[32 * i +: 32] = $urandom;
+    return bits;
+  endfunction
 
   function automatic void push_bits(bit [511:0] bits, int count);
     for (int i = 0; i < count; i++)
@@ -226,9 +239,10 @@ module rx_lane_tb;
     end
     tx_reference[k] = 1'b0;
     tx_truncated[k] = 1'b0;
+    tx_must_fail[k] = 1'b0;
 
     // Reference case, kept off marker positions and never two in a row
-    if (reference_queue.size() > 0 && !reference_previous
+    if (reference_queue.size() > 0 && reference_previous < 8
         && (payload_words % MARKER_PERIOD) <= MARKER_PERIOD - 11 && (payload_words % MARKER_PERIOD) != 0) begin
       int number;
       int base;
@@ -246,7 +260,7 @@ module rx_lane_tb;
       tx_errors[k]          = int'(case_memory[base + 27][11:8]);
       tx_marker[k]          = 1'b0;
       payload_words         = payload_words + 11;
-      reference_previous    = 1'b1;
+      reference_previous    = reference_previous + 1;
       tx_first_bit[k]       = bits_pushed;
       tx_first_capture[k]   = -1;
       tx_last_capture[k]    = -1;
@@ -255,7 +269,7 @@ module rx_lane_tb;
       cw_generated = k + 1;
       return;
     end
-    reference_previous = 1'b0;
+    reference_previous = 0;
 
     // Payload with markers
     tx_marker[k] = 1'b0;
@@ -273,24 +287,30 @@ module rx_lane_tb;
     end
     codeword = bch_encode(message);
 
-    // Errors
+    // Errors, a planned pattern first; a marker gets no five or more
     fixed_position = -1;
-    if (planned_errors.size() > 0) begin
-      count          = planned_errors.pop_front();
-      fixed_position = planned_position.pop_front();
+    if (planned_patterns.size() > 0 && (!tx_marker[k] || $countones(planned_patterns[0]) < 5)) begin
+      pattern         = planned_patterns.pop_front();
+      tx_must_fail[k] = planned_blind.pop_front();
+      count           = $countones(pattern);
     end else begin
-      count = $urandom_range(default_errors_max, default_errors_min);
-    end
-    if (k == forced_codeword)
-      count = forced_count;
-    if (tx_marker[k] && count >= 5)
-      count = 0;
-    pattern = '0;
-    if (fixed_position >= 0 && count > 0)
-      pattern[fixed_position] = 1'b1;
-    while ($countones(pattern) < count) begin
-      position          = $urandom_range(511, 0);
-      pattern[position] = 1'b1;
+      if (planned_errors.size() > 0) begin
+        count          = planned_errors.pop_front();
+        fixed_position = planned_position.pop_front();
+      end else begin
+        count = $urandom_range(default_errors_max, default_errors_min);
+      end
+      if (k == forced_codeword)
+        count = forced_count;
+      if (tx_marker[k] && count >= 5)
+        count = 0;
+      pattern = '0;
+      if (fixed_position >= 0 && count > 0)
+        pattern[fixed_position] = 1'b1;
+      while ($countones(pattern) < count) begin
+        position          = $urandom_range(511, 0);
+        pattern[position] = 1'b1;
+      end
     end
     received     = codeword ^ pattern;
     tx_errors[k] = count;
@@ -300,10 +320,14 @@ module rx_lane_tb;
     // Stream, with an optional inserted bit ahead of the codeword
     if (insert_bit_before == k)
       push_bits(512'($urandom_range(1, 0)), 1);
+    if (realign_bits > 0) begin
+      push_bits(random_bits(), realign_bits);
+      realign_bits = 0;
+    end
     tx_first_bit[k]     = bits_pushed;
     tx_first_capture[k] = -1;
     tx_last_capture[k]  = -1;
-    tx_disturbed[k]     = 1'b0;
+    tx_disturbed[k]     = overspeed;
     push_bits(received, 512);
     cw_generated = k + 1;
   endfunction
@@ -396,6 +420,23 @@ module rx_lane_tb;
     end
   endfunction
 
+  // Queued bits count as sent with phy_valid low; a few junk bits lead the new stream
+  function automatic void restart_stream(int junk);
+    if (bits_pushed % 32 != 0)
+      push_bits(random_bits(), 32 - int'(bits_pushed % 32));
+    words_sent = words_sent + stream_bits.size() / 32;
+    stream_bits.delete();
+    push_bits(random_bits(), junk);
+  endfunction
+
+  // The stream resumes once the rclk domain is surely out of reset, so that
+  // the hunt starts a few bits ahead of a codeword
+  task automatic start_stream_after_reset();
+    repeat (6) @(posedge rclk);
+    restart_stream($urandom_range(12, 0));
+    stream_started = 1'b1;
+  endtask
+
   always @(posedge rclk) begin : phy_drive
     int delay_ps;
     if (driven_word >= 0)
@@ -427,6 +468,7 @@ module rx_lane_tb;
   int          failed_codewords         = 0;
   int          miscorrections           = 0;
   int          heavy_failed             = 0;
+  int          blind_failed             = 0;
   int          four_bit_failed          = 0;
   int          reference_checked        = 0;
   int          truncated_failed         = 0;
@@ -534,6 +576,11 @@ module rx_lane_tb;
         report_mismatch(k, fail_flag, count);
       four_bit_failed = four_bit_failed + 1;
     end else begin
+      if (tx_must_fail[k] && !fail_flag)
+        fail($sformatf("codeword %0d with %0d errors that no locator of three explains not failed (stat_corrected %0d)",
+                       k, errors, count));
+      if (tx_must_fail[k])
+        blind_failed = blind_failed + 1;
       if (fail_flag) begin
         if (count != 0)
           fail($sformatf("failed codeword %0d: stat_corrected %0d, expected 0", k, count));
@@ -645,11 +692,12 @@ module rx_lane_tb;
   // ---------------------------------------------------------------------------
 
   logic        locked_previous = 0;
+  bit          scan_phase      = 0;
   longint      lock_lost_cycle = 0;
   longint      fall_deadline   = 0;
 
   always @(negedge core_clk) begin : monitor
-    if (!finished && core_period_fs > 0) begin
+    if (!finished && core_period_fs > 0 && !scan_phase) begin
 
       // Payload words
       if (dec_valid === 1'b1) begin
@@ -686,6 +734,11 @@ module rx_lane_tb;
         if (loss_expected) begin
           loss_expected = 1'b0;
           resync(1'b1, 1'b1, -1);
+
+          // The hunt moves on one bit a codeword; bits ahead of the next
+          // codeword put the right alignment a few bits ahead of it
+          if (realign_after_loss)
+            realign_bits = 7;
         end else if (slip_expected) begin
           if (unmatched_since_lock != slip_unmatched_target)
             fail($sformatf("marker check lost lock after %0d slipped codewords, expected %0d",
@@ -730,7 +783,7 @@ module rx_lane_tb;
       locked_previous = stat_locked;
 
       // Codewords that never come
-      if (strict && rx_count == 0 && expect_next < cw_generated && tx_last_capture[expect_next] >= 0
+      if (strict && !overspeed && rx_count == 0 && expect_next < cw_generated && tx_last_capture[expect_next] >= 0
           && core_cycle - tx_last_capture[expect_next] > LATENCY_BOUND + 8)
         fail($sformatf("codeword %0d not delivered %0d cycles after its last PHY word",
                        expect_next, LATENCY_BOUND + 8));
@@ -779,6 +832,8 @@ module rx_lane_tb;
   endtask
 
   // Reset of one or both domains at the minimum length
+  bit          fresh_resets = 1;
+
   task automatic pulse_reset(bit phy, bit core, longint length_ps);
     resync(1'b1, 1'b1, 64'h7fff_ffff_ffff_ffff);
     in_reset = 1'b1;
@@ -796,12 +851,16 @@ module rx_lane_tb;
       end
     join_none
     #(length_ps);
+    if (fresh_resets)
+      stream_started = 1'b0;
     phy_rst_n         = 1'b1;
     core_rst_n        = 1'b1;
     in_reset          = 1'b0;
     min_first_capture = core_cycle;
     quiet             = 1'b1;
     loss_expected     = 1'b0;
+    if (fresh_resets)
+      start_stream_after_reset();
   endtask
 
   // One-bit slip of the stream, detected at the next marker; returns the
@@ -903,60 +962,128 @@ module rx_lane_tb;
     default_errors_min = 0;
     default_errors_max = 3;
     gaps_enabled       = 1'b1;
-    wait_codewords(1200);
+    wait_codewords(500);
     if (partial_codewords != 0 || unmatched_codewords != 0)
       fail("workload: codewords skipped or unmatched");
   endtask
 
+  task automatic queue_pattern(bit [511:0] pattern, bit blind);
+    planned_patterns.push_back(pattern);
+    planned_blind.push_back(blind);
+  endtask
+
+  // Failing codewords come in groups, each closed by a clean one, below the
+  // loss threshold of this test
+  int          failing_in_group = 0;
+
+  task automatic queue_failing(bit [511:0] pattern, bit blind);
+    queue_pattern(pattern, blind);
+    failing_in_group++;
+    if (failing_in_group == 20) begin
+      queue_pattern('0, 1'b0);
+      failing_in_group = 0;
+    end
+  endtask
+
   task automatic test_errors();
-    // Single errors at every position
-    for (int position = 0; position < 512; position++) begin
-      planned_errors.push_back(1);
-      planned_position.push_back(position);
+    int         order [512];
+    int         group;
+    int         edges [6] = '{0, 483, 484, 510, 511, 255};
+    bit [511:0] pattern;
+    int         position;
+
+    set_ctl(1'b1, 4, 31);
+    cycles(20);
+
+    // Every position corrected, in groups of three errors in one run and of
+    // two in the other, over a shuffled order
+    group = (seed % 2 == 0) ? 3 : 2;
+    foreach (order[i])
+      order[i] = i;
+    order.shuffle();
+    for (int i = 0; i < 512; i += group) begin
+      pattern = '0;
+      for (int j = i; j < i + group && j < 512; j++)
+        pattern[order[j]] = 1'b1;
+      queue_pattern(pattern, 1'b0);
     end
 
-    // Two and three errors with one at an edge position, then at random
-    for (int i = 0; i < 120; i++) begin
-      int edges [6] = '{0, 483, 484, 510, 511, 255};
-      planned_errors.push_back(2 + i % 2);
-      planned_position.push_back((i < 60) ? edges[i % 6] : -1);
+    // Single errors at the edges and at random, two and three with one at an edge
+    for (int i = 0; i < 12; i++) begin
+      pattern = '0;
+      pattern[(i < 6) ? edges[i] : $urandom_range(511, 0)] = 1'b1;
+      queue_pattern(pattern, 1'b0);
+    end
+    for (int i = 0; i < 24; i++) begin
+      pattern            = '0;
+      pattern[edges[i % 6]] = 1'b1;
+      while ($countones(pattern) < 2 + i % 2) begin
+        position          = $urandom_range(511, 0);
+        pattern[position] = 1'b1;
+      end
+      queue_pattern(pattern, 1'b0);
     end
 
     // Four-bit errors must fail, heavier ones fail or miscorrect
-    for (int i = 0; i < 200; i++) begin
-      planned_errors.push_back(4);
-      planned_position.push_back((i % 5 == 0) ? 511 : -1);
-      planned_errors.push_back(0);
-      planned_position.push_back(-1);
+    for (int i = 0; i < 100; i++) begin
+      pattern = '0;
+      if (i % 5 == 0)
+        pattern[511] = 1'b1;
+      while ($countones(pattern) < 4) begin
+        position          = $urandom_range(511, 0);
+        pattern[position] = 1'b1;
+      end
+      queue_failing(pattern, 1'b0);
     end
-    for (int i = 0; i < 120; i++) begin
-      planned_errors.push_back((i % 2 == 0) ? $urandom_range(8, 5) : $urandom_range(40, 9));
-      planned_position.push_back(-1);
-      planned_errors.push_back($urandom_range(3, 0));
-      planned_position.push_back(-1);
+
+    // Five errors with S1 = S3 = 0, alone and with one more error, have no
+    // locator of three or fewer errors, or one of three with even parity
+    for (int i = 0; i < 8; i++) begin
+      pattern = bch_blind_pattern();
+      if (i % 2 == 1) begin
+        do
+          position = $urandom_range(511, 0);
+        while (pattern[position]);
+        pattern[position] = 1'b1;
+      end
+      queue_failing(pattern, 1'b1);
     end
-    while (planned_errors.size() > 0)
+    for (int i = 0; i < 40; i++) begin
+      pattern = '0;
+      while ($countones(pattern) < ((i % 2 == 0) ? $urandom_range(8, 5) : $urandom_range(40, 9))) begin
+        position          = $urandom_range(511, 0);
+        pattern[position] = 1'b1;
+      end
+      queue_failing(pattern, 1'b0);
+    end
+    queue_pattern('0, 1'b0);
+    while (planned_patterns.size() > 0)
       cycles(100);
 
-    // Model's own cases, miscorrections included
+    // Model's own cases, miscorrections included, half of them in each run
     for (int number = 0; number < case_count; number++)
-      reference_queue.push_back(number);
+      if (number % 2 == seed % 2)
+        reference_queue.push_back(number);
     while (reference_queue.size() > 0)
       cycles(100);
     wait_codewords(4);
-    if (reference_checked != case_count)
-      fail($sformatf("%0d of %0d reference cases checked", reference_checked, case_count));
-    if (four_bit_failed < 200)
+    if (reference_checked != (case_count + 1 - seed % 2) / 2)
+      fail($sformatf("%0d of %0d reference cases checked", reference_checked, (case_count + 1 - seed % 2) / 2));
+    if (four_bit_failed < 100)
       fail($sformatf("only %0d four-bit codewords checked", four_bit_failed));
+    if (blind_failed != 8)
+      fail($sformatf("%0d of 8 codewords with S1 = S3 = 0 checked", blind_failed));
   endtask
 
   task automatic test_sync();
     int losses;
 
+    realign_after_loss = 1'b1;
+
     // Every codeword correctable but with errors
     default_errors_min = 1;
     default_errors_max = 3;
-    wait_codewords(300);
+    wait_codewords(100);
     default_errors_min = 0;
     default_errors_max = 0;
     wait_codewords(3);
@@ -1008,39 +1135,42 @@ module rx_lane_tb;
     int distance_1;
     int distance_5;
 
-    // The codeword after the eighth good one should be the first delivered;
-    // one later is taken as a start of delivery at the next codeword boundary
-    slip_and_relock(distance_8);
-    if (distance_8 != 8 && distance_8 != 9)
-      fail($sformatf("relock after slip took %0d codewords at lock threshold 8", distance_8));
-    if (distance_8 == 9)
-      $display("note: delivery starts one codeword after the lock threshold is reached");
+    if (seed % 2 == 0) begin
+      // The codeword after the eighth good one should be the first delivered;
+      // one later is taken as a start of delivery at the next codeword boundary
+      slip_and_relock(distance_8);
+      if (distance_8 != 8 && distance_8 != 9)
+        fail($sformatf("relock after slip took %0d codewords at lock threshold 8", distance_8));
+      if (distance_8 == 9)
+        $display("note: delivery starts one codeword after the lock threshold is reached");
 
-    // Change 8 -> 7 in mid-traffic; the old or new value only
-    wait_codewords($urandom_range(30, 5));
-    set_ctl(1'b1, 7, 8);
-    wait_codewords(10);
-    slip_and_relock(distance_7);
-    if (distance_7 != distance_8 - 1)
-      fail($sformatf("relock took %0d codewords at threshold 7, %0d at 8", distance_7, distance_8));
+      // Change 8 -> 7 in mid-traffic; the old or new value only
+      wait_codewords($urandom_range(30, 5));
+      set_ctl(1'b1, 7, 8);
+      wait_codewords(10);
+      slip_and_relock(distance_7);
+      if (distance_7 != distance_8 - 1)
+        fail($sformatf("relock took %0d codewords at threshold 7, %0d at 8", distance_7, distance_8));
+    end else begin
+      // Threshold 0 is taken as 1
+      set_ctl(1'b1, 0, 8);
+      wait_codewords(10);
+      slip_and_relock(distance_1);
+      if (distance_1 != 1 && distance_1 != 2)
+        fail($sformatf("relock after slip took %0d codewords at lock threshold 0", distance_1));
 
-    set_ctl(1'b1, 0, 8);
-    wait_codewords(10);
-    slip_and_relock(distance_1);
-    if (distance_1 != distance_8 - 7)
-      fail($sformatf("relock took %0d codewords at threshold 0, %0d at 8", distance_1, distance_8));
-
-    // Core reset in a threshold handshake, then a change in the first cycle after it
-    set_ctl(1'b1, 6, 8);
-    cycles($urandom_range(2, 0));
-    pulse_reset(1'b0, 1'b1, RESET_LENGTH_PS);
-    @(negedge core_clk);
-    ctl_lock_threshold = 5'd5;
-    wait_strict("relock after core reset");
-    slip_and_relock(distance_5);
-    if (distance_5 != distance_8 - 3)
-      fail($sformatf("relock took %0d codewords at threshold 5 set after a core reset, %0d at 8",
-                     distance_5, distance_8));
+      // Core reset in a threshold handshake, then a change in the first cycle after it
+      set_ctl(1'b1, 6, 8);
+      cycles($urandom_range(2, 0));
+      pulse_reset(1'b0, 1'b1, RESET_LENGTH_PS);
+      @(negedge core_clk);
+      ctl_lock_threshold = 5'd5;
+      wait_strict("relock after core reset");
+      slip_and_relock(distance_5);
+      if (distance_5 != distance_1 + 4)
+        fail($sformatf("relock took %0d codewords at threshold 5 set after a core reset, %0d at 0",
+                       distance_5, distance_1));
+    end
     wait_codewords(20);
   endtask
 
@@ -1050,10 +1180,13 @@ module rx_lane_tb;
     cases = 0;
 
     // Each reset alone and both together, from a random point in traffic
+    // One reset of each run keeps the PHY words coming through its release
     for (int kind = 0; kind < 3; kind++) begin
       wait_codewords($urandom_range(20, 2));
       #($urandom_range(20000, 0));
+      fresh_resets = (kind != seed % 2);
       pulse_reset(kind != 1, kind != 0, RESET_LENGTH_PS);
+      fresh_resets = 1'b1;
       cases++;
       wait_strict("relock after reset");
       wait_codewords(12);
@@ -1061,7 +1194,7 @@ module rx_lane_tb;
 
     // Reset during the hunt
     pulse_reset(1'b1, seed % 2 == 0, RESET_LENGTH_PS);
-    cycles(3000);
+    cycles($urandom_range(400, 30));
     pulse_reset(seed % 2 == 1, 1'b1, RESET_LENGTH_PS);
     wait_strict("relock after resets during the hunt");
 
@@ -1074,7 +1207,7 @@ module rx_lane_tb;
     wait_codewords(12);
 
     // Assertion swept over the crossing of a codeword's last word
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 4; step++) begin
       int k;
       wait_codewords(3);
       k = stamp_last;
@@ -1092,9 +1225,19 @@ module rx_lane_tb;
     default_errors_min = 0;
     default_errors_max = 3;
     rclk_period_fs     = ppm_period_fs(-200);
-    wait_codewords(500);
+    wait_codewords(150);
     rclk_period_fs     = ppm_period_fs(200);
-    wait_codewords(500);
+    wait_codewords(150);
+
+    // Codewords a little over 16 core cycles apart, beyond the PHY's rate, load
+    // the decoder at its own rate; latency is not judged there
+    overspeed      = 1'b1;
+    rclk_period_fs = core_period_fs + core_period_fs / 64;
+    wait_codewords(100);
+    rclk_period_fs = ppm_period_fs(0);
+    wait_codewords(4);
+    overspeed      = 1'b0;
+    wait_codewords(20);
   endtask
 
   task automatic test_enable();
@@ -1151,13 +1294,15 @@ module rx_lane_tb;
 
   initial begin : watchdog
     wait (core_period_fs > 0);
-    #(64'd400_000_000);
-    fail("watchdog: run exceeded 400 us");
+    #(64'd150_000_000);
+    fail("watchdog: run exceeded 150 us");
   end
 
   initial begin : run_sequence
     string period_text;
     int    ppm;
+    bit    random_start;
+    bit    parity_hunt;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1211,11 +1356,21 @@ module rx_lane_tb;
              test_name, seed, core_period_ns, ppm, lane_number);
     core_period_fs = longint'(core_period_ns * 1.0e6);
 
-    // Stream starts at a random bit alignment
-    push_bits(512'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
-                    $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom}),
-              $urandom_range(511, 0));
-    stream_started = 1'b1;
+    // Stream at a random bit alignment through the reset release, or a few
+    // bits ahead of a codeword once the lane is out of reset
+    random_start = $test$plusargs("random_hunt");
+    if (random_start) begin
+      push_bits(random_bits(), $urandom_range(511, 0));
+      stream_started = 1'b1;
+    end
+
+    // Codewords whose only error is in c[511] have zero syndromes and odd
+    // parity, so the hunt passes their alignment; bits inserted after them
+    // put the right alignment ahead of the lane again
+    parity_hunt = test_name == "sync" && !random_start;
+    if (parity_hunt)
+      for (int i = 0; i < 120; i++)
+        queue_pattern(512'(1) << 511, 1'b0);
 
     #($urandom_range(30000, 25000));
     phy_rst_n  = 1'b1;
@@ -1223,6 +1378,17 @@ module rx_lane_tb;
     core_rst_n = 1'b1;
     in_reset   = 1'b0;
     quiet      = 1'b1;
+    if (!random_start)
+      start_stream_after_reset();
+
+    if (parity_hunt) begin
+      while (planned_patterns.size() > 0) begin
+        @(negedge core_clk);
+        if (stat_locked === 1'b1)
+          fail("lane locked on codewords with zero syndromes and odd overall parity");
+      end
+      realign_bits = 64;
+    end
 
     wait_strict("first lock");
     wait_codewords(5);

@@ -1,0 +1,319 @@
+# ---------------------------------------------------------------------------
+# top_floorplan.tcl  L-shaped die, lanes, SRAMs and pins of the top
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/session.tcl
+
+# ---------------------------------------------------------------------------
+# Netlist
+# ---------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_verilog $out_dir/synth.v
+link_design $design
+source $platform_dir/setRC.tcl
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# ---------------------------------------------------------------------------
+# Outline from the lane abstract and the channels
+# ---------------------------------------------------------------------------
+
+set lane_lef    [$db findMaster $lane_master]
+set lane_width  [expr {[$lane_lef getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_lef getHeight] / double($dbu)}]
+
+set site_master [[$db findMaster $tap_cell] getSite]
+set row_height  [expr {[$site_master getHeight] / double($dbu)}]
+set site_width  [expr {[$site_master getWidth] / double($dbu)}]
+
+lassign $row_channels channel_01 channel_12 channel_23
+lassign $column_channels channel_c01 channel_c12
+
+# Lanes stand on the tracks of their pins: x on the M5 pitch, y on the M4 pitch, which a mirrored lane
+# meets a quarter pitch higher
+proc snap_up {value pitch offset} {
+  return [expr {$offset + ceil(($value - $offset) / $pitch - 1e-6) * $pitch}]
+}
+
+set column_x [list [snap_up $west_gap 0.048 0]]
+lappend column_x [snap_up [expr {[lindex $column_x 0] + $lane_width + $channel_c01}] 0.048 0]
+lappend column_x [snap_up [expr {[lindex $column_x 1] + $lane_width + $channel_c12}] 0.048 0]
+
+set row_y [list [snap_up $south_gap 0.048 0.012]]
+foreach channel $row_channels {
+  lappend row_y [snap_up [expr {[lindex $row_y end] + $lane_height + $channel}] 0.048 0]
+}
+
+# Rows and sites end on the outline, so it is rounded up to whole rows and sites
+set die_width  [snap_up [expr {[lindex $column_x 2] + $lane_width}] $site_width 0]
+set die_height [snap_up [expr {[lindex $row_y 3] + $lane_height}] $row_height 0]
+
+# Notch faces snapped to the site and row grid, so rows end exactly on them
+set notch_x [expr {[snap [expr {(1 - $notch_width_share) * $die_width}] $site_width]}]
+set notch_y [expr {[snap [expr {$notch_height_share * $die_height}] $row_height]}]
+
+# Die and core are the same L, so that the lanes of the top row and east column meet the die edge
+set outline [list 0 0 $notch_x 0 $notch_x $notch_y $die_width $notch_y $die_width $die_height 0 $die_height]
+
+initialize_floorplan \
+  -site      $site \
+  -die_area  $outline \
+  -core_area $outline
+
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------------------
+# Utilization at freeze
+# ---------------------------------------------------------------------------
+
+set scan_area   [master_area [$db findMaster $scan_flop]]
+set cell_area   0.0
+set scan_growth 0.0
+set sram_area   0.0
+set flops       0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $lane_master} continue
+  set area [master_area $master]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flops
+    set scan_growth [expr {$scan_growth + $scan_area - $area}]
+  }
+}
+
+set lanes       [instances_of $lane_master]
+set l_area      [expr {$die_width * $die_height - ($die_width - $notch_x) * $notch_y}]
+set lane_area   [expr {[llength $lanes] * $lane_width * $lane_height}]
+set top_area    [expr {$l_area - $lane_area}]
+set frozen_area [expr {($cell_area + $scan_growth) * $area_growth + $sram_area}]
+set projected   [expr {$frozen_area / $top_area}]
+set strip       [expr {[lindex $row_y 2] - $notch_y}]
+set pocket      [expr {$notch_x - $west_gap - $lane_width}]
+
+set handle [open $reports/outline.txt w]
+puts $handle [format "lane outline              %8.3f x %.3f um (%.1f um2)" $lane_width $lane_height [expr {$lane_width * $lane_height}]]
+puts $handle [format "die                       %8.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $handle [format "notch                     %8.3f x %.3f um (%.1f%% x %.1f%%)" [expr {$die_width - $notch_x}] $notch_y \
+  [expr {100 * ($die_width - $notch_x) / $die_width}] [expr {100 * $notch_y / $die_height}]]
+puts $handle [format "L-shaped core             %10.1f um2" $l_area]
+puts $handle [format "lane partitions           %10.1f um2 (%d)" $lane_area [llength $lanes]]
+puts $handle [format "top core                  %10.1f um2" $top_area]
+puts $handle [format "top cells, synthesized    %10.1f um2, %d flops" $cell_area $flops]
+puts $handle [format "scan growth               %10.1f um2" $scan_growth]
+puts $handle [format "top cells at freeze       %10.1f um2 (growth %.2f)" [expr {($cell_area + $scan_growth) * $area_growth}] $area_growth]
+puts $handle [format "SRAMs                     %10.1f um2" $sram_area]
+puts $handle [format "utilization at freeze     %10.1f%%" [expr {100 * $projected}]]
+puts $handle [format "strip height              %10.3f um" $strip]
+puts $handle [format "pocket                    %8.3f x %.3f um" $pocket [lindex $row_y 2]]
+puts $handle [format "channels rows             %s um, columns %s um, west %.3f, south %.3f" \
+  $row_channels $column_channels $west_gap $south_gap]
+close $handle
+puts [exec cat $reports/outline.txt]
+
+# ---------------------------------------------------------------------------
+# Lanes
+# ---------------------------------------------------------------------------
+
+foreach inst $lanes {
+  if {![regexp {u_lane(\d+)$} [$inst getName] -> lane]} {
+    utl::error FLW 30 "lane instance [$inst getName] has no lane number"
+  }
+  lassign [dict get $lane_slots $lane] column row orientation
+  place_macro -macro_name [$inst getName] \
+    -location [list [lindex $column_x $column] [lindex $row_y $row]] -orientation $orientation
+}
+
+# ---------------------------------------------------------------------------
+# Deinterleaver banks in the pocket
+# ---------------------------------------------------------------------------
+
+# Pair k holds bit slice k of both banks: bank 0 mirrored with its pins east, bank 1 with its pins west.
+# Pairs 0 and 1 stand below the mouth of the channel between lanes 0 and 1, pairs 2 and 3 above it.
+set bank_lef    [$db findMaster $bank_master]
+set bank_width  [expr {[$bank_lef getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_lef getHeight] / double($dbu)}]
+set pair_width  [expr {2 * $bank_width + $pair_channel}]
+set pocket_x    [expr {$west_gap + $lane_width + $pocket_margin}]
+set mouth_low   [expr {[lindex $row_y 0] + $lane_height}]
+set mouth_high  [lindex $row_y 1]
+
+foreach inst [instances_of $bank_master] {
+  if {![regexp {g_bank\\?\[(\d)\\?\]\.g_part\\?\[(\d)\\?\]} [$inst getName] -> bank part]} {
+    utl::error FLW 31 "SRAM [$inst getName] has no bank and part"
+  }
+  set x [expr {$pocket_x + ($part % 2) * ($pair_width + $pair_gap) + $bank * ($bank_width + $pair_channel)}]
+  if {$part < 2} {
+    set y [expr {$mouth_low - $bank_height}]
+  } else {
+    set y $mouth_high
+  }
+  set orientation [expr {$bank == 0 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list [snap $x 0.108] [snap $y 0.048]] -orientation $orientation
+}
+
+# ---------------------------------------------------------------------------
+# Deskew SRAMs in the strip
+# ---------------------------------------------------------------------------
+
+# West to east in the order in which the lane outputs arrive: the west column, then lanes 4 and 6, then 5 and 7
+set deskew_order {0 1 2 3 4 6 5 7}
+set deskew_lef    [$db findMaster $deskew_master]
+set deskew_height [expr {[$deskew_lef getHeight] / double($dbu)}]
+set deskew_y      [expr {$notch_y + ($strip - $deskew_height) / 2}]
+
+foreach inst [instances_of $deskew_master] {
+  if {![regexp {g_slice\\?\[(\d)\\?\]} [$inst getName] -> lane]} {
+    utl::error FLW 32 "SRAM [$inst getName] has no lane"
+  }
+  set x [expr {$notch_x + $deskew_start + [lsearch $deskew_order $lane] * $deskew_pitch}]
+  place_macro -macro_name [$inst getName] -location [list [snap $x 0.108] [snap $deskew_y 0.048]] -orientation R0
+}
+
+# ---------------------------------------------------------------------------
+# Ties and taps
+# ---------------------------------------------------------------------------
+
+repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+tapcell \
+  -distance        $tap_distance \
+  -tapcell_master  $tap_cell \
+  -endcap_master   $tap_cell
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# Centre of a lane pin, in um
+proc lane_pin_center {inst pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$inst findITerm $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Spreads ports evenly over a stretch of one edge, on the pin layer's tracks.
+# A west or east edge takes a horizontal layer, a north or south face a vertical one.
+proc place_edge_pins {ports edge position from to layer} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set along [expr {$edge in {west east} ? "Y" : "X"}]
+  set pattern [$grid getGridPattern$along 0]
+  set origin  [expr {[lindex $pattern 0] / double($dbu)}]
+  set pitch   [expr {[lindex $pattern 2] / double($dbu)}]
+  set width   [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+  set length  [expr {8 * $width}]
+  set step    [expr {($to - $from) / [llength $ports]}]
+  set index   0
+  foreach port $ports {
+    set offset [expr {$from + ($index + 0.5) * $step}]
+    set offset [expr {$origin + round(($offset - $origin) / $pitch) * $pitch}]
+    if {$along eq "Y"} {
+      place_pin -pin_name $port -layer $layer -location [list $position $offset] -pin_size [list $length $width]
+    } else {
+      place_pin -pin_name $port -layer $layer -location [list $offset $position] -pin_size [list $width $length]
+    }
+    incr index
+  }
+}
+
+# PHY groups, in the lane's own order from south to north on its west edge
+proc phy_group {lane} {
+  set data [port_names phy${lane}_data*]
+  return [concat [lrange $data 0 15] phy${lane}_valid rclk$lane phy${lane}_rst_n [lrange $data 16 end]]
+}
+
+# Lanes of the west column take their PHY pins level with their own, lanes 4 to 7 in the mouth of
+# the row channel that their buses follow
+set phy_channels {4 1 5 1 6 2 7 2}
+foreach inst $lanes {
+  regexp {u_lane(\d+)$} [$inst getName] -> lane
+  set group [phy_group $lane]
+  if {[dict exists $phy_channels $lane]} {
+    set channel [dict get $phy_channels $lane]
+    set low  [expr {[lindex $row_y $channel] - [lindex $row_channels [expr {$channel - 1}]]}]
+    set high [lindex $row_y $channel]
+    set share [expr {($high - $low) / 2}]
+    set first [expr {[lsearch {4 5 6 7} $lane] % 2}]
+    place_edge_pins $group west 0 [expr {$low + $first * $share}] [expr {$low + ($first + 1) * $share}] $west_pin_layer
+  } else {
+    set low  [lindex [lane_pin_center $inst phy_data[0]] 1]
+    set high [lindex [lane_pin_center $inst phy_data[31]] 1]
+    if {$low > $high} {
+      set group [lreverse $group]
+      lassign [list $high $low] low high
+    }
+    set step [expr {($high - $low) / ([llength $group] - 1)}]
+    place_edge_pins $group west 0 [expr {$low - $step / 2}] [expr {$high + $step / 2}] $west_pin_layer
+  }
+}
+
+# Output bus on the north edge, above the pocket that holds the output register
+set out_pins [concat [port_names out_data*] {out_valid out_ready out_first out_error}]
+place_edge_pins $out_pins north $die_height [expr {$pocket_x}] [expr {$notch_x}] $north_pin_layer
+
+# AXI at the east end of the strip
+set axi_pins [concat [port_names s_axi_aw*] [port_names s_axi_w*] [port_names s_axi_b*] \
+                     [port_names s_axi_ar*] [port_names s_axi_r*] cfg_irq]
+place_edge_pins $axi_pins east $die_width [expr {$notch_y + 0.5}] [expr {[lindex $row_y 2] - 0.5}] $east_pin_layer
+
+# Clock and reset roots at the west end of the notch's north face, scan beyond them
+set root_pins {core_clk cfg_clk scan_clk core_rst_n cfg_rst_n scan_mode scan_en}
+set scan_pins [concat [port_names scan_in*] [port_names scan_out*]]
+set face      [expr {$die_width - $notch_x}]
+place_edge_pins $root_pins north $notch_y [expr {$notch_x + 1.0}] [expr {$notch_x + 0.2 * $face}] $notch_pin_layer
+place_edge_pins $scan_pins north $notch_y [expr {$notch_x + 0.2 * $face}] [expr {$die_width - 1.0}] $notch_pin_layer
+
+# ---------------------------------------------------------------------------
+# Checks and database
+# ---------------------------------------------------------------------------
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    utl::error FLW 10 "port [$bterm getName] has no pin"
+  }
+}
+
+check_macros
+report_design_area
+write_db $out_dir/floorplan.odb
