@@ -147,8 +147,8 @@ TOP_FILES    := $(if $(wildcard $(TOP_JSON)), \
                   $(wildcard rtl/*.sv))
 TOP_SDC      := constraints/rx_codec_func.sdc
 TOP_SHIFT    := constraints/rx_codec_shift.sdc
-TOP_SESSION  := $(FLOW_DIR)/session.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/rx_codec.tcl
 TOP_VIEWS    := $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib
+TOP_SESSION  := $(FLOW_DIR)/session.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/rx_codec.tcl $(TOP_VIEWS)
 TOP_ENV      := DESIGN=rx_codec OUT_DIR=$(TOP) SDC=$(TOP_SDC) SDC_SHIFT=$(TOP_SHIFT) LANE_DIR=$(LANE)
 MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 

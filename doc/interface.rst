@@ -153,8 +153,12 @@ The front end captures each word with ``phy_valid`` high, and ignores words with
 A codeword is good when S1, S3 and S5 are zero and its overall parity is even. A
 bad codeword clears the count of good codewords and moves the alignment one bit
 later, and the next whole codeword is checked at the new alignment. All 512
-alignments are reached in turn. When the count reaches the lock threshold, the
-lane is locked and its words go to the decoder.
+alignments are reached in turn. The alignment after a reset starts at bit 0 of
+the first valid word. The check at a new alignment starts at the latest two
+codewords after the bad one, so a lane whose codewords start s bits into its
+first valid word locks within 2s + 2 + T codewords, where T is the lock
+threshold. When the count reaches the lock threshold, the lane is locked and
+the words of the following codewords go to the decoder.
 
 In lock, only the decoder's outcome counts. A run of failed codewords as long as
 the loss threshold drops lock. A correctable codeword ends such a run, so
@@ -218,9 +222,12 @@ core_rst_n     read side, decoder, lock monitor and output registers; through
                a synchronizer, the front end and elastic buffer write side
 =============  ===========================================================
 
-No codeword is delivered from data that entered before the end of a reset. An
-input word in the first rclk cycle after ``phy_rst_n`` ends is taken as part of
-the stream.
+No codeword is delivered from data that entered before the end of a reset.
+Both resets feed the reset synchronizers of both lane clocks. The first PHY
+word taken after a reset is the one sampled at the third rising rclk edge after
+the later of ``phy_rst_n`` and ``core_rst_n`` rises, and the words at the first
+two edges are ignored. The core-side inputs are taken from the third rising
+core_clk edge after the release.
 
 3 Top Level rx_codec
 ====================

@@ -73,6 +73,7 @@ set deskew_pitch   12.000
 set deskew_start   4.000
 
 set tap_distance   25
+set macro_halo     0.0
 
 # ---------------------------------------------------------------------------
 # Pins

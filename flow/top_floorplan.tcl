@@ -207,10 +207,13 @@ foreach inst [instances_of $deskew_master] {
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 
+# Rows run right up to the lanes and SRAMs: the default 2 um halo would empty the narrow channels
 tapcell \
   -distance        $tap_distance \
   -tapcell_master  $tap_cell \
-  -endcap_master   $tap_cell
+  -endcap_master   $tap_cell \
+  -halo_width_x    $macro_halo \
+  -halo_width_y    $macro_halo
 
 # ---------------------------------------------------------------------------
 # Pins

@@ -82,7 +82,7 @@ check_supplies
 set handle [open $reports/pdn_check.rpt w]
 foreach net {VDD VSS} {
   utl::redirectStringBegin
-  set connected [expr {![catch {check_power_grid -net $net -error_file $reports/pdn_$net.rpt}]}]
+  set connected [expr {![catch {check_power_grid -net $net -floorplanning -error_file $reports/pdn_$net.rpt}]}]
   set messages [utl::redirectStringEnd]
   set floating [regexp -all {PSM-0038} $messages]
   puts $handle [format "%-4s %s %6d unconnected shapes" $net [expr {$connected ? "connected" : "open"}] $floating]

@@ -89,6 +89,7 @@ module lane_frontend (
   logic        skip_pending;
   logic        slip_seen;
   logic [31:0] previous_data;
+  logic        previous_valid;
   logic [62:0] window;
   logic [31:0] aligned_data;
   logic        aligned_valid;
@@ -96,7 +97,7 @@ module lane_frontend (
   logic        aligned_output;
 
   assign window         = {capture_data[30:0], previous_data};
-  assign aligned_output = capture_valid & ~skip_pending;
+  assign aligned_output = capture_valid & previous_valid & ~skip_pending;
 
   // A slip from offset 31 to 0 moves the start into the next word, so one word is skipped
   always_ff @(posedge clk) begin
@@ -118,13 +119,15 @@ module lane_frontend (
   always_ff @(posedge clk) begin
     if (reset) begin
       previous_data   <= '0;
+      previous_valid  <= 1'b0;
       aligned_data    <= '0;
       aligned_valid   <= 1'b0;
       aligned_slipped <= 1'b0;
       slip_seen       <= 1'b0;
     end else begin
       if (capture_valid) begin
-        previous_data <= capture_data;
+        previous_data  <= capture_data;
+        previous_valid <= 1'b1;
       end
       aligned_valid <= aligned_output;
       if (aligned_output) begin

@@ -5,6 +5,7 @@
 module lane_monitor (
   input  logic        clk,
   input  logic        reset,
+  input  logic        enable,
   input  logic        locked,
   input  logic        lock_lost_event,
   input  logic [4:0]  loss_threshold,
@@ -48,13 +49,13 @@ module lane_monitor (
 
   assign loss_target   = loss_threshold == 5'd0 ? 5'd1 : loss_threshold;
   assign marker_seen   = dec_data[43:3] == MARKER_PATTERN[43:3];
-  assign marker_missed = dec_valid && phase_known && marker_position == 11'd0 && !marker_seen;
+  assign marker_missed = enable && dec_valid && phase_known && marker_position == 11'd0 && !marker_seen;
   assign codeword_end  = dec_valid && dec_last;
 
   // A missed marker in a failed codeword is a data error, not a slip
   assign loss_by_fail   = codeword_end && dec_fail && fail_count + 5'd1 >= loss_target;
-  assign loss_by_marker = codeword_end && !dec_fail && (mismatch_pending || marker_missed);
-  assign loss_by_search = dec_valid && !phase_known && !marker_seen && search_count == 12'(MARKER_SEARCH - 1);
+  assign loss_by_marker = enable && codeword_end && !dec_fail && (mismatch_pending || marker_missed);
+  assign loss_by_search = enable && dec_valid && !phase_known && !marker_seen && search_count == 12'(MARKER_SEARCH - 1);
   assign lose_lock      = state == ARMED && (loss_by_fail || loss_by_marker || loss_by_search);
 
   always_ff @(posedge clk) begin
@@ -69,7 +70,13 @@ module lane_monitor (
         fail_count <= dec_fail ? fail_count + 5'd1 : 5'd0;
       end
 
-      if (dec_valid) begin
+      // A disabled lane discards codewords, so the marker phase is searched again
+      if (!enable) begin
+        phase_known      <= 1'b0;
+        marker_position  <= 11'd0;
+        search_count     <= 12'd0;
+        mismatch_pending <= 1'b0;
+      end else if (dec_valid) begin
         if (phase_known) begin
           marker_position <= marker_position + 11'd1;
         end else if (marker_seen) begin

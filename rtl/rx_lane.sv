@@ -209,6 +209,7 @@ module rx_lane #(
   lane_monitor u_monitor (
     .clk             (decoder_clk),
     .reset           (decoder_reset),
+    .enable          (enable),
     .locked          (stat_locked),
     .lock_lost_event (lock_lost_event),
     .loss_threshold  (loss_threshold),

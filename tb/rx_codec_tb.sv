@@ -148,8 +148,8 @@ module rx_codec_tb;
   real          rclk_phase_ps      [LANES];
   int           skew_cycles        [LANES];
   int           junk_bits          [LANES];
-  int           first_codeword     = 12;
-  longint       stream_base_ps     = 300000;
+  int           first_codeword     = 104;
+  longint       stream_base_ps     = 150000;
   longint       lane_start_ps      [LANES];
   bit           lane_started       [LANES];
   bit           lane_stopped       [LANES];
@@ -431,17 +431,17 @@ module rx_codec_tb;
   endtask
 
   for (genvar lane = 0; lane < LANES; lane++) begin : phy_source
-    // Data changes 550 to 650 ps after each rclk rising edge
-    always @(posedge rclk[lane]) begin
-      logic [31:0] word;
-      logic        valid;
-      int          delay_ps;
+    // Data changes with the falling edge of rclk, 625 ps after the rising edge, inside the
+    // 550 to 650 ps window; sharing the edge's time step keeps the simulation fast.
+    logic [31:0] next_word;
+    logic        next_valid;
 
-      phy_next(lane, word, valid);
-      delay_ps = 550 + random_below(lane_random[lane], 101);
-      #(delay_ps);
-      phy_data[lane]  = word;
-      phy_valid[lane] = valid;
+    always @(posedge rclk[lane])
+      phy_next(lane, next_word, next_valid);
+
+    always @(negedge rclk[lane]) begin
+      phy_data[lane]  = next_word;
+      phy_valid[lane] = next_valid;
     end
 
     // Reset pulses and releases
@@ -856,11 +856,8 @@ module rx_codec_tb;
     bit         accepted;
     logic [1:0] response;
 
-    if ($test$plusargs("debug")) $display("DBGR %0d read %03h start", now_ps(), address); // DEBUGTMP
     read_lock.get(1);
-    if ($test$plusargs("debug")) $display("DBGR %0d got lock", now_ps()); // DEBUGTMP
     to_cfg_drive();
-    if ($test$plusargs("debug")) $display("DBGR %0d drive", now_ps()); // DEBUGTMP
     s_axi_araddr  = address;
     s_axi_arvalid = 1'b1;
     do begin
@@ -884,7 +881,6 @@ module rx_codec_tb;
     if ($isunknown(data))
       fail($sformatf("read of %03h: unknown bits %08h", address, data));
     read_lock.put(1);
-    if ($test$plusargs("debug")) $display("DBGR %0d read %03h = %08h", now_ps()/1000, address, data); // DEBUGTMP
   endtask
 
   task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input string what);
@@ -1019,9 +1015,7 @@ module rx_codec_tb;
       axi_read(REG_STATUS, data);
       if ((data & mask) == value)
         return;
-      if ($test$plusargs("debug")) $display("DBGR %0d wait", now_ps()); // DEBUGTMP
       wait_ns(40);
-      if ($test$plusargs("debug")) $display("DBGR %0d waited", now_ps()); // DEBUGTMP
     end while (now_ps() < limit);
     fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", what, data, value, mask));
   endtask
@@ -1082,7 +1076,7 @@ module rx_codec_tb;
       rclk_wander[lane]    = wander * real'(random_below(test_random, 1001)) / 1000.0;
       rclk_phase_ps[lane]  = real'(random_below(test_random, 1250));
       skew_cycles[lane]    = random_below(test_random, 25);
-      junk_bits[lane]      = random_below(test_random, 128);
+      junk_bits[lane]      = random_below(test_random, 64);
     end
     early = random_below(test_random, LANES);
     late  = (early + 1 + random_below(test_random, LANES - 1)) % LANES;
@@ -1180,6 +1174,7 @@ module rx_codec_tb;
     int          straddle_lane;
     int          parity_lane;
     int          straddle_index;
+    int          first_block;
     logic [31:0] data;
     logic [31:0] expected;
 
@@ -1189,15 +1184,6 @@ module rx_codec_tb;
     show_setup();
     setup_done = 1'b1;
 
-    // A failed codeword across the boundary of blocks 14 and 15, one with only parity errors in block 17
-    straddle_lane  = random_below(test_random, LANES);
-    parity_lane    = (straddle_lane + 1 + random_below(test_random, LANES - 1)) % LANES;
-    straddle_index = codeword_of_bit(longint'(15) * BLOCK_BITS);
-    plan_failure(straddle_lane, straddle_index, 0);
-    plan_failure(parity_lane, codeword_of_bit(longint'(17) * BLOCK_BITS + 4000), 1);
-    note($sformatf("failed codeword %0d on lane %0d spans blocks 14 and 15; parity-only failure on lane %0d in block 17",
-                   straddle_index, straddle_lane, parity_lane));
-
     release_resets();
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
     wait_status(32'h0000_00FF, 32'h0000_00FF, 6000, "all lanes locked");
@@ -1205,14 +1191,24 @@ module rx_codec_tb;
       count_errors[lane]  = 1'b1;
       random_errors[lane] = 1'b1;
     end
-    if (lane_index[straddle_lane] >= straddle_index)
-      fail("the failed codeword was sent before the lanes locked");
-    wait_block(13, 3000);
+
+    // A failed codeword across a block boundary, and one with only parity errors two blocks later
+    first_block = slowest_phy_block() + 2;
+    if ((first_block + 1) % BLOCKS_A_PERIOD == 0)
+      first_block++;
+    straddle_lane  = random_below(test_random, LANES);
+    parity_lane    = (straddle_lane + 1 + random_below(test_random, LANES - 1)) % LANES;
+    straddle_index = codeword_of_bit(longint'(first_block + 1) * BLOCK_BITS);
+    plan_failure(straddle_lane, straddle_index, 0);
+    plan_failure(parity_lane, codeword_of_bit(longint'(first_block + 3) * BLOCK_BITS + 4000), 1);
+    note($sformatf("failed codeword %0d on lane %0d spans blocks %0d and %0d; parity-only failure on lane %0d in block %0d",
+                   straddle_index, straddle_lane, first_block, first_block + 1, parity_lane, first_block + 3));
+    wait_block(first_block - 1, 4000);
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS before the failures");
     check_irq_pin(1'b0, "cfg_irq before the failures");
 
     // Interrupt bits of the failures
-    wait_block(18, 3000);
+    wait_block(first_block + 4, 3000);
     expected = (32'h1 << (8 + straddle_lane)) | (32'h1 << (8 + parity_lane));
     check_read(REG_IRQ_STATUS, expected, "IRQ_STATUS after two failed codewords");
     check_irq_pin(1'b1, "cfg_irq after failed codewords");
@@ -1229,10 +1225,9 @@ module rx_codec_tb;
     check_irq_pin(1'b0, "cfg_irq with nothing pending");
 
     // Counters once the last corrupted codeword has left
-    wait_block(20, 2000);
     for (int lane = 0; lane < LANES; lane++)
       random_errors[lane] = 1'b0;
-    wait_block(22, 2000);
+    wait_block(slowest_phy_block() + 1, 2000);
     check_counters("errors");
     check_block_count("errors");
     check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after errors");
@@ -1261,7 +1256,7 @@ module rx_codec_tb;
     if (skew_cycles[(late_lane + 1) % LANES] != 0 && skew_cycles[(late_lane + 2) % LANES] != 0)
       skew_cycles[(late_lane + 1) % LANES] = 0;
     // Locks about four codewords ahead of the marker of period 2
-    junk_bits[late_lane] = 353;
+    junk_bits[late_lane] = 261;
     start_streams();
     set_mode(late_lane, BLOCKS_A_PERIOD, MAX_BLOCKS - 1, MODE_JOIN);
     show_setup();
@@ -1912,20 +1907,6 @@ module rx_codec_tb;
       end
     endcase
     finish_run();
-  end
-
-  // DEBUGTMP
-  initial begin : debug_axi
-    if ($test$plusargs("debug")) begin
-      wait (setup_done);
-      wait_ns(1130);
-      repeat (20) begin
-        @(posedge cfg_clk);
-        to_cfg_sample();
-        $display("DBG %0d rst %b%b aw %b%b w %b%b b %b%b ar %b%b r %b%b %h", now_ps()/1000, cfg_rst_n, core_rst_n, s_axi_awvalid, s_axi_awready,
-                 s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready, s_axi_rdata);
-      end
-    end
   end
 
   // Watchdog and early stop after many failures

@@ -14,8 +14,6 @@ set target_utilization  0.58
 set utilization_window  0.03
 set target_top_layer    M6
 set supply_pin_layer    M6
-set planned_aspect      [expr {114.0 / 54.0}]
-set aspect_window       0.10
 set west_prefixes       {rclk phy_}
 
 set failures 0
@@ -90,11 +88,14 @@ if {abs($projected - $target_utilization) <= $utilization_window} {
 # Outline and keep-outs
 # ---------------------------------------------------------------------------
 
-set aspect [expr {double([$die dx]) / [$die dy]}]
-if {abs($aspect / $planned_aspect - 1) <= $aspect_window} {
-  pass [format "outline %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]]]
+# The outline is the one that the top's floorplan reserves for each lane
+set planned_width  [expr {$core_width + 2 * $core_margin}]
+set planned_height [expr {$core_height + 2 * $core_margin}]
+if {abs([microns [$die dx]] - $planned_width) < 0.001 && abs([microns [$die dy]] - $planned_height) < 0.001} {
+  pass [format "outline %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]]]
 } else {
-  fail [format "outline %.2f x %.2f um is off the planned aspect %.2f" [microns [$die dx]] [microns [$die dy]] $planned_aspect]
+  fail [format "outline %.3f x %.3f um is not the planned %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] \
+    $planned_width $planned_height]
 }
 
 set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \

@@ -65,7 +65,9 @@ proc instances_of {master_name} {
 
 # The die is the L: a rectangle less its southeast corner
 set points {}
-foreach point [[$block getDieAreaPolygon] getPoints] {
+set vertices [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$vertices size]} {incr index} {
+  set point [$vertices get $index]
   lappend points [list [microns [$point getX]] [microns [$point getY]]]
 }
 set die_width  [microns [$die dx]]
