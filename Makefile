@@ -77,7 +77,7 @@ lane-floorplan: $(LANE)/floorplan.odb
 lane-pdn:       $(LANE)/pdn.odb
 lane-gpl:       $(LANE)/global_place.odb
 lane-place:     $(LANE)/placed.odb
-lane-abstract:  $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib
+lane-abstract:  $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lane_ff.lib
 
 # Synthesis
 LANE_SYNTH   := PERIOD_PS=888.9 ABC_DRIVER=BUFx2_ASAP7_75t_R ABC_LOAD=3.9
@@ -132,9 +132,11 @@ $(LANE)/placed.odb: $(LANE)/stamps/placed.sum
 $(LANE)/stamps/abstract.sum: $(LANE)/placed.odb $(FLOW_DIR)/lane_abstract.tcl $(SESSION) $(LANE_SDC) FORCE
 	$(update_stamp)
 
-$(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib &: $(LANE)/stamps/abstract.sum
-	$(LANE_ENV) STAGE=abstract $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE)/logs/abstract.log \
-	  $(FLOW_DIR)/lane_abstract.tcl
+$(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lane_ff.lib &: $(LANE)/stamps/abstract.sum
+	for corner in FF TT SS; do \
+	  $(LANE_ENV) STAGE=abstract VIEW_CORNER=$$corner $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    -log $(LANE)/logs/abstract_$$corner.log $(FLOW_DIR)/lane_abstract.tcl || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Top level
@@ -147,7 +149,7 @@ TOP_FILES    := $(if $(wildcard $(TOP_JSON)), \
                   $(wildcard rtl/*.sv))
 TOP_SDC      := constraints/rx_codec_func.sdc
 TOP_SHIFT    := constraints/rx_codec_shift.sdc
-TOP_VIEWS    := $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib
+TOP_VIEWS    := $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lane_ff.lib
 TOP_SESSION  := $(FLOW_DIR)/session.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/rx_codec.tcl $(TOP_VIEWS)
 TOP_ENV      := DESIGN=rx_codec OUT_DIR=$(TOP) SDC=$(TOP_SDC) SDC_SHIFT=$(TOP_SHIFT) LANE_DIR=$(LANE)
 MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
@@ -216,7 +218,34 @@ check-floorplan: lane-place
 check-top-floorplan: top-place
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) tests/check_top_floorplan.tcl
 
-ci: lane-gpl check-floorplan
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+CI_DIR  := build/ci
+
+.PHONY: ci-model ci-lock ci-lane-function ci-top-function ci-lane-early ci-top-early
+
+ci: ci-model ci-lock ci-lane-function ci-top-function check-floorplan ci-lane-early ci-top-early
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-lane-function:
+	$(SIGNOFF) run signoff/rx_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/rx_lane.function
+
+ci-top-function:
+	$(SIGNOFF) run signoff/rx_codec.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/rx_codec.function
+
+ci-lane-early: lane-gpl
+	$(SIGNOFF) run signoff/rx_lane.toml --early $(LANE)/global_place.odb -j $(THREADS) --out $(CI_DIR)/rx_lane.early
+
+ci-top-early: top-synth
+	$(SIGNOFF) run signoff/rx_codec.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI_DIR)/rx_codec.early
 
 # ---------------------------------------------------------------------------
 # Cleaning

@@ -80,6 +80,15 @@ set_input_delay  {*}$core_outside -min 0.0   [get_ports out_ready]
 set_input_delay  {*}$core_outside -max 400.0 [get_ports out_ready]
 
 # ---------------------------------------------------------------------------
+# Scan inputs, core_clk
+# ---------------------------------------------------------------------------
+
+# The tester holds the chain inputs still in functional mode; they reach the lanes' scan
+# flops, whose other input is selected, so they get the core budget of any top input
+set_input_delay  {*}$core_outside -min 0.0   [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_outside -max 400.0 [get_ports {scan_in[*]}]
+
+# ---------------------------------------------------------------------------
 # Register port, cfg_clk
 # ---------------------------------------------------------------------------
 

@@ -83,17 +83,15 @@ explains, such as S1 = S3 = 0 with S5 non-zero, fail the codeword. The Chien
 search then counts the roots r of the locator among the 511 positions. The
 outcome of a codeword follows from the table below.
 
-=====================  =================  ======================================
-Condition              Outcome            Corrected bits
-=====================  =================  ======================================
-r differs from d, or   failed             0
-no locator of degree
-3 or less exists
-d = 3 and P = 0        failed             0
-d <= 2 and P differs   corrected, with    d + 1
-from d mod 2           an error in c[511]
-otherwise              corrected          d
-=====================  =================  ======================================
+==================================  ==================================  ==============
+Condition                           Outcome                             Corrected bits
+==================================  ==================================  ==============
+r differs from d                    failed                              0
+syndromes explained by no locator   failed                              0
+d = 3 and P = 0                     failed                              0
+d <= 2 and P differs from d mod 2   corrected, with an error in c[511]  d + 1
+otherwise                           corrected                           d
+==================================  ==================================  ==============
 
 The decoder corrects each error as the Chien search finds it, and the outcome
 is known only after the search ends. A failed codeword is therefore delivered
@@ -171,7 +169,10 @@ pattern) fixes the marker phase, and every 2048th payload word after it must be
 a marker. Lock is dropped when the word at a marker position is not a marker and
 its codeword did not fail, or when no marker is found within 2059 payload words
 after lock. Each loss of lock moves the alignment one bit and restarts the hunt,
-and pulses ``stat_lock_lost``.
+and pulses ``stat_lock_lost``. A codeword that has started into the elastic
+buffer when lock is lost is completed at the old alignment and delivered, and
+the move of the alignment waits until its last word. The hunt's first check at
+the new alignment is then made on the second codeword after the completed one.
 
 After a loss of lock at the right alignment, the hunt moves on one bit at a
 time, so finding the alignment again takes about 511 more codeword checks.
@@ -226,8 +227,7 @@ No codeword is delivered from data that entered before the end of a reset.
 Both resets feed the reset synchronizers of both lane clocks. The first PHY
 word taken after a reset is the one sampled at the third rising rclk edge after
 the later of ``phy_rst_n`` and ``core_rst_n`` rises, and the words at the first
-two edges are ignored. The core-side inputs are taken from the third rising
-core_clk edge after the release.
+two edges are ignored.
 
 3 Top Level rx_codec
 ====================
@@ -314,7 +314,9 @@ enabled, locked lane that is not aligned and whose marker has not arrived.
 An aligned lane is dropped, and rejoins at a later marker, when it holds up the
 common read for 16 cycles with its buffer empty, when the word at a marker
 position is not its marker, or when its buffer overflows. A codeword of a
-dropped lane whose outcome is outstanding counts as failed. A lane-enable change
+dropped lane whose outcome is outstanding counts as failed for the error flag
+of the blocks that hold its words. ``FAILED_L`` and ``IRQ_STATUS[8+L]`` count
+only the outcomes that the lane delivers, so no codeword is counted twice. A lane-enable change
 takes effect at the next block boundary.
 
 3.4 Register Map

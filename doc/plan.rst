@@ -216,3 +216,145 @@ Each lane carries 25.6 x 484/512 = 24.2 Gb/s of payload, and the eight lanes
 193.6 Gb/s. The output bus can take a row every cycle, 288 Gb/s, so the output
 never limits the stream. The figure measured by the workload run of the top
 bench is in the README.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The outline is a rectangle of about 3:2 with its southeast corner removed, 40%
+of the width and 45% of the height, for the chip's PLL and laser-driver bias.
+The die is drawn as an L-shaped polygon. The lanes stand in an inverted L:
+lanes 0 to 3 form a column on the west edge, and lanes 4 to 7 continue the two
+upper rows eastward, two lanes a row, above the notch. The top's pocket lies
+west of the notch, east of lanes 2 and 3. A strip between the notch's north
+face and the upper rows holds the clock and reset roots, the deskew SRAMs and
+the register port.
+
+The utilization figures of this project are defined as follows, because the
+sign-off figure counts the bounding box and the partitions.
+
+==========  ==================================================================
+Level       Utilization
+==========  ==================================================================
+rx_lane     standard-cell area over the lane's core area
+rx_codec    area of the top's own standard cells and its 16 SRAMs over the
+            L-shaped core area less the eight lane partitions
+==========  ==================================================================
+
+The lane area is derived from the synthesis at CHIEN_WIDTH 64, as given below.
+Every flop becomes an SDFHx1 scan flop of 0.3645 um^2 in place of a DFFHQNx1
+of 0.2916 um^2, and the cell area grows by 15% after synthesis.
+
+============================================  ==============
+Item                                          Value
+============================================  ==============
+cells after synthesis                         15,843
+cell area after synthesis                     2,385.6 um^2
+flops                                         3,142
+scan flop growth                              229.1 um^2
+cell area at freeze, with 15% growth          3,006.9 um^2
+lane core at 58%                              107.46 x 48.06 um
+lane outline with a 1.08 um pin band          109.62 x 50.22 um
+============================================  ==============
+
+Three lane columns over four lane rows in a die of 3:2 give a lane of about
+2:1. The top's area follows in the same way, as listed below.
+
+============================================  ==============
+Item                                          Value
+============================================  ==============
+top cell area after synthesis                 2,821.7 um^2
+top flops                                     4,243
+scan flop growth                              309.3 um^2
+top cell area at freeze (x 1.15)              3,600.6 um^2
+SRAMs, 8 x 702.2 + 8 x 102.1                  6,435.1 um^2
+top core needed at 52%                        19,299 um^2
+============================================  ==============
+
+The die follows from the lane outline and the channels. Its width is 4.05 um
+of west gap, three lanes and channels of 4.968 and 4.05 um, 342.04 um in all.
+Its height is 3.24 um of south gap, four lanes and channels of 7.02, 8.10 and
+6.48 um, 225.99 um in all. The aspect is 1.514 and the notch is 136.84 x
+101.79 um. The L-shaped core is 63,368 um^2, and less the eight lanes
+(44,041 um^2) it leaves 19,327 um^2 for the top, 51.9% at freeze.
+
+The strip between the notch and the upper rows is 17.06 um high, enough for the
+16.8 um deskew SRAMs on a 12 um pitch. At an aspect of 3:2 and 52%, the strip
+cannot exceed about 17.5 um.
+
+5.2 Partitions and Macros
+-------------------------
+
+The lanes are placed R0 or MX only, so that the PHY pins always face west and
+the layer directions hold. The core-side pins of a lane are on its south edge,
+and the orientation is chosen so that this edge faces a channel, the strip or
+the pocket and never the die edge. Lane 0 is MX and the other lanes are R0.
+
+The deinterleaver SRAMs stand in the pocket in four mirrored pairs. Pair k is
+part k of bank 0 (MY) facing part k of bank 1 (R0) across an 8 um channel that
+holds both pin edges and room for hold buffers. The gearbox, row assembly and
+output register stay in the pocket, so that no wide top bus crosses a channel.
+The output bus leaves on M7 over the upper lanes to the north edge.
+
+5.3 Channels
+------------
+
+The channels between partitions are as narrow as their crossing nets allow.
+Each lane's core side carries 58 nets of its own (47 of ``dec_``, the enable,
+4 of ``stat_`` and 6 of scan), and 15 shared nets (the thresholds, scan
+clock and controls, core clock and reset) count once a channel. A PHY group is
+35 nets. The horizontal channels route on M4 and M6, and the vertical ones on
+M5 and M7, at 36.46 tracks a micron together. The count for each channel is
+given below.
+
+=======================  ========  ========================================  ===========
+Channel                  Width     Crossing nets                             Track use
+=======================  ========  ========================================  ===========
+rows 0 and 1             7.02 um   cores of lanes 0 and 1, 131               51%
+rows 1 and 2             8.10 um   core of lane 2 and PHY of lanes 4, 5,     48%
+                                   143
+rows 2 and 3, west       6.48 um   core of lane 3 and PHY of lanes 6, 7,     61%
+                                   143
+rows 2 and 3, east       6.48 um   PHY of lane 7, 35                         15%
+columns 0 and 1          4.97 um   core of lane 3 and PHY of lane 4, 108     60%
+columns 1 and 2          4.05 um   PHY of lane 5 or lane 7, 35               24%
+=======================  ========  ========================================  ===========
+
+Over lane 4, M7 carries the output bus (260 nets) and the core side of lane 6,
+about 20% of its tracks. The core side of lane 7 runs over lane 5.
+
+6 Power Grid
+============
+
+The lane grid uses M1 rails and M2, M5 and M6 straps, with its supply pins on
+M6. The top grid adds M5 and M6 straps over its own rows, macro grids with M5
+straps over the SRAMs' M4 supply pins, M7 straps of 0.544 um on a 21.6 um
+pitch, and an M8 and M9 mesh. The M7 straps are needed because M6 and M8 are
+both horizontal, so a via stack from M6 to M9 would collide with the M8 straps.
+The lanes are reached from M7 on their M6 pins. Static IR drop is shared out
+as 0.5% in a lane and 2.0% at the top, at 4 mW for each 256x64 SRAM and 2 mW
+for each 32x46 SRAM.
+
+7 Test and Sign-off
+===================
+
+A lane has three scan chains (one on rclk and two on core_clk), and the top
+two of its own, each of at most 2,000 flops. All 26 chains reach the top's scan
+ports. A chain never crosses a clock tree without a lockup latch, and never
+ends on a synchronizer's first stage.
+
+Each level has a self-checking bench written from this specification. The
+lane bench measures the decoder latency at its ports, and the top bench runs
+the sustained workload and prints the throughput. The reference model in
+``model/`` states the code, the outcome rule, the hunt and lock rules and the
+row order, and generates the cases in ``tests/cases/`` that the benches read to
+check their own generators.
+
+The installed ``signoff`` command is the sign-off at each level, with the
+limits of the specification in ``signoff/rx_lane.limits.toml`` and
+``signoff/rx_codec.limits.toml``. The project's own scripts measure only what
+it does not: utilization by the definitions above, channel widths, pin sides
+and macro orientation (``tests/check_floorplan.tcl`` and
+``tests/check_top_floorplan.tcl``).

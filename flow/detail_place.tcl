@@ -22,6 +22,15 @@ repair_design
 # ---------------------------------------------------------------------------
 
 detailed_placement
+
+# The top's port paths cross lanes on long wires, which repair_design sizes for slew only.
+# Setup is repaired on the legal placement, and the changed cells are legalized again.
+if {[info exists setup_repair] && $setup_repair} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_pin_swap
+  detailed_placement
+}
+
 optimize_mirroring
 check_placement -verbose
 

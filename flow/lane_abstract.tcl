@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# lane_abstract.tcl  Lane LEF and SS timing model for the top
+# lane_abstract.tcl  Lane LEF and timing model of one corner
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/session.tcl
@@ -14,17 +14,36 @@ estimate_parasitics -placement
 # Views
 # ---------------------------------------------------------------------------
 
-# Every layer up to M6 is blocked over the whole outline, since the lane routes on all of them
+# Every layer up to M6 is blocked over the whole outline, since the lane routes on all of them.
+# The tool blocks only the extent of the lane's shapes, which leaves the pin band on the north and
+# east edges open, so its obstructions are widened to the outline.
 write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 
-# One corner is loaded here, so the model carries only slow-corner arcs
-write_timing_model -library_name ${design}_ss -cell_name $design $out_dir/${design}_ss.lib
+set die    [[ord::get_db_block] getDieArea]
+set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+set width  [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set handle [open $out_dir/$design.lef]
+set abstract [read $handle]
+close $handle
+set obstructions [string first "  OBS" $abstract]
+set head [string range $abstract 0 [expr {$obstructions - 1}]]
+set tail [string range $abstract $obstructions end]
+regsub -all {RECT\s+0 0 [0-9.]+ [0-9.]+ ;} $tail "RECT  0 0 $width $height ;" tail
+set handle [open $out_dir/$design.lef w]
+puts -nonewline $handle $head$tail
+close $handle
+
+# One corner is loaded here, so the model carries only that corner's arcs
+set view_corner [string tolower $corners]
+set view_lib    $out_dir/${design}_${view_corner}.lib
+write_timing_model -library_name ${design}_${view_corner} -cell_name $design $view_lib
 
 # Before the lane's tree is built, each clock pin drives some 3,000 sinks through the clock_mux gate,
 # so the model's clock tree arcs read 1.6 to 3.7 ns. They are dropped while the clocks are ideal, so that
 # the top sees the lane clock as ideal, like the model's data arcs do.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-  set handle [open $out_dir/${design}_ss.lib]
+  set handle [open $view_lib]
   set lines [split [read $handle] "\n"]
   close $handle
   set kept {}
@@ -46,7 +65,7 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     }
     lappend kept $line
   }
-  set handle [open $out_dir/${design}_ss.lib w]
+  set handle [open $view_lib w]
   puts -nonewline $handle [join $kept "\n"]
   close $handle
 }

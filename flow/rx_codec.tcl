@@ -121,6 +121,7 @@ set m8_m9_cut_pitch  0.114
 # ---------------------------------------------------------------------------
 
 set place_density  0.60
+set setup_repair   1
 
 # The lanes' chains are not stitched yet, so their view has no arc to scan_out
 set unconstrained_allowed {

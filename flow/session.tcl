@@ -20,6 +20,10 @@ set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 
 set corners [dict get $stage_corners $::env(STAGE)]
+# A timing view is written in a session of its own corner, so that no corner's delays leak into another's
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners $::env(VIEW_CORNER)
+}
 define_corners {*}[string tolower $corners]
 foreach corner $corners {
   foreach lib [liberty_files $corner] {

@@ -234,8 +234,8 @@ proc lane_pin_center {inst pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Spreads ports evenly over a stretch of one edge, on the pin layer's tracks.
-# A west or east edge takes a horizontal layer, a north or south face a vertical one.
+# Spreads ports evenly over a stretch of one edge, on the pin layer's tracks, each pin inside the die.
+# A west or east edge takes a horizontal layer, the north edge and the notch's north face a vertical one.
 proc place_edge_pins {ports edge position from to layer} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -246,15 +246,18 @@ proc place_edge_pins {ports edge position from to layer} {
   set pitch   [expr {[lindex $pattern 2] / double($dbu)}]
   set width   [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
   set length  [expr {8 * $width}]
+  set inward  [expr {$edge in {west notch} ? $length / 2 : -$length / 2}]
   set step    [expr {($to - $from) / [llength $ports]}]
   set index   0
   foreach port $ports {
     set offset [expr {$from + ($index + 0.5) * $step}]
     set offset [expr {$origin + round(($offset - $origin) / $pitch) * $pitch}]
     if {$along eq "Y"} {
-      place_pin -pin_name $port -layer $layer -location [list $position $offset] -pin_size [list $length $width]
+      place_pin -pin_name $port -layer $layer -location [list [expr {$position + $inward}] $offset] \
+        -pin_size [list $length $width]
     } else {
-      place_pin -pin_name $port -layer $layer -location [list $offset $position] -pin_size [list $width $length]
+      place_pin -pin_name $port -layer $layer -location [list $offset [expr {$position + $inward}]] \
+        -pin_size [list $width $length]
     }
     incr index
   }
@@ -304,8 +307,8 @@ place_edge_pins $axi_pins east $die_width [expr {$notch_y + 0.5}] [expr {[lindex
 set root_pins {core_clk cfg_clk scan_clk core_rst_n cfg_rst_n scan_mode scan_en}
 set scan_pins [concat [port_names scan_in*] [port_names scan_out*]]
 set face      [expr {$die_width - $notch_x}]
-place_edge_pins $root_pins north $notch_y [expr {$notch_x + 1.0}] [expr {$notch_x + 0.2 * $face}] $notch_pin_layer
-place_edge_pins $scan_pins north $notch_y [expr {$notch_x + 0.2 * $face}] [expr {$die_width - 1.0}] $notch_pin_layer
+place_edge_pins $root_pins notch $notch_y [expr {$notch_x + 1.0}] [expr {$notch_x + 0.2 * $face}] $notch_pin_layer
+place_edge_pins $scan_pins notch $notch_y [expr {$notch_x + 0.2 * $face}] [expr {$die_width - 1.0}] $notch_pin_layer
 
 # ---------------------------------------------------------------------------
 # Checks and database

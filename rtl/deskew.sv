@@ -19,6 +19,7 @@ module deskew (
 
   output logic         gear_pop,
   output logic         gear_emit,
+  output logic [7:0]   gear_clear,
   output logic [4:0]   gear_shift,
   output logic [7:0]   gear_row,
   output logic         flush,
@@ -312,25 +313,36 @@ module deskew (
 
   // Gearbox control, one stage ahead of the read data
   logic       emit_q;
+  logic [7:0] clear_q;
   logic [4:0] shift_q;
   logic [7:0] row_q;
+
+  // The crossing word leaves bits of the next block in the gearbox. A lane
+  // that drains from this boundary on discards them with the block's last row.
+  logic [7:0] clear;
+
+  assign clear = (emit && (row == 8'd255)) ? draining : 8'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       emit_q     <= 1'b0;
+      clear_q    <= '0;
       shift_q    <= '0;
       row_q      <= '0;
       gear_pop   <= 1'b0;
       gear_emit  <= 1'b0;
+      gear_clear <= '0;
       gear_shift <= '0;
       gear_row   <= '0;
       flush      <= 1'b1;
     end else begin
       emit_q     <= emit && !starting;
+      clear_q    <= clear;
       shift_q    <= fill_left[4:0];
       row_q      <= row;
       gear_pop   <= pop_q;
       gear_emit  <= emit_q;
+      gear_clear <= clear_q;
       gear_shift <= shift_q;
       gear_row   <= row_q;
       flush      <= aligned_next == 8'd0;

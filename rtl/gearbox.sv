@@ -9,6 +9,7 @@ module gearbox (
   input  logic         flush,
   input  logic         pop,
   input  logic         emit,
+  input  logic [7:0]   clear,
   input  logic [4:0]   shift,
   input  logic [7:0]   row_index,
   input  logic [351:0] word_data,
@@ -29,6 +30,7 @@ module gearbox (
       .flush (flush),
       .pop   (pop),
       .emit  (emit),
+      .clear (clear[lane]),
       .shift (shift),
       .word  (word_data[44*lane +: 44]),
       .row   (row_data[32*lane +: 32])

@@ -259,27 +259,42 @@ module lane_frontend (
   logic       codeword_good;
   logic [4:0] good_count;
   logic [4:0] lock_target;
+  logic       slip_deferred;
+  logic       check_skip;
 
   assign codeword_good = sum_1 == 9'd0 && sum_3 == 9'd0 && sum_5 == 9'd0 && !sum_parity;
   assign lock_target   = lock_threshold == 5'd0 ? 5'd1 : lock_threshold;
 
-  // A codeword that straddles a slip is neither counted nor slipped on
+  // A codeword that straddles a slip is neither counted nor slipped on.
+  // The slip of a rehunt waits for the codeword being written to end, so that
+  // it reaches the decoder whole at the old alignment. The check of that
+  // codeword comes after the slip and is skipped, or it would slip again.
   always_ff @(posedge clk) begin
     if (reset) begin
-      locked     <= 1'b0;
-      lock_lost  <= 1'b0;
-      good_count <= 5'd0;
-      slip       <= 1'b0;
+      locked        <= 1'b0;
+      lock_lost     <= 1'b0;
+      good_count    <= 5'd0;
+      slip          <= 1'b0;
+      slip_deferred <= 1'b0;
+      check_skip    <= 1'b0;
     end else begin
       lock_lost <= 1'b0;
       slip      <= 1'b0;
       if (locked) begin
         if (rehunt) begin
-          locked     <= 1'b0;
-          lock_lost  <= 1'b1;
-          good_count <= 5'd0;
-          slip       <= 1'b1;
+          locked        <= 1'b0;
+          lock_lost     <= 1'b1;
+          good_count    <= 5'd0;
+          slip_deferred <= 1'b1;
+          check_skip    <= 1'b1;
         end
+      end else if (slip_deferred) begin
+        if (!writing || (aligned_valid && word_index == 4'd15)) begin
+          slip_deferred <= 1'b0;
+          slip          <= 1'b1;
+        end
+      end else if (check_done && !sum_tainted && check_skip) begin
+        check_skip <= 1'b0;
       end else if (check_done && !sum_tainted) begin
         if (codeword_good) begin
           good_count <= good_count + 5'd1;

@@ -331,6 +331,7 @@ module rx_codec (
   logic         overflow;
   logic         gear_pop;
   logic         gear_emit;
+  logic [7:0]   gear_clear;
   logic [4:0]   gear_shift;
   logic [7:0]   gear_row;
   logic         flush;
@@ -352,6 +353,7 @@ module rx_codec (
     .overflow        (overflow),
     .gear_pop        (gear_pop),
     .gear_emit       (gear_emit),
+    .gear_clear      (gear_clear),
     .gear_shift      (gear_shift),
     .gear_row        (gear_row),
     .flush           (flush),
@@ -370,6 +372,7 @@ module rx_codec (
     .flush      (flush),
     .pop        (gear_pop),
     .emit       (gear_emit),
+    .clear      (gear_clear),
     .shift      (gear_shift),
     .row_index  (gear_row),
     .word_data  (word_data),

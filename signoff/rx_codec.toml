@@ -39,4 +39,62 @@ model = ["rtl/models/fakeregfile_32x46.sv"]
 name = "rx_lane"
 lef  = "build/rx_lane/rx_lane.lef"
 gds  = "build/rx_lane/final.gds"
-lib  = { slow = "build/rx_lane/rx_lane_SS.lib", typical = "build/rx_lane/rx_lane_TT.lib", fast = "build/rx_lane/rx_lane_FF.lib" }
+lib  = { slow = "build/rx_lane/rx_lane_ss.lib", typical = "build/rx_lane/rx_lane_tt.lib", fast = "build/rx_lane/rx_lane_ff.lib" }
+
+# ---------------------------------------------------------------------------
+# Port drivers and loads
+# ---------------------------------------------------------------------------
+
+[[timing.port]]
+name   = "*clk*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "phy*"
+modes    = ["func"]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "out_ready"
+modes    = ["func"]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["func"]
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "cfg_irq"
+modes     = ["func"]
+load_ff   = 4.0
+
+# Chain inputs are held still in functional mode and get the budget of a core input
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0

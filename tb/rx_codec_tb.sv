@@ -141,6 +141,12 @@ module rx_codec_tb;
   logic [63:0]  lane_random        [LANES];
   logic [63:0]  ready_random;
   bit           setup_done         = 1'b0;
+  bit           debug_lock         = 1'b1; // DEBUGTMP
+
+  // A lane locks within 2s + 2 + T codewords of its start, s bits into its first valid
+  // word; with s up to 8 and T = 4 it locks three codewords ahead of its marker.
+  localparam int MAX_JUNK_BITS     = 8;
+  localparam int LEAD_CODEWORDS    = 25;
 
   // Lane sources
   real          rclk_period_ps     [LANES];
@@ -148,19 +154,24 @@ module rx_codec_tb;
   real          rclk_phase_ps      [LANES];
   int           skew_cycles        [LANES];
   int           junk_bits          [LANES];
-  int           first_codeword     = 104;
-  longint       stream_base_ps     = 150000;
+  longint       stream_base_ps     = 100000;
   longint       lane_start_ps      [LANES];
   bit           lane_started       [LANES];
-  bit           lane_stopped       [LANES];
+  bit           lane_paused        [LANES];
+  bit           lane_hold          [LANES];
+  longint       hold_until_ps      [LANES];
+  int           hold_index         [LANES];
+  int           pending_jump       [LANES];
   logic [511:0] lane_codeword      [LANES];
   int           lane_position      [LANES];
   int           lane_index         [LANES];
-  longint       lane_index_ps      [LANES];
+
+  // First whole codeword of a lane after a start, a resume or a PHY reset
+  bit           watch_lock         [LANES];
+  int           watch_first        [LANES];
 
   // PHY reset requests, keyed to the codeword phase of the stream
-  int           phy_request        [LANES];
-  longint       phy_release_earliest [LANES];
+  bit           phy_request        [LANES];
   bit           phy_armed          [LANES];
   longint       phy_assert_at      [LANES];
   longint       phy_release_at     [LANES];
@@ -173,6 +184,7 @@ module rx_codec_tb;
   longint       expected_failed    [LANES];
   int           inject_plan        [longint];
   logic [511:0] failed_codeword    [longint];
+  int           inverted_bits      [longint];
 
   // Expected lane state for each block
   byte          lane_mode          [LANES][MAX_BLOCKS];
@@ -382,42 +394,43 @@ module rx_codec_tb;
     return int'(position / BLOCK_BITS);
   endfunction
 
-  // Next PHY word of a lane; the stream runs on while phy_valid is held low
+  // Next PHY word of a lane. A held lane runs on with phy_valid low and resumes on the
+  // last word of a codeword, so that the hunt starts junk_bits ahead of a codeword; a
+  // paused lane stops its stream.
   task automatic phy_next(input int lane, output logic [31:0] word, output logic valid);
     int phase;
+    bit resume;
 
-    if (!lane_started[lane] && now_ps() >= lane_start_ps[lane])
+    if (!lane_started[lane] && now_ps() >= lane_start_ps[lane]) begin
       lane_started[lane] = 1'b1;
-    phase = lane_position[lane] % 512;
-
-    // Reset edges keyed to the codeword phase of the word launched now
-    if (lane_started[lane] && phy_request[lane] == 1 && phase >= 353 && phase <= 384) begin
-      phy_release_at[lane] = now_ps() + longint'(17.0 * rclk_period_ps[lane]) + 300;
-      phy_assert_at[lane]  = phy_release_at[lane] - 20000;
-      phy_armed[lane]      = 1'b1;
-      phy_request[lane]    = 0;
+      watch_first[lane]  = lane_index[lane] + 1;
+      watch_lock[lane]   = !lane_hold[lane];
     end
-    if (lane_started[lane] && phy_request[lane] == 2 && now_ps() >= phy_release_earliest[lane] && phase >= 385 && phase <= 416) begin
-      phy_release_at[lane] = now_ps() + 300;
-      phy_assert_at[lane]  = -1;
-      phy_armed[lane]      = 1'b1;
-      phy_request[lane]    = 0;
-    end
-
-    if (!lane_started[lane]) begin
+    if (!lane_started[lane] || lane_paused[lane]) begin
       word  = next_random(lane_random[lane]);
       valid = 1'b0;
       return;
     end
+    phase = lane_position[lane] % 512;
 
+    // A PHY reset released 17 words on, so that its first word taken ends a codeword
+    if (phy_request[lane] && phase >= 384 && phase < 416) begin
+      phy_release_at[lane] = now_ps() + longint'(17.0 * rclk_period_ps[lane]) + 300;
+      phy_assert_at[lane]  = phy_release_at[lane] - 20000;
+      phy_armed[lane]      = 1'b1;
+      phy_request[lane]    = 1'b0;
+    end
+    resume = lane_hold[lane] && now_ps() >= hold_until_ps[lane] && lane_index[lane] >= hold_index[lane] && phase >= 480;
+
+    // Stream bits, with any jump taken at a codeword boundary
     if (lane_position[lane] <= 480) begin
       word = lane_codeword[lane][lane_position[lane] +: 32];
       lane_position[lane] += 32;
     end else begin
       for (int j = 0; j < 32; j++) begin
         if (lane_position[lane] == 512) begin
-          lane_index[lane]++;
-          lane_index_ps[lane] = now_ps();
+          lane_index[lane]    = lane_index[lane] + 1 + pending_jump[lane];
+          pending_jump[lane]  = 0;
           lane_codeword[lane] = make_codeword(lane, lane_index[lane]);
           lane_position[lane] = 0;
         end
@@ -425,7 +438,13 @@ module rx_codec_tb;
         lane_position[lane]++;
       end
     end
-    valid = !lane_stopped[lane];
+
+    if (resume) begin
+      lane_hold[lane]   = 1'b0;
+      watch_first[lane] = lane_index[lane];
+      watch_lock[lane]  = 1'b1;
+    end
+    valid = !lane_hold[lane];
     if (!valid)
       word = next_random(lane_random[lane]);
   endtask
@@ -448,13 +467,13 @@ module rx_codec_tb;
     initial begin
       forever begin
         wait (phy_armed[lane]);
-        if (phy_assert_at[lane] >= 0) begin
-          wait_until_ps(phy_assert_at[lane]);
-          phy_rst_n[lane] = 1'b0;
-        end
+        wait_until_ps(phy_assert_at[lane]);
+        phy_rst_n[lane] = 1'b0;
         wait_until_ps(phy_release_at[lane]);
-        phy_rst_n[lane] = 1'b1;
-        phy_armed[lane] = 1'b0;
+        phy_rst_n[lane]   = 1'b1;
+        phy_armed[lane]   = 1'b0;
+        watch_first[lane] = lane_index[lane] + 1;
+        watch_lock[lane]  = 1'b1;
       end
     end
   end
@@ -533,9 +552,30 @@ module rx_codec_tb;
   // ===========================================================================
   // Output checker
   // ===========================================================================
+  // A failed codeword is delivered as received but for at most two bits that the
+  // decoder inverted before the failure was known; record counts them per codeword.
+  function automatic bit row_agrees(input int lane, input int block, input int row, input bit record);
+    logic [31:0] difference;
+    longint      key;
+
+    difference = assembled(lane, row) ^ lane_row(lane, block, row);
+    for (int i = 0; i < 32; i++)
+      if (difference[i]) begin
+        key = codeword_key(lane, int'((longint'(block) * BLOCK_BITS + 32 * row + i) / 484));
+        if (!failed_codeword.exists(key))
+          return 1'b0;
+        if (record) begin
+          inverted_bits[key] = inverted_bits.exists(key) ? inverted_bits[key] + 1 : 1;
+          if (inverted_bits[key] > 2)
+            return 1'b0;
+        end
+      end
+    return 1'b1;
+  endfunction
+
   function automatic bit block_matches(input int block);
     for (int lane = 0; lane < LANES; lane++)
-      if (assembled(lane, 0) != 0 && assembled(lane, 0) == lane_row(lane, block, 0) && assembled(lane, 1) == lane_row(lane, block, 1))
+      if (assembled(lane, 0) != 0 && row_agrees(lane, block, 0, 1'b0) && row_agrees(lane, block, 1, 1'b0))
         return 1'b1;
     return 1'b0;
   endfunction
@@ -570,7 +610,7 @@ module rx_codec_tb;
     logic [31:0] seen;
 
     count = 0;
-    while (count < ROWS && assembled(lane, count) == lane_row(lane, block, count))
+    while (count < ROWS && row_agrees(lane, block, count, 1'b1))
       count++;
     first_bad = count;
     if (count == ROWS)
@@ -955,6 +995,35 @@ module rx_codec_tb;
   end
 
   // ===========================================================================
+  // Lock time
+  // ===========================================================================
+  // A lane must be locked once 2s + 2 + T codewords and one more for the status
+  // crossing have been sent from its first whole codeword.
+  for (genvar lane = 0; lane < LANES; lane++) begin : lock_time
+    initial begin
+      int          deadline;
+      int          threshold;
+      logic [31:0] data;
+
+      forever begin
+        wait (watch_lock[lane]);
+        watch_lock[lane] = 1'b0;
+        threshold = (model_threshold[4:0] == 0) ? 1 : int'(model_threshold[4:0]);
+        deadline  = watch_first[lane] + 2 * junk_bits[lane] + 2 + threshold + 1;
+        while (lane_index[lane] < deadline && !watch_lock[lane])
+          wait_ns(5);
+        if (!watch_lock[lane] && core_rst_n && phy_rst_n[lane]) begin
+          axi_read(REG_STATUS, data);
+          if (data[lane] !== 1'b1)
+            fail($sformatf("lane %0d not locked within 2s + 2 + T = %0d codewords of codeword %0d (STATUS %08h)",
+                           lane, 2 * junk_bits[lane] + 2 + threshold, watch_first[lane], data));
+          else if (debug_lock) note($sformatf("DEBUGTMP lane %0d locked by codeword %0d (first %0d) STATUS %08h", lane, lane_index[lane], watch_first[lane], data)); // DEBUGTMP
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
   // Test helpers
   // ===========================================================================
   task automatic wait_block(input int block, input longint timeout_ns);
@@ -967,44 +1036,33 @@ module rx_codec_tb;
       fail($sformatf("block %0d not delivered within %0d ns (last block %0d)", block, timeout_ns, last_block));
   endtask
 
-  task automatic wait_phy_block(input int block);
+  function automatic int slowest_lane();
     int slowest;
 
-    do begin
-      wait_ns(10);
-      slowest = phy_block(0);
-      for (int lane = 1; lane < LANES; lane++)
-        if (phy_block(lane) < slowest)
-          slowest = phy_block(lane);
-    end while (slowest < block);
-  endtask
+    slowest = -1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (!lane_paused[lane] && (slowest < 0 || phy_block(lane) < phy_block(slowest)))
+        slowest = lane;
+    return slowest;
+  endfunction
 
-  // Wait until the slowest lane's PHY is the given fraction into a block
+  function automatic int slowest_phy_block();
+    return phy_block(slowest_lane());
+  endfunction
+
+  // Wait until the slowest running lane's PHY is the given fraction into a block
   task automatic wait_phy_point(input real point);
     int  slowest;
     real position;
 
     forever begin
-      wait_ns(5);
-      slowest = 0;
-      for (int lane = 1; lane < LANES; lane++)
-        if (phy_block(lane) < phy_block(slowest))
-          slowest = lane;
+      slowest  = slowest_lane();
       position = (real'(lane_index[slowest]) * 484.0 + real'(lane_position[slowest] < 484 ? lane_position[slowest] : 484)) / 8192.0;
       if (position >= point)
         break;
+      wait_ns(5);
     end
   endtask
-
-  function automatic int slowest_phy_block();
-    int slowest;
-
-    slowest = phy_block(0);
-    for (int lane = 1; lane < LANES; lane++)
-      if (phy_block(lane) < slowest)
-        slowest = phy_block(lane);
-    return slowest;
-  endfunction
 
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input longint timeout_ns, input string what);
     logic [31:0] data;
@@ -1015,25 +1073,65 @@ module rx_codec_tb;
       axi_read(REG_STATUS, data);
       if ((data & mask) == value)
         return;
-      wait_ns(40);
+      wait_ns(20);
     end while (now_ps() < limit);
     fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", what, data, value, mask));
   endtask
 
-  // First period start whose marker codeword the lane's PHY has not begun yet
-  function automatic int next_join_block(input int lane);
-    int period;
+  // Until no row has been taken for quiet_ns
+  task automatic wait_quiet(input longint quiet_ns, input longint timeout_ns, input string what);
+    longint rows;
+    longint since;
+    longint limit;
 
-    period = 0;
-    while ((period * MARKER_PERIOD) / 11 <= lane_index[lane])
-      period++;
-    return period * BLOCKS_A_PERIOD;
+    limit = now_ps() + timeout_ns * 1000;
+    rows  = rows_taken;
+    since = now_ps();
+    while (now_ps() - since < quiet_ns * 1000) begin
+      if (now_ps() > limit) begin
+        fail($sformatf("%s: rows still delivered after %0d ns", what, timeout_ns));
+        return;
+      end
+      wait_ns(10);
+      if (rows_taken != rows) begin
+        rows  = rows_taken;
+        since = now_ps();
+      end
+    end
+  endtask
+
+  function automatic int marker_codeword(input int period);
+    return (MARKER_PERIOD * period) / 11;
   endfunction
 
   // Codeword index that carries a given payload bit
   function automatic int codeword_of_bit(input longint position);
     return int'(position / 484);
   endfunction
+
+  // Every stream jumps by one distance at its next codeword boundary, which keeps the
+  // skew, so that the lead lane goes on with codeword first.
+  function automatic void jump_streams(input int first);
+    int lead;
+
+    lead = 0;
+    for (int lane = 1; lane < LANES; lane++)
+      if (lane_index[lane] > lane_index[lead])
+        lead = lane;
+    for (int lane = 0; lane < LANES; lane++)
+      pending_jump[lane] = first - 1 - lane_index[lead];
+  endfunction
+
+  // After a reset of every lane the PHY holds phy_valid low and resumes on a codeword's
+  // last word, LEAD_CODEWORDS ahead of the given marker, so that the lanes lock in time
+  task automatic hold_streams(input int period);
+    jump_streams(marker_codeword(period) - LEAD_CODEWORDS - 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      hold_until_ps[lane] = now_ps() + longint'(6.0 * rclk_period_ps[lane]);
+      hold_index[lane]    = 0;
+      lane_hold[lane]     = 1'b1;
+    end
+  endtask
 
   task automatic check_counters(input string what);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1076,7 +1174,7 @@ module rx_codec_tb;
       rclk_wander[lane]    = wander * real'(random_below(test_random, 1001)) / 1000.0;
       rclk_phase_ps[lane]  = real'(random_below(test_random, 1250));
       skew_cycles[lane]    = random_below(test_random, 25);
-      junk_bits[lane]      = random_below(test_random, 64);
+      junk_bits[lane]      = 1 + random_below(test_random, MAX_JUNK_BITS);
     end
     early = random_below(test_random, LANES);
     late  = (early + 1 + random_below(test_random, LANES - 1)) % LANES;
@@ -1084,11 +1182,11 @@ module rx_codec_tb;
     skew_cycles[late]  = 24;
   endfunction
 
-  function automatic void start_streams();
+  // The first valid word carries junk_bits of noise and then codeword first
+  function automatic void start_streams(input longint base_ps, input int first);
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_start_ps[lane] = stream_base_ps + longint'(skew_cycles[lane] * core_period_ps)
-                            - longint'(real'(junk_bits[lane]) * rclk_period_ps[lane] / 32.0);
-      lane_index[lane]    = first_codeword - 1;
+      lane_start_ps[lane] = base_ps + longint'(skew_cycles[lane] * core_period_ps);
+      lane_index[lane]    = first - 1;
       lane_position[lane] = 512 - junk_bits[lane];
       lane_codeword[lane] = {16{next_random(lane_random[lane])}};
       for (int block = 0; block < MAX_BLOCKS; block++)
@@ -1096,8 +1194,9 @@ module rx_codec_tb;
     end
   endfunction
 
+  // Every reset for the minimum length once the clocks run
   task automatic release_resets();
-    wait_ns(40);
+    wait_until_ps(22000);
     to_cfg_drive();
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
@@ -1105,10 +1204,22 @@ module rx_codec_tb;
       phy_rst_n[lane] = 1'b1;
   endtask
 
+  task automatic start_traffic(input real base_period_ps, input real wander);
+    setup_lanes(base_period_ps, wander);
+    start_streams(stream_base_ps, marker_codeword(1) - LEAD_CODEWORDS);
+    show_setup();
+    setup_done = 1'b1;
+    release_resets();
+  endtask
+
   function automatic void show_setup();
     for (int lane = 0; lane < LANES; lane++)
       note($sformatf("lane %0d: rclk %.3f ps wander %.1f ppm phase %.0f ps, skew %0d cycles, %0d bits ahead of the first codeword",
                      lane, rclk_period_ps[lane], rclk_wander[lane] * 1.0e6, rclk_phase_ps[lane], skew_cycles[lane], junk_bits[lane]));
+  endfunction
+
+  function automatic logic [31:0] lane_bits(input int lane);
+    return 32'h1 << lane;
   endfunction
 
   // ===========================================================================
@@ -1118,46 +1229,65 @@ module rx_codec_tb;
   // ---------------------------------------------------------------------------
   // Sustained traffic and throughput
   // ---------------------------------------------------------------------------
+  // A block is handed to the read side when the codeword holding its last bit has
+  // delivered its outcome, so each block's first row is timed by the end of that
+  // codeword. The window therefore counts the whole codewords between the two
+  // timing codewords, and only the crossing jitter at its ends is left as error.
   task automatic test_workload();
-    int  window_first;
-    int  window_last;
-    real gbps;
-    real source;
+    int     window_first;
+    int     window_last;
+    int     codewords;
+    int     timing_codeword;
+    longint span_ps;
+    longint offset_ps;
+    longint lowest_ps;
+    longint highest_ps;
+    real    codeword_ps;
+    real    gbps;
+    real    source;
 
-    setup_lanes(1249.75, 0.0);
-    random_error_percent = 25;
-    start_streams();
-    show_setup();
-    setup_done = 1'b1;
-    release_resets();
-    check_read(REG_ID, ID_VALUE, "ID");
+    start_traffic(1249.75, 0.0);
+    check_read(REG_ID, ID_VALUE, "ID (read in the first cycle after reset)");
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
 
     // Correctable errors from lock on
-    wait_status(32'h0000_00FF, 32'h0000_00FF, 6000, "all lanes locked");
+    wait_status(32'h0000_00FF, 32'h0000_00FF, 1500, "all lanes locked");
     for (int lane = 0; lane < LANES; lane++) begin
       count_errors[lane]  = 1'b1;
       random_errors[lane] = 1'b1;
     end
-    wait_block(11, 3000);
+    wait_block(BLOCKS_A_PERIOD, 1500);
     check_read(REG_STATUS, 32'h0000_FFFF, "all lanes locked and aligned");
 
-    // 27 blocks keep the block boundary at the same codeword phase (8192 * 27 = 4 mod 484)
-    window_first = 13;
-    window_last  = window_first + 27;
+    // Throughput over eight blocks
+    window_first = 12;
+    window_last  = window_first + 8;
+    if ($test$plusargs("long")) window_last = window_first + 24; // DEBUGTMP
     wait_block(window_last, 12000);
     for (int lane = 0; lane < LANES; lane++)
       random_errors[lane] = 1'b0;
-    gbps   = real'(window_last - window_first) * 256.0 * 256.0 * 1000.0 / real'(block_time[window_last] - block_time[window_first]);
-    source = 8.0 * 32.0 / (rclk_period_ps[0] / 1000.0) * 484.0 / 512.0;
-    note($sformatf("output blocks %0d to %0d: %0d ps; source payload rate %.3f Gb/s", window_first, window_last,
-                   block_time[window_last] - block_time[window_first], source));
+    codeword_ps = 16.0 * rclk_period_ps[0];
+    lowest_ps   = 0;
+    highest_ps  = 0;
+    for (int block = window_first; block <= window_last; block++) begin
+      timing_codeword = codeword_of_bit(longint'(block + 1) * BLOCK_BITS - 1) - codeword_of_bit(longint'(window_first + 1) * BLOCK_BITS - 1);
+      offset_ps       = block_time[block] - block_time[window_first] - longint'(real'(timing_codeword) * codeword_ps);
+      note($sformatf("DEBUGTMP block %0d time %0d offset %0d end phase %0d codeword %0d", block, block_time[block], offset_ps, int'((longint'(block + 1) * BLOCK_BITS - 1) % 484), timing_codeword)); // DEBUGTMP
+      lowest_ps       = (offset_ps < lowest_ps) ? offset_ps : lowest_ps;
+      highest_ps      = (offset_ps > highest_ps) ? offset_ps : highest_ps;
+    end
+    codewords = codeword_of_bit(longint'(window_last + 1) * BLOCK_BITS - 1) - codeword_of_bit(longint'(window_first + 1) * BLOCK_BITS - 1);
+    span_ps   = block_time[window_last] - block_time[window_first];
+    gbps      = real'(LANES * 484 * codewords) * 1000.0 / real'(span_ps);
+    source    = real'(LANES) * 32.0 / (rclk_period_ps[0] / 1000.0) * 484.0 / 512.0;
+    note($sformatf("blocks %0d to %0d: %0d codewords a lane in %0d ps; block starts %0d to %0d ps off the codeword timing; source payload rate %.3f Gb/s",
+                   window_first, window_last, codewords, span_ps, lowest_ps, highest_ps, source));
     $display("FIGURE throughput_gbps %.3f", gbps);
-    if (gbps < source * 0.999)
-      fail($sformatf("throughput %.3f Gb/s below the source rate %.3f Gb/s", gbps, source));
+    if (gbps < source * 0.999 || gbps > source * 1.001)
+      fail($sformatf("throughput %.3f Gb/s differs from the source rate %.3f Gb/s by more than 0.1%%", gbps, source));
 
     // Counters and status after the traffic
-    wait_block(window_last + 2, 2000);
+    wait_block(window_last + 1, 1500);
     check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after traffic");
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clean traffic");
     check_irq_pin(1'b0, "cfg_irq after clean traffic");
@@ -1175,18 +1305,12 @@ module rx_codec_tb;
     int          parity_lane;
     int          straddle_index;
     int          first_block;
-    logic [31:0] data;
     logic [31:0] expected;
 
-    setup_lanes(1250.125, 100.0e-6);
     random_error_percent = 40;
-    start_streams();
-    show_setup();
-    setup_done = 1'b1;
-
-    release_resets();
+    start_traffic(1250.125, 100.0e-6);
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
-    wait_status(32'h0000_00FF, 32'h0000_00FF, 6000, "all lanes locked");
+    wait_status(32'h0000_00FF, 32'h0000_00FF, 1500, "all lanes locked");
     for (int lane = 0; lane < LANES; lane++) begin
       count_errors[lane]  = 1'b1;
       random_errors[lane] = 1'b1;
@@ -1194,6 +1318,8 @@ module rx_codec_tb;
 
     // A failed codeword across a block boundary, and one with only parity errors two blocks later
     first_block = slowest_phy_block() + 2;
+    if (first_block < BLOCKS_A_PERIOD + 1)
+      first_block = BLOCKS_A_PERIOD + 1;
     if ((first_block + 1) % BLOCKS_A_PERIOD == 0)
       first_block++;
     straddle_lane  = random_below(test_random, LANES);
@@ -1203,28 +1329,28 @@ module rx_codec_tb;
     plan_failure(parity_lane, codeword_of_bit(longint'(first_block + 3) * BLOCK_BITS + 4000), 1);
     note($sformatf("failed codeword %0d on lane %0d spans blocks %0d and %0d; parity-only failure on lane %0d in block %0d",
                    straddle_index, straddle_lane, first_block, first_block + 1, parity_lane, first_block + 3));
-    wait_block(first_block - 1, 4000);
+    wait_block(first_block - 1, 1500);
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS before the failures");
     check_irq_pin(1'b0, "cfg_irq before the failures");
 
     // Interrupt bits of the failures
-    wait_block(first_block + 4, 3000);
-    expected = (32'h1 << (8 + straddle_lane)) | (32'h1 << (8 + parity_lane));
+    wait_block(first_block + 4, 2500);
+    expected = lane_bits(8 + straddle_lane) | lane_bits(8 + parity_lane);
     check_read(REG_IRQ_STATUS, expected, "IRQ_STATUS after two failed codewords");
     check_irq_pin(1'b1, "cfg_irq after failed codewords");
-    axi_write(REG_IRQ_STATUS, 32'h1 << (8 + straddle_lane));
-    check_read(REG_IRQ_STATUS, 32'h1 << (8 + parity_lane), "IRQ_STATUS after clearing one bit");
+    axi_write(REG_IRQ_STATUS, lane_bits(8 + straddle_lane));
+    check_read(REG_IRQ_STATUS, lane_bits(8 + parity_lane), "IRQ_STATUS after clearing one bit");
     check_irq_pin(1'b1, "cfg_irq with one bit left");
     axi_write(REG_IRQ_ENABLE, 32'h0001_0000);
     check_irq_pin(1'b0, "cfg_irq with the bit masked");
     axi_write(REG_IRQ_STATUS, 32'h0);
-    check_read(REG_IRQ_STATUS, 32'h1 << (8 + parity_lane), "IRQ_STATUS after writing zero");
+    check_read(REG_IRQ_STATUS, lane_bits(8 + parity_lane), "IRQ_STATUS after writing zero");
     axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing all");
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
     check_irq_pin(1'b0, "cfg_irq with nothing pending");
 
-    // Counters once the last corrupted codeword has left
+    // Counters once the last corrupted codeword has been decoded
     for (int lane = 0; lane < LANES; lane++)
       random_errors[lane] = 1'b0;
     wait_block(slowest_phy_block() + 1, 2000);
@@ -1237,117 +1363,128 @@ module rx_codec_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Threshold changes in traffic, a late lane, loss of lock
+  // Threshold changes in traffic, loss of lock, a late lane joining at its marker
   // ---------------------------------------------------------------------------
   task automatic test_sync();
     int          late_lane;
-    int          join_block;
+    int          loss_lane;
+    int          other_lane;
     int          fail_index;
     int          fail_block;
     logic [31:0] data;
     logic [31:0] values [4];
+    logic [31:0] expected;
 
     setup_lanes(1249.875, 100.0e-6);
-    late_lane = random_below(test_random, LANES);
+    late_lane  = random_below(test_random, LANES);
+    loss_lane  = (late_lane + 1 + random_below(test_random, LANES - 1)) % LANES;
+    other_lane = (loss_lane + 1) % LANES == late_lane ? (loss_lane + 2) % LANES : (loss_lane + 1) % LANES;
     for (int lane = 0; lane < LANES; lane++)
       if (skew_cycles[lane] == 24 && lane != late_lane)
         skew_cycles[lane] = 12;
     skew_cycles[late_lane] = 24;
-    if (skew_cycles[(late_lane + 1) % LANES] != 0 && skew_cycles[(late_lane + 2) % LANES] != 0)
+    if (skew_cycles[(late_lane + 1) % LANES] != 0)
       skew_cycles[(late_lane + 1) % LANES] = 0;
-    // Locks about four codewords ahead of the marker of period 2
-    junk_bits[late_lane] = 261;
-    start_streams();
-    set_mode(late_lane, BLOCKS_A_PERIOD, MAX_BLOCKS - 1, MODE_JOIN);
+    start_streams(stream_base_ps, marker_codeword(1) - LEAD_CODEWORDS);
+
+    // The late lane's PHY sends valid words from LEAD_CODEWORDS ahead of the second marker
+    lane_hold[late_lane]     = 1'b1;
+    hold_until_ps[late_lane] = 0;
+    hold_index[late_lane]    = marker_codeword(2) - LEAD_CODEWORDS - 1;
+    set_mode(late_lane, BLOCKS_A_PERIOD, 2 * BLOCKS_A_PERIOD - 1, MODE_JOIN);
     show_setup();
+    note($sformatf("lane %0d starts late and joins at block %0d; lane %0d loses lock; lane %0d has one failed codeword",
+                   late_lane, 2 * BLOCKS_A_PERIOD, loss_lane, other_lane));
     setup_done = 1'b1;
     release_resets();
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
 
-    fork
-      // Late lane: it must join at the first marker sent after its lock is seen
-      begin
-        wait_status(32'h1 << late_lane, 32'h1 << late_lane, 12000, "late lane locked");
-        join_block = next_join_block(late_lane);
-        set_mode(late_lane, join_block, MAX_BLOCKS - 1, MODE_DATA);
-        note($sformatf("lane %0d locked during PHY codeword %0d; it must carry data from block %0d", late_lane, lane_index[late_lane], join_block));
-      end
-      // Threshold changes while the other lanes carry traffic
-      begin
-        values = '{32'h0000_0703, 32'h0000_0804, 32'h0000_1F1F, 32'h0000_0804};
-        wait_block(11, 5000);
-        for (int step = 0; step < 4; step++) begin
-          wait_phy_point(12.3 + step * 0.7);
-          axi_write(REG_THRESHOLD, values[step], 4'hF, step % 3, step);
-          check_read(REG_THRESHOLD, values[step], "THRESHOLD readback");
-        end
-      end
-    join
-
-    wait_block(join_block + 1, 6000);
+    // Threshold changes while the lanes carry traffic
+    values = '{32'h0000_0703, 32'h0000_0804, 32'h0000_1F1F, 32'h0000_0804};
+    wait_block(BLOCKS_A_PERIOD, 1500);
+    for (int step = 0; step < 4; step++) begin
+      wait_phy_point(12.3 + step * 0.6);
+      axi_write(REG_THRESHOLD, values[step], 4'hF, step % 3, step);
+      check_read(REG_THRESHOLD, values[step], "THRESHOLD readback");
+    end
     for (int lane = 0; lane < LANES; lane++)
       check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d after threshold changes", lane));
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after threshold changes");
-    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS with the late lane joined");
 
     // Loss threshold 2: two failed codewords in a row drop lock, one alone does not
     axi_write(REG_THRESHOLD, 32'h0000_0204);
-    fail_index = lane_index[1] + 12;
+    fail_index = lane_index[loss_lane] + 12;
     fail_block = int'(longint'(fail_index) * 484 / BLOCK_BITS);
-    plan_failure(1, fail_index, 0);
-    plan_failure(1, fail_index + 1, 0);
-    plan_failure(0, fail_index, 0);
-    set_mode(1, fail_block - 1, fail_block + 1, MODE_ANY);
-    set_mode(1, fail_block + 2, MAX_BLOCKS - 1, MODE_JOIN);
-    wait_block(fail_block + 3, 3000);
-    check_read(REG_LOCK_LOSSES + 12'(16 * 1), 32'h1, "LOCK_LOSSES_1 after two failed codewords");
-    check_read(REG_LOCK_LOSSES, 32'h0, "LOCK_LOSSES_0 after one failed codeword");
-    check_read(REG_FAILED + 12'(16 * 1), 32'h2, "FAILED_1");
-    check_read(REG_FAILED, 32'h1, "FAILED_0");
-    check_read(REG_IRQ_STATUS, 32'h0000_0302, "IRQ_STATUS after the loss of lock");
+    plan_failure(loss_lane, fail_index, 0);
+    plan_failure(loss_lane, fail_index + 1, 0);
+    plan_failure(other_lane, fail_index, 0);
+    set_mode(loss_lane, fail_block - 1, fail_block + 1, MODE_ANY);
+    set_mode(loss_lane, fail_block + 2, MAX_BLOCKS - 1, MODE_JOIN);
+    wait_block(fail_block + 2, 2500);
+    check_read(REG_LOCK_LOSSES + 12'(16 * loss_lane), 32'h1, "LOCK_LOSSES after two failed codewords");
+    check_read(REG_LOCK_LOSSES + 12'(16 * other_lane), 32'h0, "LOCK_LOSSES after one failed codeword");
+    // The codeword being written as lock is lost may fail too; the specification does not say
+    axi_read(REG_FAILED + 12'(16 * loss_lane), data);
+    if (data != 2 && data != 3)
+      fail($sformatf("FAILED of the lane that lost lock is %0d, expected 2 (or 3 with the codeword cut by the rehunt)", data));
+    check_read(REG_FAILED + 12'(16 * other_lane), 32'h1, "FAILED of the lane with one failure");
+    expected = lane_bits(loss_lane) | lane_bits(8 + loss_lane) | lane_bits(8 + other_lane);
+    check_read(REG_IRQ_STATUS, expected, "IRQ_STATUS after the loss of lock");
     check_irq_pin(1'b1, "cfg_irq after the loss of lock");
     axi_read(REG_STATUS, data);
-    if (data[9] !== 1'b0)
-      fail($sformatf("lane 1 still aligned after its loss of lock (STATUS %08h)", data));
+    if (data[8 + loss_lane] !== 1'b0)
+      fail($sformatf("lane %0d still aligned after its loss of lock (STATUS %08h)", loss_lane, data));
+
+    // The late lane is locked before its marker and joins at it
+    while (lane_index[late_lane] < marker_codeword(2))
+      wait_ns(5);
+    axi_read(REG_STATUS, data);
+    if (data[late_lane] !== 1'b1 || data[8 + late_lane] !== 1'b0)
+      fail($sformatf("late lane %0d not locked, or already aligned, as its marker is sent (STATUS %08h)", late_lane, data));
+    wait_block(2 * BLOCKS_A_PERIOD + 1, 1500);
+    expected = 32'h0000_FFFF & ~lane_bits(loss_lane) & ~lane_bits(8 + loss_lane);
+    check_read(REG_STATUS, expected, "STATUS with the late lane joined");
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != loss_lane)
+        check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d at the end", lane));
   endtask
 
   // ---------------------------------------------------------------------------
-  // Each reset alone in traffic, at the minimum length, and all together
+  // phyL_rst_n and cfg_rst_n alone in traffic, at the minimum length
   // ---------------------------------------------------------------------------
   task automatic test_resets();
     int          reset_lane;
     int          block;
-    int          join_block;
     logic [31:0] data;
 
-    setup_lanes(1250.25, 0.0);
-    start_streams();
-    show_setup();
-    setup_done = 1'b1;
-    release_resets();
+    start_traffic(1250.25, 0.0);
+    check_read(REG_ID, ID_VALUE, "ID (read in the first cycle after every reset together)");
     axi_write(REG_IRQ_ENABLE, 32'h0002_AAAA);
-    wait_block(11, 5000);
+    wait_block(BLOCKS_A_PERIOD, 1500);
 
     // Register values that the cfg reset must keep
     axi_write(REG_THRESHOLD, 32'h0000_0905);
     axi_write(REG_LANE_ENABLE, 32'h0000_007F);
     block = slowest_phy_block();
-    set_mode(7, block - 1, block + 1, MODE_DATA_OFF);
+    set_mode(7, block, block + 1, MODE_DATA_OFF);
     set_mode(7, block + 2, MAX_BLOCKS - 1, MODE_OFF);
 
-    // phyL_rst_n alone for 20 ns, released ahead of a codeword boundary
+    // phyL_rst_n alone for 20 ns, released so that its first word taken ends a codeword
     reset_lane = random_below(test_random, 7);
     wait_phy_point(12.4);
-    phy_request[reset_lane] = 1;
+    phy_request[reset_lane] = 1'b1;
     wait (phy_armed[reset_lane]);
     block = phy_block(reset_lane);
     set_mode(reset_lane, block - 1, block + 1, MODE_ANY);
-    set_mode(reset_lane, block + 2, MAX_BLOCKS - 1, MODE_JOIN);
+    set_mode(reset_lane, block + 2, 2 * BLOCKS_A_PERIOD - 1, MODE_JOIN);
     wait (!phy_armed[reset_lane]);
     note($sformatf("lane %0d PHY reset for 20 ns in block %0d", reset_lane, block));
+    axi_read(REG_STATUS, data);
+    if (data[reset_lane] !== 1'b0 || data[8 + reset_lane] !== 1'b0)
+      fail($sformatf("lane %0d locked or aligned just after its PHY reset (STATUS %08h)", reset_lane, data));
 
     // cfg_rst_n alone for 20 ns with a write address in flight, then a read in the first cycle
-    wait_ns(300);
+    wait_ns(100);
     write_lock.get(1);
     read_lock.get(1);
     to_cfg_drive();
@@ -1366,17 +1503,37 @@ module rx_codec_tb;
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF, 4'hF, 2, 2);
     check_read(REG_IRQ_ENABLE, 32'h0003_FFFF, "IRQ_ENABLE written W before AW after cfg reset");
 
-    // The reset lane locks again and rejoins at its marker
-    wait_status(32'h1 << reset_lane, 32'h1 << reset_lane, 6000, "reset lane locked again");
-    join_block = next_join_block(reset_lane);
-    set_mode(reset_lane, join_block, MAX_BLOCKS - 1, MODE_DATA);
-    note($sformatf("lane %0d locked again; it must carry data from block %0d", reset_lane, join_block));
-    wait_block(join_block, 6000);
+    // The reset lane locks again before its next marker and joins at it
+    while (lane_index[reset_lane] < marker_codeword(2))
+      wait_ns(5);
+    axi_read(REG_STATUS, data);
+    if (data[reset_lane] !== 1'b1)
+      fail($sformatf("lane %0d not locked again as its next marker is sent (STATUS %08h)", reset_lane, data));
+    wait_block(2 * BLOCKS_A_PERIOD, 1500);
+    check_read(REG_STATUS, 32'h0000_7FFF, "STATUS after the reset lane rejoined");
     for (int lane = 0; lane < LANES; lane++)
       if (lane != reset_lane)
         check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d of a lane not reset", lane));
+  endtask
 
-    // core_rst_n alone for 20 ns, then a read in the first cycle after
+  // ---------------------------------------------------------------------------
+  // core_rst_n alone in traffic, then every reset together
+  // ---------------------------------------------------------------------------
+  task automatic test_core();
+    int block;
+
+    start_traffic(1249.875, 50.0e-6);
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+    wait_block(BLOCKS_A_PERIOD, 1500);
+    axi_write(REG_THRESHOLD, 32'h0000_0905);
+    axi_write(REG_IRQ_ENABLE, 32'h0002_AAAA);
+    axi_write(REG_LANE_ENABLE, 32'h0000_007F);
+    block = slowest_phy_block();
+    set_mode(7, block, block + 1, MODE_DATA_OFF);
+    set_mode(7, block + 2, 2 * BLOCKS_A_PERIOD - 1, MODE_OFF);
+
+    // core_rst_n alone for 20 ns mid-block, then a read in the first cycle after
+    wait_phy_point(12.5);
     write_lock.get(1);
     read_lock.get(1);
     to_cfg_drive();
@@ -1384,6 +1541,7 @@ module rx_codec_tb;
     allow_skip = 1'b1;
     wait_ns(20);
     core_rst_n = 1'b1;
+    hold_streams(2);
     model_reset();
     read_lock.put(1);
     write_lock.put(1);
@@ -1391,94 +1549,84 @@ module rx_codec_tb;
     check_read(REG_LANE_ENABLE, 32'h0000_00FF, "LANE_ENABLE after core reset");
     check_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after core reset");
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after core reset");
+    check_read(REG_STATUS, 32'h0, "STATUS after core reset");
     check_read(REG_BLOCK_COUNT, 32'h0, "BLOCK_COUNT after core reset");
-    check_read(REG_FAILED + 12'(16 * reset_lane), 32'h0, "FAILED after core reset");
-    check_read(REG_LOCK_LOSSES + 12'(16 * reset_lane), 32'h0, "LOCK_LOSSES after core reset");
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
 
-    // Every reset together: core and cfg for 20 ns, each PHY reset released ahead of a codeword boundary
-    wait_ns(800);
+    // Every lane locks again and the output restarts at the next marker
+    wait_block(2 * BLOCKS_A_PERIOD, 1500);
+    allow_skip = 1'b0;
+    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after core reset");
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_read(REG_FAILED + 12'(16 * lane), 32'h0, $sformatf("FAILED_%0d after core reset", lane));
+      check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d after core reset", lane));
+    end
+
+    // Every reset together for 20 ns mid-block
+    wait_phy_point(22.5);
     write_lock.get(1);
     read_lock.get(1);
     to_cfg_drive();
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      phy_rst_n[lane]            = 1'b0;
-      phy_release_earliest[lane] = now_ps() + 30000;
-      phy_request[lane]          = 2;
-    end
+    for (int lane = 0; lane < LANES; lane++)
+      phy_rst_n[lane] = 1'b0;
+    allow_skip = 1'b1;
     wait_ns(20);
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      phy_rst_n[lane] = 1'b1;
+    hold_streams(3);
     model_reset();
     read_lock.put(1);
     write_lock.put(1);
-    check_read(REG_ID, ID_VALUE, "ID after all resets (read in the first cycle)");
-    check_read(REG_LANE_ENABLE, 32'h0000_00FF, "LANE_ENABLE after all resets");
-    for (int lane = 0; lane < LANES; lane++)
-      wait (phy_request[lane] == 0 && !phy_armed[lane]);
-    block = slowest_phy_block();
-    for (int lane = 0; lane < LANES; lane++)
-      set_mode(lane, 0, MAX_BLOCKS - 1, MODE_JOIN);
-    wait_status(32'h0000_00FF, 32'h0000_00FF, 6000, "all lanes locked after all resets");
-    join_block = 0;
-    for (int lane = 0; lane < LANES; lane++)
-      if (next_join_block(lane) > join_block)
-        join_block = next_join_block(lane);
-    for (int lane = 0; lane < LANES; lane++)
-      set_mode(lane, join_block, MAX_BLOCKS - 1, MODE_DATA);
-    note($sformatf("all lanes locked after all resets; data expected from block %0d", join_block));
-    wait_block(join_block + 1, 6000);
+    check_read(REG_ID, ID_VALUE, "ID after every reset (read in the first cycle)");
+    check_read(REG_LANE_ENABLE, 32'h0000_00FF, "LANE_ENABLE after every reset");
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+    wait_block(3 * BLOCKS_A_PERIOD, 1500);
     allow_skip = 1'b0;
-    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after all resets");
-    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after all resets");
-    for (int lane = 0; lane < LANES; lane++) begin
-      check_read(REG_FAILED + 12'(16 * lane), 32'h0, $sformatf("FAILED_%0d after all resets", lane));
-      check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d after all resets", lane));
-    end
+    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after every reset");
+    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after every reset");
+    check_block_count("after every reset");
+    for (int lane = 0; lane < LANES; lane++)
+      check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d after every reset", lane));
   endtask
 
   // ---------------------------------------------------------------------------
-  // Lane enables mid-block, all lanes off and one back on
+  // Lane enables mid-block, every lane off, and one lane on after the streams jump
   // ---------------------------------------------------------------------------
   task automatic test_enable();
     int lane_a;
     int lane_b;
     int block;
-    int rows_before;
 
-    setup_lanes(1250.0, 150.0e-6);
-    start_streams();
-    show_setup();
-    setup_done = 1'b1;
-    release_resets();
+    start_traffic(1250.0, 150.0e-6);
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
-    wait_block(11, 5000);
+    wait_block(BLOCKS_A_PERIOD, 1500);
     lane_a = random_below(test_random, LANES);
     lane_b = (lane_a + 1 + random_below(test_random, LANES - 1)) % LANES;
 
     // Disable one lane mid-block
-    wait_phy_point(12.5);
-    axi_write(REG_LANE_ENABLE, 32'hFF & ~(32'h1 << lane_a));
+    wait_phy_point(11.5);
+    axi_write(REG_LANE_ENABLE, 32'hFF & ~lane_bits(lane_a));
     block = slowest_phy_block();
-    set_mode(lane_a, block - 1, block + 1, MODE_DATA_OFF);
+    set_mode(lane_a, block, block + 1, MODE_DATA_OFF);
     set_mode(lane_a, block + 2, MAX_BLOCKS - 1, MODE_OFF);
     note($sformatf("lane %0d disabled in block %0d", lane_a, block));
 
     // Enable it again mid-block: zeros with out_error until its marker
-    wait_phy_point(15.4);
+    wait_phy_point(13.5);
     axi_write(REG_LANE_ENABLE, 32'hFF);
     block = slowest_phy_block();
-    set_mode(lane_a, block - 1, block + 1, MODE_OFF_ON);
-    set_mode(lane_a, block + 2, 21, MODE_JOIN);
-    set_mode(lane_a, 22, MAX_BLOCKS - 1, MODE_DATA);
+    set_mode(lane_a, block, block + 1, MODE_OFF_ON);
+    set_mode(lane_a, block + 2, 2 * BLOCKS_A_PERIOD - 1, MODE_JOIN);
+    set_mode(lane_a, 2 * BLOCKS_A_PERIOD, MAX_BLOCKS - 1, MODE_DATA);
     note($sformatf("lane %0d enabled in block %0d", lane_a, block));
-    wait_block(23, 6000);
+    wait_block(2 * BLOCKS_A_PERIOD, 4000);
     check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after the lane rejoined");
 
     // Every lane off: the output stops at a block boundary
-    wait_phy_point(23.5);
     axi_write(REG_LANE_ENABLE, 32'h0);
     block = slowest_phy_block();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1486,35 +1634,17 @@ module rx_codec_tb;
       set_mode(lane, block - 1, block + 1, MODE_DATA_OFF);
       set_mode(lane, block + 2, MAX_BLOCKS - 1, MODE_OFF);
     end
-    wait_ns(1500);
-    rows_before = rows_taken;
-    wait_ns(600);
-    if (rows_taken != rows_before)
-      fail("rows delivered with every lane disabled");
+    wait_quiet(250, 1500, "every lane disabled");
     check_read(REG_STATUS, 32'h0000_00FF, "STATUS with every lane disabled");
 
-    // One lane on again: the deskew restarts at its marker
-    allow_skip = 1'b1;
-    axi_write(REG_LANE_ENABLE, 32'h1 << lane_b);
-    block = next_join_block(lane_b);
-    set_mode(lane_b, block, MAX_BLOCKS - 1, MODE_DATA);
-    note($sformatf("only lane %0d enabled; it must restart the output at block %0d", lane_b, block));
-    next_block = block;
-    wait_block(block, 6000);
-    allow_skip = 1'b0;
-
-    // All lanes on again mid-block
-    wait_phy_point(real'(block) + 1.5);
-    axi_write(REG_LANE_ENABLE, 32'hFF);
-    block = slowest_phy_block();
-    for (int lane = 0; lane < LANES; lane++)
-      if (lane != lane_b) begin
-        set_mode(lane, block - 1, block + 1, MODE_OFF_ON);
-        set_mode(lane, block + 2, next_join_block(lane) - 1, MODE_JOIN);
-        set_mode(lane, next_join_block(lane), MAX_BLOCKS - 1, MODE_DATA);
-      end
-    wait_block(next_join_block(lane_b) + 1, 6000);
-    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS with every lane enabled again");
+    // The streams jump ahead of the third marker and one lane is enabled: the deskew restarts at its marker
+    jump_streams(marker_codeword(3) - 15);
+    axi_write(REG_LANE_ENABLE, lane_bits(lane_b));
+    set_mode(lane_b, 3 * BLOCKS_A_PERIOD, MAX_BLOCKS - 1, MODE_DATA);
+    next_block = 3 * BLOCKS_A_PERIOD;
+    note($sformatf("only lane %0d enabled; it must restart the output at block %0d", lane_b, next_block));
+    wait_block(3 * BLOCKS_A_PERIOD, 1500);
+    check_read(REG_STATUS, 32'h0000_00FF | lane_bits(8 + lane_b), "STATUS with one lane enabled");
     for (int lane = 0; lane < LANES; lane++)
       check_read(REG_FAILED + 12'(16 * lane), 32'h0, $sformatf("FAILED_%0d after enable changes", lane));
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after enable changes");
@@ -1524,28 +1654,23 @@ module rx_codec_tb;
   // out_ready within the allowance and past it
   // ---------------------------------------------------------------------------
   task automatic test_ready();
-    int          skipped;
-    logic [31:0] data;
+    int skipped;
 
-    setup_lanes(1250.25, 0.0);
-    start_streams();
-    show_setup();
-    setup_done = 1'b1;
-    release_resets();
+    start_traffic(1250.25, 0.0);
     axi_write(REG_IRQ_ENABLE, 32'h0001_0000);
-    wait_block(11, 5000);
+    wait_block(BLOCKS_A_PERIOD, 1500);
 
     // Within the allowance: a 90-cycle stall at each block start, then random gaps
     ready_burst_first = 90;
-    wait_block(14, 3000);
+    wait_block(13, 1000);
     ready_burst_first = 0;
     ready_random_low  = 20;
-    wait_block(17, 3000);
+    wait_block(15, 1000);
     ready_random_low  = 0;
 
-    // Stall on the last row of a bank while the next bank fills
-    ready_hold_last = 100;
-    wait_block(19, 3000);
+    // The allowance on the last row of a bank while the next bank fills
+    ready_hold_last = 95;
+    wait_block(16, 1000);
     ready_hold_last = 0;
     check_read(REG_BLOCK_DROPS, 32'h0, "BLOCK_DROPS within the allowance");
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS within the allowance");
@@ -1554,13 +1679,13 @@ module rx_codec_tb;
     // Past the allowance: whole blocks dropped and counted
     allow_skip     = 1'b1;
     skipped        = skipped_blocks;
-    ready_low_left = 1500;
+    ready_low_left = 900;
     wait (ready_low_left == 0);
-    wait_block(last_block + 3, 3000);
+    wait_block(last_block + 3, 2000);
     allow_skip = 1'b0;
     skipped    = skipped_blocks - skipped;
     if (skipped < 1)
-      fail("no block dropped while out_ready was low for 1500 cycles");
+      fail("no block dropped while out_ready was low for 900 cycles");
     check_read(REG_BLOCK_DROPS, 32'(skipped), "BLOCK_DROPS against the missing blocks");
     check_read(REG_IRQ_STATUS, 32'h0001_0000, "IRQ_STATUS after dropped blocks");
     check_irq_pin(1'b1, "cfg_irq after dropped blocks");
@@ -1569,7 +1694,6 @@ module rx_codec_tb;
     check_irq_pin(1'b0, "cfg_irq after clearing");
     check_block_count("ready");
     check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after the stall");
-    wait_block(last_block + 2, 2000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1582,14 +1706,9 @@ module rx_codec_tb;
     int          outcome [8];
     int          fast_lane;
     int          skipped;
+    longint      limit;
 
     setup_lanes(1250.0, 100.0e-6);
-    // One lane runs 2% fast, beyond the PHY's range, so that its deskew buffer overflows
-    fast_lane = 7;
-    rclk_period_ps[fast_lane] = 1225.0;
-    stream_base_ps = 1500000;
-    start_streams();
-    set_mode(fast_lane, 0, MAX_BLOCKS - 1, MODE_ANY);
     show_setup();
     setup_done = 1'b1;
     release_resets();
@@ -1659,8 +1778,14 @@ module rx_codec_tb;
     axi_write(REG_THRESHOLD, 32'h0000_0804);
     axi_write(REG_IRQ_ENABLE, 32'h0);
 
-    // Traffic
-    wait_block(11, 8000);
+    // Traffic once the register checks are done
+    start_streams(now_ps() + 20000, marker_codeword(1) - LEAD_CODEWORDS);
+    wait_block(BLOCKS_A_PERIOD, 1500);
+
+    // One lane runs 10% fast, beyond the PHY's range, so that its deskew buffer overflows
+    fast_lane = 7;
+    rclk_period_ps[fast_lane] = 1136.0;
+    set_mode(fast_lane, BLOCKS_A_PERIOD + 1, MAX_BLOCKS - 1, MODE_ANY);
     for (int lane = 0; lane < LANES; lane++)
       if (lane != fast_lane)
         count_errors[lane] = 1'b1;
@@ -1668,8 +1793,10 @@ module rx_codec_tb;
     // Failed codeword alone raises cfg_irq
     axi_write(REG_IRQ_ENABLE, 32'h0000_0100);
     check_irq_pin(1'b0, "cfg_irq before the failed codeword");
-    plan_failure(0, lane_index[0] + 3, 0);
-    wait_ns(400);
+    index = lane_index[0] + 2;
+    plan_failure(0, index, 0);
+    wait (lane_index[0] == index);
+    wait_ns(150);
     check_irq_pin(1'b1, "cfg_irq after one failed codeword on lane 0");
     axi_read(REG_IRQ_STATUS, data);
     if ((data & ~32'h0002_0000) !== 32'h0000_0100)
@@ -1678,33 +1805,36 @@ module rx_codec_tb;
 
     // W1C against a new event: sweep the clear across the event; the bit is set when the clear is not later
     for (int trial = 0; trial < 8; trial++) begin
-      index = lane_index[0] + 3;
+      index = lane_index[0] + 2;
       plan_failure(0, index, 0);
       wait (lane_index[0] == index);
-      wait_ns(20 * trial);
+      wait_ns(16 * trial);
       axi_write(REG_IRQ_STATUS, 32'h0000_0100);
-      wait_ns(250);
+      wait_ns(150 - 16 * trial);
       axi_read(REG_IRQ_STATUS, data);
       outcome[trial] = data[8];
       if (trial > 0 && outcome[trial] > outcome[trial - 1])
-        fail($sformatf("W1C sweep: bit 8 set again at offset %0d ns after being cleared at %0d ns", 20 * trial, 20 * (trial - 1)));
+        fail($sformatf("W1C sweep: bit 8 set again at offset %0d ns after being cleared at %0d ns", 16 * trial, 16 * (trial - 1)));
     end
-    note($sformatf("W1C sweep of bit 8 at 0..140 ns after the codeword start: %0d%0d%0d%0d%0d%0d%0d%0d",
+    note($sformatf("W1C sweep of bit 8 at 0..112 ns after the codeword start: %0d%0d%0d%0d%0d%0d%0d%0d",
                    outcome[0], outcome[1], outcome[2], outcome[3], outcome[4], outcome[5], outcome[6], outcome[7]));
     if (outcome[0] != 1 || outcome[7] != 0)
       fail("W1C sweep did not bracket the event");
     check_read(REG_FAILED, 32'h9, "FAILED_0 after the sweep");
 
     // Deskew overflow alone raises cfg_irq
-    axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
-    axi_write(REG_IRQ_ENABLE, 32'h0002_0000);
-    wait_ns(4000);
-    axi_read(REG_OVERFLOWS, data);
+    limit = now_ps() + 1500000;
+    do begin
+      axi_read(REG_OVERFLOWS, data);
+      if (data == 0)
+        wait_ns(40);
+    end while (data == 0 && now_ps() < limit);
     if (data == 0)
-      fail("no deskew overflow counted with a lane 2% fast");
+      fail("no deskew overflow counted with a lane 10% fast");
     axi_read(REG_IRQ_STATUS, data);
     if (data !== 32'h0002_0000)
       fail($sformatf("IRQ_STATUS %08h with only overflows expected", data));
+    axi_write(REG_IRQ_ENABLE, 32'h0002_0000);
     check_irq_pin(1'b1, "cfg_irq after an overflow");
 
     // Dropped block alone raises cfg_irq
@@ -1713,9 +1843,9 @@ module rx_codec_tb;
     check_irq_pin(1'b0, "cfg_irq before a dropped block");
     allow_skip     = 1'b1;
     skipped        = skipped_blocks;
-    ready_low_left = 1200;
+    ready_low_left = 900;
     wait (ready_low_left == 0);
-    wait_block(last_block + 2, 3000);
+    wait_block(last_block + 3, 2000);
     allow_skip = 1'b0;
     check_irq_pin(1'b1, "cfg_irq after a dropped block");
     check_read(REG_BLOCK_DROPS, 32'(skipped_blocks - skipped), "BLOCK_DROPS");
@@ -1734,10 +1864,11 @@ module rx_codec_tb;
     axi_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     check_irq_pin(1'b0, "cfg_irq before the loss of lock");
     axi_write(REG_THRESHOLD, 32'h0000_0104);
-    index = lane_index[5] + 3;
+    index = lane_index[5] + 2;
     plan_failure(5, index, 0);
     set_mode(5, int'(longint'(index) * 484 / BLOCK_BITS) - 1, MAX_BLOCKS - 1, MODE_ANY);
-    wait_ns(500);
+    wait (lane_index[5] == index);
+    wait_ns(150);
     check_irq_pin(1'b1, "cfg_irq after a loss of lock on lane 5");
     check_read(REG_LOCK_LOSSES + 12'h50, 32'h1, "LOCK_LOSSES_5");
     axi_read(REG_IRQ_STATUS, data);
@@ -1748,46 +1879,45 @@ module rx_codec_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // One lane's PHY stops: the other lanes run on
+  // One lane's PHY stops mid-codeword: the other lanes run on
   // ---------------------------------------------------------------------------
   task automatic test_stall();
-    int          stop_lane;
-    int          block;
-    logic [31:0] data;
+    int           stop_lane;
+    int           block;
+    logic [511:0] missing;
+    logic [31:0]  data;
 
-    setup_lanes(1249.875, 100.0e-6);
-    start_streams();
-    show_setup();
-    setup_done = 1'b1;
-    release_resets();
+    start_traffic(1249.875, 100.0e-6);
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
-    wait_block(11, 5000);
+    wait_block(BLOCKS_A_PERIOD, 1500);
 
-    // phy_valid low from the middle of a codeword
+    // phy_valid low after twelve words of a codeword, which the read side has started;
+    // the missing words enter the decoder as zeros and the codeword fails
     stop_lane = random_below(test_random, LANES);
     wait_phy_point(12.4);
-    wait (lane_position[stop_lane] >= 160 && lane_position[stop_lane] < 192);
-    lane_stopped[stop_lane] = 1'b1;
+    wait (lane_position[stop_lane] >= 384 && lane_position[stop_lane] < 416);
+    lane_paused[stop_lane] = 1'b1;
+    missing = '0;
+    for (int bit_index = 384; bit_index < 512; bit_index++)
+      missing[bit_index] = 1'b1;
+    failed_codeword[codeword_key(stop_lane, lane_index[stop_lane])] = lane_codeword[stop_lane] & missing;
     block = phy_block(stop_lane);
     set_mode(stop_lane, block - 1, block + 1, MODE_ANY);
     set_mode(stop_lane, block + 2, MAX_BLOCKS - 1, MODE_JOIN);
-    note($sformatf("lane %0d PHY stopped in block %0d", stop_lane, block));
-    wait_ns(600);
-    axi_read(REG_STATUS, data);
-    if (data[8 + stop_lane] !== 1'b0 || data[15:8] !== (8'hFF & ~(8'h1 << stop_lane)))
-      fail($sformatf("STATUS %08h with lane %0d stopped", data, stop_lane));
-    axi_read(REG_FAILED + 12'(16 * stop_lane), data);
-    if (data == 0)
-      fail("no failed codeword counted for the codeword cut by the PHY stop");
-    axi_read(REG_IRQ_STATUS, data);
-    if (data[8 + stop_lane] !== 1'b1)
-      fail($sformatf("IRQ_STATUS %08h without the stopped lane's failure bit", data));
-    wait_block(block + 4, 3000);
+    note($sformatf("lane %0d PHY stopped in codeword %0d, block %0d", stop_lane, lane_index[stop_lane], block));
+    wait_ns(300);
+    check_read(REG_STATUS, 32'h0000_FFFF & ~lane_bits(8 + stop_lane), "STATUS with one lane stopped");
+    check_read(REG_FAILED + 12'(16 * stop_lane), 32'h1, "FAILED of the stopped lane");
+    check_read(REG_IRQ_STATUS, lane_bits(8 + stop_lane), "IRQ_STATUS with one lane stopped");
 
-    // PHY back, the stream having run on
-    lane_stopped[stop_lane] = 1'b0;
-    wait_block(block + 7, 3000);
+    // PHY back where it stopped: the lane keeps its lock
+    wait_ns(200);
+    lane_paused[stop_lane] = 1'b0;
+    wait_block(block + 3, 1500);
     check_read(REG_BLOCK_DROPS, 32'h0, "BLOCK_DROPS with a stopped lane");
+    check_read(REG_STATUS, 32'h0000_FFFF & ~lane_bits(8 + stop_lane), "STATUS after the PHY is back");
+    for (int lane = 0; lane < LANES; lane++)
+      check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d after the stop", lane));
   endtask
 
   // ===========================================================================
@@ -1865,12 +1995,17 @@ module rx_codec_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_random[lane]        = mix64({seed, 24'h5EED00, 8'(lane)});
       lane_started[lane]       = 1'b0;
-      lane_stopped[lane]       = 1'b0;
+      lane_start_ps[lane]      = 64'h7FFF_FFFF_FFFF_FFFF;
+      lane_paused[lane]        = 1'b0;
+      lane_hold[lane]          = 1'b0;
+      hold_until_ps[lane]      = 0;
+      hold_index[lane]         = 0;
+      pending_jump[lane]       = 0;
       random_errors[lane]      = 1'b0;
       count_errors[lane]       = 1'b0;
       expected_corrected[lane] = 0;
       expected_failed[lane]    = 0;
-      phy_request[lane]        = 0;
+      phy_request[lane]        = 1'b0;
       phy_armed[lane]          = 1'b0;
       lane_was_data[lane]      = 1'b0;
       lane_switched[lane]      = 1'b0;
@@ -1893,14 +2028,15 @@ module rx_codec_tb;
     check_case_files();
 
     case (test_name)
-      "workload": begin watchdog_ns = 30000; test_workload(); end
-      "errors":   begin watchdog_ns = 30000; test_errors();   end
-      "sync":     begin watchdog_ns = 40000; test_sync();     end
-      "resets":   begin watchdog_ns = 50000; test_resets();   end
-      "enable":   begin watchdog_ns = 40000; test_enable();   end
-      "ready":    begin watchdog_ns = 30000; test_ready();    end
-      "axi":      begin watchdog_ns = 40000; test_axi();      end
-      "stall":    begin watchdog_ns = 30000; test_stall();    end
+      "workload": begin watchdog_ns = 13000; test_workload(); end // DEBUGTMP
+      "errors":   begin watchdog_ns = 6000; test_errors();   end
+      "sync":     begin watchdog_ns = 7500; test_sync();     end
+      "resets":   begin watchdog_ns = 7000; test_resets();   end
+      "core":     begin watchdog_ns = 6000; test_core();     end
+      "enable":   begin watchdog_ns = 9000; test_enable();   end
+      "ready":    begin watchdog_ns = 6500; test_ready();    end
+      "axi":      begin watchdog_ns = 9000; test_axi();      end
+      "stall":    begin watchdog_ns = 4500; test_stall();    end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

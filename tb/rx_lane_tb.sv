@@ -882,9 +882,11 @@ module rx_lane_tb;
     pause_codeword    = marker_codeword + 1;
     pause_rclk_cycles = 150;
 
+    // The codeword written during the pause is completed at the old alignment,
+    // the next one straddles the slip, and the hunt checks from marker + 3 on.
     // A correctable error in the first codeword that may follow the lock
-    // separates a late start of delivery from a threshold one too high
-    forced_codeword = marker_codeword + 2 + effective(ctl_lock_threshold);
+    // separates a late start of delivery from a threshold one too high.
+    forced_codeword = marker_codeword + 3 + effective(ctl_lock_threshold);
     forced_count    = 1;
 
     // Codewords from the slip to the marker come out shifted and correctable
@@ -1139,9 +1141,9 @@ module rx_lane_tb;
       // The codeword after the eighth good one should be the first delivered;
       // one later is taken as a start of delivery at the next codeword boundary
       slip_and_relock(distance_8);
-      if (distance_8 != 8 && distance_8 != 9)
+      if (distance_8 != 9 && distance_8 != 10)
         fail($sformatf("relock after slip took %0d codewords at lock threshold 8", distance_8));
-      if (distance_8 == 9)
+      if (distance_8 == 10)
         $display("note: delivery starts one codeword after the lock threshold is reached");
 
       // Change 8 -> 7 in mid-traffic; the old or new value only
@@ -1156,7 +1158,7 @@ module rx_lane_tb;
       set_ctl(1'b1, 0, 8);
       wait_codewords(10);
       slip_and_relock(distance_1);
-      if (distance_1 != 1 && distance_1 != 2)
+      if (distance_1 != 2 && distance_1 != 3)
         fail($sformatf("relock after slip took %0d codewords at lock threshold 0", distance_1));
 
       // Core reset in a threshold handshake, then a change in the first cycle after it

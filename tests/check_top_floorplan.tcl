@@ -80,6 +80,9 @@ foreach point $points {
   if {$y > 0 && $y < $die_height && $x == $die_width} { set notch_y $y }
 }
 
+if {[lindex $points 0] eq [lindex $points end]} {
+  set points [lrange $points 0 end-1]
+}
 if {[llength $points] == 6 && $notch_x < $die_width && $notch_y > 0} {
   pass [format "L-shaped die %.2f x %.2f um, notch from (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
 } else {
@@ -174,12 +177,12 @@ foreach inst $lanes {
     lappend facing "[$inst getName] is $orientation"
     continue
   }
+  # A band narrower than a channel between the core side and the die edge holds no top logic
   if {$orientation eq "R0"} {
-    set edge [microns [$box yMin]]
-    set outside [expr {$edge <= 0.0 || ($edge <= $notch_y && [microns [$box xMax]] > $notch_x)}]
+    set below [expr {[microns [$box xMin]] >= $notch_x ? $notch_y : 0.0}]
+    set outside [expr {[microns [$box yMin]] - $below < $max_channel}]
   } else {
-    set edge [microns [$box yMax]]
-    set outside [expr {$edge >= $die_height}]
+    set outside [expr {$die_height - [microns [$box yMax]] < $max_channel}]
   }
   if {$outside} {
     lappend facing "[$inst getName] core side on the die edge"
@@ -275,6 +278,12 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend outside "[$inst getName] not fixed"
   }
+  foreach other $macros {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+        [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      lappend outside "[$inst getName] overlaps a macro"
+    }
+  }
   lappend macros $box
 }
 set covered 0
@@ -333,7 +342,7 @@ foreach bterm [$block getBTerms] {
     set y0 [microns [$box yMin]]
     set y1 [microns [$box yMax]]
     switch $side {
-      west  { set good [expr {$x0 == 0.0}] }
+      west  { set good [expr {abs($x0) < 0.001}] }
       north { set good [expr {abs($y1 - $die_height) < 0.001}] }
       east  { set good [expr {abs($x1 - $die_width) < 0.001 && $y0 >= $notch_y}] }
       notch { set good [expr {abs($y0 - $notch_y) < 0.001 && $x0 >= $notch_x}] }
@@ -369,6 +378,7 @@ if {[$block getMaxRoutingLayer] <= $top_level && [$block getMaxLayerForClock] <=
 # Signal pins and wires stay on M7 and below, and the supply mesh is on M8 and M9
 set high {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
