@@ -219,6 +219,18 @@ check-top-floorplan: top-place
 	$(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) tests/check_top_floorplan.tcl
 
 # ---------------------------------------------------------------------------
+# Layout pictures for runs/
+# ---------------------------------------------------------------------------
+
+.PHONY: pictures
+
+pictures: lane-place top-place
+	DATABASE=$(LANE)/placed.odb BOXES=$(LANE)/reports/placed.boxes $(OPENROAD) -exit -no_init $(FLOW_DIR)/layout_boxes.tcl
+	DATABASE=$(TOP)/placed.odb BOXES=$(TOP)/reports/placed.boxes $(OPENROAD) -exit -no_init $(FLOW_DIR)/layout_boxes.tcl
+	$(PYTHON) $(FLOW_DIR)/layout_image.py $(LANE)/reports/placed.boxes runs/rx_lane_placed.png 500
+	$(PYTHON) $(FLOW_DIR)/layout_image.py $(TOP)/reports/placed.boxes runs/rx_codec_placed.png 700
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 

@@ -85,7 +85,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
@@ -159,8 +159,8 @@
       "+test=workload +seed=1",
       "+test=errors +seed=2",
       "+test=sync +seed=3",
-      "+test=resets +seed=4",
-      "+test=enable +seed=5",
+      "+test=rejoin +seed=4",
+      "+test=resets +seed=5",
       "+test=ready +seed=6",
       "+test=axi +seed=7",
       "+test=stall +seed=8"

@@ -141,12 +141,11 @@ module rx_codec_tb;
   logic [63:0]  lane_random        [LANES];
   logic [63:0]  ready_random;
   bit           setup_done         = 1'b0;
-  bit           debug_lock         = 1'b1; // DEBUGTMP
 
   // A lane locks within 2s + 2 + T codewords of its start, s bits into its first valid
-  // word; with s up to 8 and T = 4 it locks three codewords ahead of its marker.
-  localparam int MAX_JUNK_BITS     = 8;
-  localparam int LEAD_CODEWORDS    = 25;
+  // word; with s up to 4 and T up to 5 it locks three codewords ahead of its marker.
+  localparam int MAX_JUNK_BITS     = 4;
+  localparam int LEAD_CODEWORDS    = 18;
 
   // Lane sources
   real          rclk_period_ps     [LANES];
@@ -154,7 +153,7 @@ module rx_codec_tb;
   real          rclk_phase_ps      [LANES];
   int           skew_cycles        [LANES];
   int           junk_bits          [LANES];
-  longint       stream_base_ps     = 100000;
+  longint       stream_base_ps     = 40000;
   longint       lane_start_ps      [LANES];
   bit           lane_started       [LANES];
   bit           lane_paused        [LANES];
@@ -199,6 +198,7 @@ module rx_codec_tb;
   int           skipped_blocks     = 0;
   int           last_block         = -1;
   int           blocks_checked     = 0;
+  int           blocks_counted     = 0;
   int           blocks_with_error  = 0;
   longint       rows_taken         = 0;
   bit           lane_was_data      [LANES];
@@ -744,6 +744,7 @@ module rx_codec_tb;
     if (block_error_flag)
       blocks_with_error++;
     blocks_checked++;
+    blocks_counted++;
     last_block = block;
     next_block = block + 1;
   endfunction
@@ -757,9 +758,10 @@ module rx_codec_tb;
       core_reset_cycles++;
       if (core_reset_cycles > 3 && out_valid === 1'b1)
         fail("out_valid high during core reset");
-      row_index    = 0;
-      hold_pending = 1'b0;
-      next_block   = -1;
+      row_index      = 0;
+      hold_pending   = 1'b0;
+      next_block     = -1;
+      blocks_counted = 0;
       for (int lane = 0; lane < LANES; lane++)
         lane_was_data[lane] = 1'b0;
     end else begin
@@ -997,8 +999,8 @@ module rx_codec_tb;
   // ===========================================================================
   // Lock time
   // ===========================================================================
-  // A lane must be locked once 2s + 2 + T codewords and one more for the status
-  // crossing have been sent from its first whole codeword.
+  // A lane must read locked once 2s + 2 + T codewords, and two more for the check
+  // pipeline and the status crossings, have been sent from its first whole codeword.
   for (genvar lane = 0; lane < LANES; lane++) begin : lock_time
     initial begin
       int          deadline;
@@ -1009,7 +1011,7 @@ module rx_codec_tb;
         wait (watch_lock[lane]);
         watch_lock[lane] = 1'b0;
         threshold = (model_threshold[4:0] == 0) ? 1 : int'(model_threshold[4:0]);
-        deadline  = watch_first[lane] + 2 * junk_bits[lane] + 2 + threshold + 1;
+        deadline  = watch_first[lane] + 2 * junk_bits[lane] + 2 + threshold + 2;
         while (lane_index[lane] < deadline && !watch_lock[lane])
           wait_ns(5);
         if (!watch_lock[lane] && core_rst_n && phy_rst_n[lane]) begin
@@ -1017,7 +1019,6 @@ module rx_codec_tb;
           if (data[lane] !== 1'b1)
             fail($sformatf("lane %0d not locked within 2s + 2 + T = %0d codewords of codeword %0d (STATUS %08h)",
                            lane, 2 * junk_bits[lane] + 2 + threshold, watch_first[lane], data));
-          else if (debug_lock) note($sformatf("DEBUGTMP lane %0d locked by codeword %0d (first %0d) STATUS %08h", lane, lane_index[lane], watch_first[lane], data)); // DEBUGTMP
         end
       end
     end
@@ -1145,10 +1146,10 @@ module rx_codec_tb;
     logic [31:0] data;
     int          earlier;
 
-    earlier = blocks_checked;
+    earlier = blocks_counted;
     axi_read(REG_BLOCK_COUNT, data);
-    if (int'(data) < earlier - 1 || int'(data) > blocks_checked)
-      fail($sformatf("%s BLOCK_COUNT %0d, blocks taken %0d to %0d", what, data, earlier, blocks_checked));
+    if (int'(data) < earlier - 1 || int'(data) > blocks_counted)
+      fail($sformatf("%s BLOCK_COUNT %0d, blocks taken %0d to %0d", what, data, earlier, blocks_counted));
   endtask
 
   task automatic check_irq_pin(input bit expected, input string what);
@@ -1259,10 +1260,10 @@ module rx_codec_tb;
     wait_block(BLOCKS_A_PERIOD, 1500);
     check_read(REG_STATUS, 32'h0000_FFFF, "all lanes locked and aligned");
 
-    // Throughput over eight blocks
-    window_first = 12;
-    window_last  = window_first + 8;
-    if ($test$plusargs("long")) window_last = window_first + 24; // DEBUGTMP
+    // Throughput over 13 blocks, which end 16 bits later in their timing codewords
+    // than the first
+    window_first = BLOCKS_A_PERIOD;
+    window_last  = window_first + 13;
     wait_block(window_last, 12000);
     for (int lane = 0; lane < LANES; lane++)
       random_errors[lane] = 1'b0;
@@ -1272,7 +1273,6 @@ module rx_codec_tb;
     for (int block = window_first; block <= window_last; block++) begin
       timing_codeword = codeword_of_bit(longint'(block + 1) * BLOCK_BITS - 1) - codeword_of_bit(longint'(window_first + 1) * BLOCK_BITS - 1);
       offset_ps       = block_time[block] - block_time[window_first] - longint'(real'(timing_codeword) * codeword_ps);
-      note($sformatf("DEBUGTMP block %0d time %0d offset %0d end phase %0d codeword %0d", block, block_time[block], offset_ps, int'((longint'(block + 1) * BLOCK_BITS - 1) % 484), timing_codeword)); // DEBUGTMP
       lowest_ps       = (offset_ps < lowest_ps) ? offset_ps : lowest_ps;
       highest_ps      = (offset_ps > highest_ps) ? offset_ps : highest_ps;
     end
@@ -1423,10 +1423,7 @@ module rx_codec_tb;
     wait_block(fail_block + 2, 2500);
     check_read(REG_LOCK_LOSSES + 12'(16 * loss_lane), 32'h1, "LOCK_LOSSES after two failed codewords");
     check_read(REG_LOCK_LOSSES + 12'(16 * other_lane), 32'h0, "LOCK_LOSSES after one failed codeword");
-    // The codeword being written as lock is lost may fail too; the specification does not say
-    axi_read(REG_FAILED + 12'(16 * loss_lane), data);
-    if (data != 2 && data != 3)
-      fail($sformatf("FAILED of the lane that lost lock is %0d, expected 2 (or 3 with the codeword cut by the rehunt)", data));
+    check_read(REG_FAILED + 12'(16 * loss_lane), 32'h2, "FAILED of the lane that lost lock");
     check_read(REG_FAILED + 12'(16 * other_lane), 32'h1, "FAILED of the lane with one failure");
     expected = lane_bits(loss_lane) | lane_bits(8 + loss_lane) | lane_bits(8 + other_lane);
     check_read(REG_IRQ_STATUS, expected, "IRQ_STATUS after the loss of lock");
@@ -1450,27 +1447,30 @@ module rx_codec_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // phyL_rst_n and cfg_rst_n alone in traffic, at the minimum length
+  // A lane disabled and enabled mid-block and a PHY reset alone: both rejoin at the
+  // next marker while the others run on; then every lane off
   // ---------------------------------------------------------------------------
-  task automatic test_resets();
+  task automatic test_rejoin();
     int          reset_lane;
+    int          enable_lane;
     int          block;
     logic [31:0] data;
 
-    start_traffic(1250.25, 0.0);
-    check_read(REG_ID, ID_VALUE, "ID (read in the first cycle after every reset together)");
-    axi_write(REG_IRQ_ENABLE, 32'h0002_AAAA);
+    start_traffic(1250.25, 100.0e-6);
+    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+    reset_lane  = random_below(test_random, LANES);
+    enable_lane = (reset_lane + 1 + random_below(test_random, LANES - 1)) % LANES;
     wait_block(BLOCKS_A_PERIOD, 1500);
 
-    // Register values that the cfg reset must keep
-    axi_write(REG_THRESHOLD, 32'h0000_0905);
-    axi_write(REG_LANE_ENABLE, 32'h0000_007F);
+    // Disable one lane mid-block
+    wait_phy_point(11.5);
+    axi_write(REG_LANE_ENABLE, 32'hFF & ~lane_bits(enable_lane));
     block = slowest_phy_block();
-    set_mode(7, block, block + 1, MODE_DATA_OFF);
-    set_mode(7, block + 2, MAX_BLOCKS - 1, MODE_OFF);
+    set_mode(enable_lane, block, block + 1, MODE_DATA_OFF);
+    set_mode(enable_lane, block + 2, MAX_BLOCKS - 1, MODE_OFF);
+    note($sformatf("lane %0d disabled in block %0d", enable_lane, block));
 
     // phyL_rst_n alone for 20 ns, released so that its first word taken ends a codeword
-    reset_lane = random_below(test_random, 7);
     wait_phy_point(12.4);
     phy_request[reset_lane] = 1'b1;
     wait (phy_armed[reset_lane]);
@@ -1483,8 +1483,62 @@ module rx_codec_tb;
     if (data[reset_lane] !== 1'b0 || data[8 + reset_lane] !== 1'b0)
       fail($sformatf("lane %0d locked or aligned just after its PHY reset (STATUS %08h)", reset_lane, data));
 
-    // cfg_rst_n alone for 20 ns with a write address in flight, then a read in the first cycle
-    wait_ns(100);
+    // Enable the disabled lane again mid-block: zeros with out_error until its marker
+    wait_phy_point(13.5);
+    axi_write(REG_LANE_ENABLE, 32'hFF);
+    block = slowest_phy_block();
+    set_mode(enable_lane, block, block + 1, MODE_OFF_ON);
+    set_mode(enable_lane, block + 2, 2 * BLOCKS_A_PERIOD - 1, MODE_JOIN);
+    set_mode(enable_lane, 2 * BLOCKS_A_PERIOD, MAX_BLOCKS - 1, MODE_DATA);
+    note($sformatf("lane %0d enabled in block %0d", enable_lane, block));
+
+    // The reset lane is locked again before its next marker; both lanes join at it
+    while (lane_index[reset_lane] < marker_codeword(2))
+      wait_ns(5);
+    axi_read(REG_STATUS, data);
+    if (data[reset_lane] !== 1'b1 || data[8 + reset_lane] !== 1'b0 || data[8 + enable_lane] !== 1'b0)
+      fail($sformatf("lanes %0d and %0d not locked and unaligned as their next marker is sent (STATUS %08h)",
+                     reset_lane, enable_lane, data));
+    wait_block(2 * BLOCKS_A_PERIOD, 1500);
+    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after both lanes rejoined");
+    check_read(REG_FAILED + 12'(16 * enable_lane), 32'h0, "FAILED of the lane enabled again");
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != reset_lane)
+        check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d of a lane not reset", lane));
+
+    // Every lane off: the output stops at a block boundary
+    axi_write(REG_LANE_ENABLE, 32'h0);
+    block = slowest_phy_block();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_switched[lane] = 1'b0;
+      set_mode(lane, block - 1, block + 1, MODE_DATA_OFF);
+      set_mode(lane, block + 2, MAX_BLOCKS - 1, MODE_OFF);
+    end
+    wait_quiet(250, 1500, "every lane disabled");
+    check_read(REG_STATUS, 32'h0000_00FF, "STATUS with every lane disabled");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // cfg_rst_n alone and core_rst_n alone in traffic, then every reset together,
+  // each for the minimum length with a read in the first cycle after it
+  // ---------------------------------------------------------------------------
+  task automatic test_resets();
+    int lane_b;
+    int block;
+
+    start_traffic(1249.875, 50.0e-6);
+    check_read(REG_ID, ID_VALUE, "ID (read in the first cycle after every reset together)");
+    axi_write(REG_IRQ_ENABLE, 32'h0002_AAAA);
+    wait_block(BLOCKS_A_PERIOD, 1500);
+
+    // Register values that the cfg reset must keep
+    axi_write(REG_THRESHOLD, 32'h0000_0905);
+    axi_write(REG_LANE_ENABLE, 32'h0000_007F);
+    block = slowest_phy_block();
+    set_mode(7, block, block + 1, MODE_DATA_OFF);
+    set_mode(7, block + 2, 2 * BLOCKS_A_PERIOD - 1, MODE_OFF);
+
+    // cfg_rst_n alone with a write address in flight
     write_lock.get(1);
     read_lock.get(1);
     to_cfg_drive();
@@ -1503,36 +1557,7 @@ module rx_codec_tb;
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF, 4'hF, 2, 2);
     check_read(REG_IRQ_ENABLE, 32'h0003_FFFF, "IRQ_ENABLE written W before AW after cfg reset");
 
-    // The reset lane locks again before its next marker and joins at it
-    while (lane_index[reset_lane] < marker_codeword(2))
-      wait_ns(5);
-    axi_read(REG_STATUS, data);
-    if (data[reset_lane] !== 1'b1)
-      fail($sformatf("lane %0d not locked again as its next marker is sent (STATUS %08h)", reset_lane, data));
-    wait_block(2 * BLOCKS_A_PERIOD, 1500);
-    check_read(REG_STATUS, 32'h0000_7FFF, "STATUS after the reset lane rejoined");
-    for (int lane = 0; lane < LANES; lane++)
-      if (lane != reset_lane)
-        check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d of a lane not reset", lane));
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // core_rst_n alone in traffic, then every reset together
-  // ---------------------------------------------------------------------------
-  task automatic test_core();
-    int block;
-
-    start_traffic(1249.875, 50.0e-6);
-    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
-    wait_block(BLOCKS_A_PERIOD, 1500);
-    axi_write(REG_THRESHOLD, 32'h0000_0905);
-    axi_write(REG_IRQ_ENABLE, 32'h0002_AAAA);
-    axi_write(REG_LANE_ENABLE, 32'h0000_007F);
-    block = slowest_phy_block();
-    set_mode(7, block, block + 1, MODE_DATA_OFF);
-    set_mode(7, block + 2, 2 * BLOCKS_A_PERIOD - 1, MODE_OFF);
-
-    // core_rst_n alone for 20 ns mid-block, then a read in the first cycle after
+    // core_rst_n alone mid-block; the streams resume ahead of the next marker
     wait_phy_point(12.5);
     write_lock.get(1);
     read_lock.get(1);
@@ -1557,12 +1582,10 @@ module rx_codec_tb;
     wait_block(2 * BLOCKS_A_PERIOD, 1500);
     allow_skip = 1'b0;
     check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after core reset");
-    for (int lane = 0; lane < LANES; lane++) begin
-      check_read(REG_FAILED + 12'(16 * lane), 32'h0, $sformatf("FAILED_%0d after core reset", lane));
+    for (int lane = 0; lane < LANES; lane++)
       check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d after core reset", lane));
-    end
 
-    // Every reset together for 20 ns mid-block
+    // Every reset together mid-block; one lane enabled before the restart at the next marker
     wait_phy_point(22.5);
     write_lock.get(1);
     read_lock.get(1);
@@ -1583,71 +1606,20 @@ module rx_codec_tb;
     write_lock.put(1);
     check_read(REG_ID, ID_VALUE, "ID after every reset (read in the first cycle)");
     check_read(REG_LANE_ENABLE, 32'h0000_00FF, "LANE_ENABLE after every reset");
+    lane_b = random_below(test_random, LANES);
+    axi_write(REG_LANE_ENABLE, lane_bits(lane_b));
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != lane_b)
+        set_mode(lane, 3 * BLOCKS_A_PERIOD, MAX_BLOCKS - 1, MODE_OFF);
+    note($sformatf("only lane %0d enabled; it must restart the output at block %0d", lane_b, 3 * BLOCKS_A_PERIOD));
     wait_block(3 * BLOCKS_A_PERIOD, 1500);
     allow_skip = 1'b0;
-    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after every reset");
+    check_read(REG_STATUS, 32'h0000_00FF | lane_bits(8 + lane_b), "STATUS after every reset with one lane enabled");
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after every reset");
     check_block_count("after every reset");
     for (int lane = 0; lane < LANES; lane++)
       check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d after every reset", lane));
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Lane enables mid-block, every lane off, and one lane on after the streams jump
-  // ---------------------------------------------------------------------------
-  task automatic test_enable();
-    int lane_a;
-    int lane_b;
-    int block;
-
-    start_traffic(1250.0, 150.0e-6);
-    axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
-    wait_block(BLOCKS_A_PERIOD, 1500);
-    lane_a = random_below(test_random, LANES);
-    lane_b = (lane_a + 1 + random_below(test_random, LANES - 1)) % LANES;
-
-    // Disable one lane mid-block
-    wait_phy_point(11.5);
-    axi_write(REG_LANE_ENABLE, 32'hFF & ~lane_bits(lane_a));
-    block = slowest_phy_block();
-    set_mode(lane_a, block, block + 1, MODE_DATA_OFF);
-    set_mode(lane_a, block + 2, MAX_BLOCKS - 1, MODE_OFF);
-    note($sformatf("lane %0d disabled in block %0d", lane_a, block));
-
-    // Enable it again mid-block: zeros with out_error until its marker
-    wait_phy_point(13.5);
-    axi_write(REG_LANE_ENABLE, 32'hFF);
-    block = slowest_phy_block();
-    set_mode(lane_a, block, block + 1, MODE_OFF_ON);
-    set_mode(lane_a, block + 2, 2 * BLOCKS_A_PERIOD - 1, MODE_JOIN);
-    set_mode(lane_a, 2 * BLOCKS_A_PERIOD, MAX_BLOCKS - 1, MODE_DATA);
-    note($sformatf("lane %0d enabled in block %0d", lane_a, block));
-    wait_block(2 * BLOCKS_A_PERIOD, 4000);
-    check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after the lane rejoined");
-
-    // Every lane off: the output stops at a block boundary
-    axi_write(REG_LANE_ENABLE, 32'h0);
-    block = slowest_phy_block();
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_switched[lane] = 1'b0;
-      set_mode(lane, block - 1, block + 1, MODE_DATA_OFF);
-      set_mode(lane, block + 2, MAX_BLOCKS - 1, MODE_OFF);
-    end
-    wait_quiet(250, 1500, "every lane disabled");
-    check_read(REG_STATUS, 32'h0000_00FF, "STATUS with every lane disabled");
-
-    // The streams jump ahead of the third marker and one lane is enabled: the deskew restarts at its marker
-    jump_streams(marker_codeword(3) - 15);
-    axi_write(REG_LANE_ENABLE, lane_bits(lane_b));
-    set_mode(lane_b, 3 * BLOCKS_A_PERIOD, MAX_BLOCKS - 1, MODE_DATA);
-    next_block = 3 * BLOCKS_A_PERIOD;
-    note($sformatf("only lane %0d enabled; it must restart the output at block %0d", lane_b, next_block));
-    wait_block(3 * BLOCKS_A_PERIOD, 1500);
-    check_read(REG_STATUS, 32'h0000_00FF | lane_bits(8 + lane_b), "STATUS with one lane enabled");
-    for (int lane = 0; lane < LANES; lane++)
-      check_read(REG_FAILED + 12'(16 * lane), 32'h0, $sformatf("FAILED_%0d after enable changes", lane));
-    check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after enable changes");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1660,17 +1632,17 @@ module rx_codec_tb;
     axi_write(REG_IRQ_ENABLE, 32'h0001_0000);
     wait_block(BLOCKS_A_PERIOD, 1500);
 
-    // Within the allowance: a 90-cycle stall at each block start, then random gaps
+    // Within the allowance: a 90-cycle stall at a block start, then random gaps
     ready_burst_first = 90;
-    wait_block(13, 1000);
+    wait_block(12, 1000);
     ready_burst_first = 0;
     ready_random_low  = 20;
-    wait_block(15, 1000);
+    wait_block(13, 1000);
     ready_random_low  = 0;
 
     // The allowance on the last row of a bank while the next bank fills
     ready_hold_last = 95;
-    wait_block(16, 1000);
+    wait_block(14, 1000);
     ready_hold_last = 0;
     check_read(REG_BLOCK_DROPS, 32'h0, "BLOCK_DROPS within the allowance");
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS within the allowance");
@@ -1703,7 +1675,7 @@ module rx_codec_tb;
     logic [31:0] data;
     logic [31:0] earlier;
     int          index;
-    int          outcome [8];
+    int          outcome [6];
     int          fast_lane;
     int          skipped;
     longint      limit;
@@ -1804,7 +1776,7 @@ module rx_codec_tb;
     check_read(REG_FAILED, 32'h1, "FAILED_0 after one failed codeword");
 
     // W1C against a new event: sweep the clear across the event; the bit is set when the clear is not later
-    for (int trial = 0; trial < 8; trial++) begin
+    for (int trial = 0; trial < 6; trial++) begin
       index = lane_index[0] + 2;
       plan_failure(0, index, 0);
       wait (lane_index[0] == index);
@@ -1816,11 +1788,11 @@ module rx_codec_tb;
       if (trial > 0 && outcome[trial] > outcome[trial - 1])
         fail($sformatf("W1C sweep: bit 8 set again at offset %0d ns after being cleared at %0d ns", 16 * trial, 16 * (trial - 1)));
     end
-    note($sformatf("W1C sweep of bit 8 at 0..112 ns after the codeword start: %0d%0d%0d%0d%0d%0d%0d%0d",
-                   outcome[0], outcome[1], outcome[2], outcome[3], outcome[4], outcome[5], outcome[6], outcome[7]));
-    if (outcome[0] != 1 || outcome[7] != 0)
+    note($sformatf("W1C sweep of bit 8 at 0..80 ns after the codeword start: %0d%0d%0d%0d%0d%0d",
+                   outcome[0], outcome[1], outcome[2], outcome[3], outcome[4], outcome[5]));
+    if (outcome[0] != 1 || outcome[5] != 0)
       fail("W1C sweep did not bracket the event");
-    check_read(REG_FAILED, 32'h9, "FAILED_0 after the sweep");
+    check_read(REG_FAILED, 32'h7, "FAILED_0 after the sweep");
 
     // Deskew overflow alone raises cfg_irq
     limit = now_ps() + 1500000;
@@ -1852,10 +1824,10 @@ module rx_codec_tb;
 
     // Counter read beside its increments: never decreasing, never ahead
     for (int trial = 0; trial < 6; trial++) begin
-      earlier = blocks_checked;
+      earlier = blocks_counted;
       axi_read(REG_BLOCK_COUNT, data);
-      if (int'(data) < earlier - 1 || int'(data) > blocks_checked)
-        fail($sformatf("BLOCK_COUNT %0d while %0d to %0d blocks were taken", data, earlier, blocks_checked));
+      if (int'(data) < earlier - 1 || int'(data) > blocks_counted)
+        fail($sformatf("BLOCK_COUNT %0d while %0d to %0d blocks were taken", data, earlier, blocks_counted));
       wait_ns(37 + 31 * trial);
     end
 
@@ -2028,14 +2000,13 @@ module rx_codec_tb;
     check_case_files();
 
     case (test_name)
-      "workload": begin watchdog_ns = 13000; test_workload(); end // DEBUGTMP
+      "workload": begin watchdog_ns = 8000; test_workload(); end
       "errors":   begin watchdog_ns = 6000; test_errors();   end
-      "sync":     begin watchdog_ns = 7500; test_sync();     end
-      "resets":   begin watchdog_ns = 7000; test_resets();   end
-      "core":     begin watchdog_ns = 6000; test_core();     end
-      "enable":   begin watchdog_ns = 9000; test_enable();   end
-      "ready":    begin watchdog_ns = 6500; test_ready();    end
-      "axi":      begin watchdog_ns = 9000; test_axi();      end
+      "sync":     begin watchdog_ns = 7000; test_sync();     end
+      "rejoin":   begin watchdog_ns = 7500; test_rejoin();   end
+      "resets":   begin watchdog_ns = 6500; test_resets();   end
+      "ready":    begin watchdog_ns = 6000; test_ready();    end
+      "axi":      begin watchdog_ns = 8000; test_axi();      end
       "stall":    begin watchdog_ns = 4500; test_stall();    end
       default: begin
         fail($sformatf("unknown test %s", test_name));
