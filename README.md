@@ -9,29 +9,39 @@ reads counters. It is built on ASAP7 at a 1.125 GHz core clock as eight copies
 of the hardened lane partition `rx_lane` inside the top `rx_codec`, with 16 SRAM
 macros at the top.
 
-The design is not signed off. The table below gives each target of the
-specification against the latest measured figure.
+The design is not signed off. It has been taken through placement at both
+levels. No clock tree, routing, GDS or full `signoff run` exists yet, and the
+run records in `runs/` say what was run. The table below gives each target of
+the specification against the latest measured figure. Figures from the top
+rest on the lane's pre-clock-tree Liberty model and the kit's typical-only SRAM
+models, and are estimates.
 
 ## Targets and measured figures
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput (top bench workload) | >= 193.6 Gb/s | not yet measured | | open |
-| Decoder latency (lane bench, at the ports) | <= 30 cycles | 17 cycles from the last PHY word | signoff bench rx_lane | open (bound at the ports only) |
-| Lane cells (CHIEN_WIDTH 64, synthesis) | planned 26,000 | 15,737 | runs/rx_lane_synth.rst | recorded |
-| Lane core_clk WNS at placement, SS | >= -45 ps | +81 ps (CHIEN_WIDTH 32) | runs/rx_lane_place.rst | open (64 not placed) |
-| Top core_clk WNS at placement, SS | >= -45 ps | not yet placed | | open |
-| Utilization at freeze | 58% lane, 52% top | not yet | | open |
-| Setup and hold, both modes, SS and FF | met | not routed | | open |
+| Throughput, top bench workload | >= 193.6 Gb/s | 193.63 Gb/s (source rate 193.64 at +200 ppm) | signoff bench rx_codec, workload run, e9dacc2 with the bench in rework | open: the top bench does not pass every run yet |
+| Decoder latency | <= 30 core cycles | 17 cycles from the last PHY word to the first payload word at the ports; 22 cycles from decoder entry in the decoder's unit test | signoff bench rx_lane, 957787d | open: measured at the ports only |
+| Lane size, CHIEN_WIDTH 64 | planned 26,000 cells | 15,758 cells, 2,380 um^2 after synthesis | runs/rx_lane_width.rst, 957787d | recorded |
+| Lane core_clk WNS at placement, SS | >= -45 ps | +33.1 ps | runs/rx_lane_place.rst, 957787d | met at placement |
+| Top core_clk WNS at placement, SS | >= -45 ps | +4.8 ps (estimate) | runs/rx_codec_place.rst, 957787d | met at placement |
+| Lane utilization at freeze | 58% | 57.3% projected (45.4% placed, no scan) | runs/rx_lane_place.rst, 957787d | open until freeze |
+| Top utilization at freeze | 52% | 51.9% derived, 53.8% by the floorplan check | runs/rx_codec_place.rst, 957787d | open: the two definitions are to be made one |
+| Channels between partitions | <= 12 um | 4.09 to 8.10 um | runs/rx_codec_place.rst, 957787d | met |
+| Setup and hold, both modes, SS and FF | met | setup only, ideal clocks, SS | | open |
 | core_clk insertion and skew | <= 600 ps, <= 100 ps | no clock tree | | open |
 | rclk insertion and skew | <= 600 ps, <= 80 ps | no clock tree | | open |
-| Gray buses, delay and spread | <= 700 ps, <= 150 ps | not routed | | open |
-| SLVT share | <= 35% of cells | 3.8% (lane, placed) | runs/rx_lane_place.rst | open |
-| Static IR drop | <= 2.5% per rail | not run | | open |
+| Gray buses, delay and spread | <= 700 ps, <= 150 ps | worst crossing path in a lane has 116 ps of slack against its 700 ps bound at placement | runs/rx_lane_place.rst, 957787d | open: no per-bus report yet |
+| SLVT share | <= 35% of cells | 3.2% lane, 3.4% top | runs/, 957787d | met at placement |
+| Static IR drop | <= 2.5% per rail | not run; the top grid has 18 unconnected rail pieces a net | runs/rx_codec_place.rst | open |
 
 ## Layout
 
-The lane and top pictures are added to `runs/` as the levels are placed.
+The top after placement (lanes green, SRAMs orange, standard cells blue):
+
+![rx_codec placed](runs/rx_codec_placed.png)
+
+The lane after placement is in `runs/rx_lane_placed.png`.
 
 ## Repository
 
@@ -57,8 +67,9 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
     make ci
 
-`make ci` runs the model self tests, `signoff run --only lock,design,bench,mutants`
-at both levels, the lane flow through global placement, the floorplan check
-and `signoff run --early` at both levels. `.ci/run` installs the packages and
+`make ci` runs the model self tests, `signoff lock`, `signoff run --only
+lock,design,bench,mutants` at both levels, the lane flow through placement with
+its floorplan check, and `signoff run --early` on the lane's global placement
+and on the top's synthesized netlist. `.ci/run` installs the packages and
 calls it. `make lane-place` and `make top-place` build the levels through
 placement; `build/` should be a link to a cache folder.
