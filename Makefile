@@ -17,6 +17,7 @@ export FLOW_HOME FLOW_DIR KIT_LIB_DIR THREADS
 
 .DELETE_ON_ERROR:
 .PHONY: all ci lane lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract \
+        lane-cts lane-grt lane-route lane-final \
         top top-synth top-floorplan top-pdn top-gpl top-place \
         check-floorplan check-top-floorplan clean clean-lane clean-top FORCE
 
@@ -78,6 +79,10 @@ lane-pdn:       $(LANE)/pdn.odb
 lane-gpl:       $(LANE)/global_place.odb
 lane-place:     $(LANE)/placed.odb
 lane-abstract:  $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lane_ff.lib
+lane-cts:       $(LANE)/cts.odb
+lane-grt:       $(LANE)/global_route.odb
+lane-route:     $(LANE)/routed.odb
+lane-final:     $(LANE)/final.odb
 
 # Synthesis
 LANE_SYNTH   := PERIOD_PS=888.9 ABC_DRIVER=BUFx2_ASAP7_75t_R ABC_LOAD=3.9
@@ -137,6 +142,131 @@ $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lan
 	  $(LANE_ENV) STAGE=abstract VIEW_CORNER=$$corner $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    -log $(LANE)/logs/abstract_$$corner.log $(FLOW_DIR)/lane_abstract.tcl || exit 1; \
 	done
+
+# Clock tree, then setup and hold repair at SS and FF on the propagated clocks
+REPORTS      := $(FLOW_DIR)/stage_reports.tcl
+
+$(LANE)/stamps/cts.sum: $(LANE)/placed.odb $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_repair.tcl $(REPORTS) $(SESSION) \
+                        $(LANE_SDC) FORCE
+	$(update_stamp)
+
+$(LANE)/cts.odb: $(LANE)/stamps/cts.sum
+	$(LANE_ENV) STAGE=clock_tree $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE)/logs/clock_tree.log \
+	  $(FLOW_DIR)/clock_tree.tcl
+	$(LANE_ENV) STAGE=clock_repair $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE)/logs/clock_repair.log \
+	  $(FLOW_DIR)/clock_repair.tcl
+
+# Global route
+$(LANE)/stamps/global_route.sum: $(LANE)/cts.odb $(FLOW_DIR)/global_route.tcl $(REPORTS) $(SESSION) $(LANE_SDC) FORCE
+	$(update_stamp)
+
+$(LANE)/global_route.odb: $(LANE)/stamps/global_route.sum
+	$(LANE_ENV) STAGE=global_route $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE)/logs/global_route.log \
+	  $(FLOW_DIR)/global_route.tcl
+
+# Fill and detailed route
+$(LANE)/stamps/routed.sum: $(LANE)/global_route.odb $(FLOW_DIR)/detail_route.tcl $(SESSION) $(LANE_SDC) FORCE
+	$(update_stamp)
+
+$(LANE)/routed.odb: $(LANE)/stamps/routed.sum
+	$(LANE_ENV) STAGE=detail_route $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE)/logs/detail_route.log \
+	  $(FLOW_DIR)/detail_route.tcl
+
+# Final database, netlist, parasitics and timing
+$(LANE)/stamps/final.sum: $(LANE)/routed.odb $(FLOW_DIR)/final.tcl $(REPORTS) $(SESSION) $(LANE_SDC) FORCE
+	$(update_stamp)
+
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/stamps/final.sum
+	$(LANE_ENV) STAGE=final $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE)/logs/final.log \
+	  $(FLOW_DIR)/final.tcl
+
+# ---------------------------------------------------------------------------
+# Lane partition with scan chains
+# ---------------------------------------------------------------------------
+
+# A parallel run from the lane's floorplan: scan flops replace the plain ones, the grid and global
+# placement are redone, the chains are stitched by location and the stage ends as lane-place does.
+LANE_SCAN        := build/rx_lane_scan
+LANE_SCAN_STAGE  := $(LANE_SCAN)/replaced
+LANE_SCAN_SDC    := $(LANE_SCAN)/rx_lane_func.sdc
+LANE_SCAN_SHIFT  := $(LANE_SCAN)/rx_lane_shift.sdc
+LANE_SCAN_ENV    := DESIGN=rx_lane SDC_SHIFT=$(LANE_SCAN_SHIFT)
+SCAN_NETLIST     ?= $(LANE_SCAN)/placed.v
+
+.PHONY: lane-scan lane-scan-replace lane-scan-stitch lane-scan-check clean-lane-scan
+
+lane-scan:         $(LANE_SCAN)/placed.odb
+lane-scan-replace: $(LANE_SCAN_STAGE)/floorplan.odb
+lane-scan-stitch:  $(LANE_SCAN)/global_place.odb
+
+# Each mode's constraints with the additions for the chains
+$(LANE_SCAN_SDC): $(LANE_SDC) constraints/rx_lane_scan_func.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(LANE_SCAN_SHIFT): $(LANE_SHIFT) constraints/rx_lane_scan_shift.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# Scan flops
+$(LANE_SCAN_STAGE)/stamps/floorplan.sum: $(LANE)/floorplan.odb $(FLOW_DIR)/scan_replace.tcl $(SESSION) $(LANE_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_SCAN_STAGE)/floorplan.odb: $(LANE_SCAN_STAGE)/stamps/floorplan.sum
+	@mkdir -p $(LANE_SCAN_STAGE)/logs
+	$(LANE_SCAN_ENV) OUT_DIR=$(LANE_SCAN_STAGE) SDC=$(LANE_SDC) STAGE=floorplan SOURCE_DB=$(LANE)/floorplan.odb \
+	  $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE_SCAN_STAGE)/logs/scan_replace.log \
+	  $(FLOW_DIR)/scan_replace.tcl
+
+# Power grid
+$(LANE_SCAN_STAGE)/stamps/pdn.sum: $(LANE_SCAN_STAGE)/floorplan.odb $(FLOW_DIR)/lane_pdn.tcl $(SESSION) FORCE
+	$(update_stamp)
+
+$(LANE_SCAN_STAGE)/pdn.odb: $(LANE_SCAN_STAGE)/stamps/pdn.sum
+	$(LANE_SCAN_ENV) OUT_DIR=$(LANE_SCAN_STAGE) SDC=$(LANE_SDC) STAGE=pdn \
+	  $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE_SCAN_STAGE)/logs/pdn.log \
+	  $(FLOW_DIR)/lane_pdn.tcl
+
+# Global placement
+$(LANE_SCAN_STAGE)/stamps/global_place.sum: $(LANE_SCAN_STAGE)/pdn.odb $(FLOW_DIR)/global_place.tcl $(SESSION) $(LANE_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_SCAN_STAGE)/global_place.odb: $(LANE_SCAN_STAGE)/stamps/global_place.sum
+	$(LANE_SCAN_ENV) OUT_DIR=$(LANE_SCAN_STAGE) SDC=$(LANE_SDC) STAGE=global_place \
+	  $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE_SCAN_STAGE)/logs/global_place.log \
+	  $(FLOW_DIR)/global_place.tcl
+
+# Chains
+$(LANE_SCAN)/stamps/global_place.sum: $(LANE_SCAN_STAGE)/global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(SESSION) \
+                                      $(LANE_SDC) FORCE
+	$(update_stamp)
+
+$(LANE_SCAN)/global_place.odb: $(LANE_SCAN)/stamps/global_place.sum
+	@mkdir -p $(LANE_SCAN)/logs
+	$(LANE_SCAN_ENV) OUT_DIR=$(LANE_SCAN) SDC=$(LANE_SDC) STAGE=global_place SOURCE_DB=$(LANE_SCAN_STAGE)/global_place.odb \
+	  $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE_SCAN)/logs/scan_stitch.log \
+	  $(FLOW_DIR)/scan_stitch.tcl
+
+# Repair and detailed placement
+$(LANE_SCAN)/stamps/placed.sum: $(LANE_SCAN)/global_place.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report_timing.tcl \
+                                $(SESSION) $(LANE_SCAN_SDC) $(LANE_SCAN_SHIFT) FORCE
+	$(update_stamp)
+
+$(LANE_SCAN)/placed.odb: $(LANE_SCAN)/stamps/placed.sum
+	$(LANE_SCAN_ENV) OUT_DIR=$(LANE_SCAN) SDC=$(LANE_SCAN_SDC) STAGE=detail_place \
+	  $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE_SCAN)/logs/detail_place.log \
+	  $(FLOW_DIR)/detail_place.tcl
+	$(LANE_SCAN_ENV) OUT_DIR=$(LANE_SCAN) SDC=$(LANE_SCAN_SDC) STAGE=report MODE=func DATABASE=placed \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE_SCAN)/logs/placed_timing_func.log $(FLOW_DIR)/report_timing.tcl
+	$(LANE_SCAN_ENV) OUT_DIR=$(LANE_SCAN) SDC=$(LANE_SCAN_SHIFT) STAGE=report MODE=shift DATABASE=placed \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE_SCAN)/logs/placed_timing_shift.log $(FLOW_DIR)/report_timing.tcl
+
+# Shift through every chain of the placed netlist
+lane-scan-check: $(LANE_SCAN)/placed.odb | $(KIT_LIBS)
+	$(NICE) tclsh tests/scan_shift/run_shift.tcl $(SCAN_NETLIST) $(LANE_SCAN)/reports/scan_chains.rpt $(LANE_SCAN)/shift
+
+clean-lane-scan:
+	rm -rf $(LANE_SCAN)
 
 # ---------------------------------------------------------------------------
 # Top level

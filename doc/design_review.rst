@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after a second reading of the plan. Each
 finding below comes with a failing case that was worked through step by step.
 The plan was changed for every finding. A row is closed only when the test or
-run named in its last column exists and passes. The runs named are those of
+run named in its Covered by column exists and passes. The notes after each table
+say what is still missing from the open rows. The runs named are those of
 the lane bench (``rx_lane_tb``), the top bench (``rx_codec_tb``), the reference
 model's self tests (``tests/test_model.py``) and the flow.
 
@@ -25,11 +26,11 @@ The findings of the first review are listed below.
 =====  ========  ==========================================  ==========================================  ======================================  ======
 Id     Severity  Failing case                                Fix                                         Covered by                              Status
 =====  ========  ==========================================  ==========================================  ======================================  ======
-R1     high      Gap-free input at the slowest rclk puts     The elastic buffer starts a codeword only   rx_lane_tb latency run at both rclk     open
+R1     high      Gap-free input at the slowest rclk puts     The elastic buffer starts a codeword only   rx_lane_tb latency run at both rclk     closed
                  the 16th word 22 to 23 cycles after the     when enough of it is present for 16         limits and swept phases; latency
                  first, and the latency budget ends at 30    consecutive reads; the budget ends at 23    assertion in bch_decoder
                  or 31 against 30
-R2     high      A five-bit error is known about 12 cycles   dec_last marks the last payload word and    rx_codec_tb errors run with a failed    open
+R2     high      A five-bit error is known about 12 cycles   dec_last marks the last payload word and    rx_codec_tb errors run with a failed    closed
                  after the first payload word has left, and  dec_fail comes with it; a bank is handed    codeword straddling a block boundary
                  a codeword straddling a block boundary      over only after every straddling outcome;
                  leaves its first block unmarked             out_error marks every row of the block
@@ -41,26 +42,34 @@ R4     high      With one bank above the notch, about 870    Both banks, the gea
 R5     high      A lane reset in mid-traffic empties its     The common read pops only aligned lanes;    rx_codec_tb resets run, each lane's     open
                  slice and stalls all lanes until it         others give zero rows with out_error and    reset alone in mid-traffic
                  relocks                                     rejoin at their own marker
-R6     high      cfg_rst_n or a lane-enable write changes    Data-path settings live in core_clk         rx_codec_tb resets and lane-enable      open
+R6     high      cfg_rst_n or a lane-enable write changes    Data-path settings live in core_clk         rx_codec_tb resets and lane-enable      closed
                  the data path mid-block                     registers reset only by core_rst_n; enable  runs, AXI access after each reset
                                                              changes wait for a block boundary
 R7     medium    Top and lane trees of 300 and 250 ps give   One target arrival for every core_clk       insertion and skew script on routed     open
                  250 ps of skew; cfg_clk has no target       sink, the same for cfg_clk, skew split      levels at SS and FF
                                                              25/25/15/35 ps
-R8     medium    About one four-bit pattern in six is        A degree-3 locator with even overall        rx_lane_tb errors run with random       open
+R8     medium    About one four-bit pattern in six is        A degree-3 locator with even overall        rx_lane_tb errors run with random       closed
                  miscorrected                                parity fails                                four-bit errors; model self test
 R9     medium    A threshold change 8 to 7 is seen as 0 for  Threshold handshake into rclk, toggle       rx_lane_tb sync run with a threshold    open
                  one rclk cycle; a one-cycle event misses    synchronizers for lock state and events,    change; rx_codec_tb single events
                  cfg_clk                                     sticky status in core_clk                   raising cfg_irq; crossings check
 R10    medium    1.5% of IR drop at the top is too little    0.5% in a lane and 2.0% at the top, SRAM    signoff ir at both levels and the       open
                  for 48 mW of SRAMs                          banks spread under the mesh                 sum of the two drops
-R11    low       At a BER of 1e-3, 40% of codewords have     Only failed codewords count toward loss of  rx_lane_tb sync run at a high           open
+R11    low       At a BER of 1e-3, 40% of codewords have     Only failed codewords count toward loss of  rx_lane_tb sync run at a high           closed
                  non-zero syndromes and lock drops           lock                                        correctable error rate
 R12    low       2,900 flops a lane break the 2,000-flop     Three chains a lane, two at the top         scan shift simulation at both levels    open
                  chain limit and mix clock trees
 R13    low       The clock plan counts 16 SRAM clock pins    24 pins counted, both deskew SRAM clocks    insertion and skew script listing all   open
                  instead of 24                               on core_clk                                 24 SRAM clock pins
 =====  ========  ==========================================  ==========================================  ======================================  ======
+
+Of the open rows, R5 has a bench run with one lane's reset alone in
+mid-traffic (the rejoin run), not yet one for each lane. R9 passes its bench
+runs (threshold change in the lane, single events raising ``cfg_irq`` at the top)
+and waits for the crossings check on a final netlist. R3 and R4 have the
+floorplan checks and the channel count of the plan, and wait for the outline
+goal at freeze and for global routing at the top. R7, R10, R12 and R13 need the
+clock trees, the IR-drop runs and the scan chains of the full pass.
 
 3 Findings of the Second Review
 ===============================
@@ -71,22 +80,26 @@ before any RTL existed.
 =====  ========  ==========================================  ==========================================  ======================================  ======
 Id     Severity  Failing case                                Fix                                         Covered by                              Status
 =====  ========  ==========================================  ==========================================  ======================================  ======
-S1     high      A locked lane slips one bit; the cyclic     The lane checks the marker at every 2048th  rx_lane_tb sync run with a one-bit      open
+S1     high      A locked lane slips one bit; the cyclic     The lane checks the marker at every 2048th  rx_lane_tb sync run with a one-bit      closed
                  code gives a codeword with at most two      payload word and drops lock when it is      slip; model self test of the rotated
                  errors, so lock holds on shifted data       missing from a codeword that did not fail   codeword
-S2     high      A lane whose PHY stops stays aligned and    An aligned lane that holds up the read for  rx_codec_tb run with phy3_valid held    open
+S2     high      A lane whose PHY stops stays aligned and    An aligned lane that holds up the read for  rx_codec_tb run with phy3_valid held    closed
                  stops the common read, so all lanes stop    16 cycles with an empty buffer is dropped;  low
                                                              its outstanding outcome counts as failed
-S3     high      The latest lane, reset while the others     At each marker position the read waits up   rx_codec_tb run with the latest lane    open
+S3     high      The latest lane, reset while the others     At each marker position the read waits up   rx_codec_tb run with the latest lane    closed
                  run ahead, can never rejoin                 to 28 cycles for a locked lane whose        locking last and after its reset
                                                              marker has not arrived
-S4     medium    With every lane lost or disabled, the       With no enabled lane aligned, the partial   rx_codec_tb lane-enable run with all    open
+S4     medium    With every lane lost or disabled, the       With no enabled lane aligned, the partial   rx_codec_tb lane-enable run with all    closed
                  marker-position counter never moves and     block is discarded, enables apply at once   lanes disabled and one enabled again
                  the deskew cannot restart                   and the first marker restarts the counter
-S5     medium    A single error in c[511] gives a locator    A parity disagreement fails a codeword      rx_lane_tb errors run with errors in    open
+S5     medium    A single error in c[511] gives a locator    A parity disagreement fails a codeword      rx_lane_tb errors run with errors in    closed
                  of degree 0 and odd parity, and the parity  only with a degree-3 locator; for degree    c[511]; model self test of the old
                  rule fails a correctable codeword           0 to 2 it is an error in c[511]             rule
 S6     high      The core-side pins of the two easternmost   Core-side pins on the lane's south edge,    floorplan check of pin sides; top       open
                  lanes face the die edge with no channel     R0 or MX chosen per lane so that this       global route
                                                              edge faces a channel or the strip
 =====  ========  ==========================================  ==========================================  ======================================  ======
+
+S6 has the floorplan checks of both levels, which hold every lane's core-side
+edge to a channel, the strip or the pocket, and waits for global routing at the
+top.

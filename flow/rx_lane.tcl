@@ -14,6 +14,11 @@ set stage_corners {
   detail_place  SS
   report        SS
   abstract      SS
+  clock_tree    {SS FF}
+  clock_repair  {SS FF}
+  global_route  {SS FF}
+  detail_route  {SS FF}
+  final         {SS FF}
 }
 
 # ---------------------------------------------------------------------------
@@ -73,3 +78,36 @@ set place_density  0.65
 
 # Inputs under case analysis, which buffer_ports leaves out
 set held_inputs    {scan_mode scan_en}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+
+# The clock_mux wrappers map to AO21x1, which took 80 ps at SS on the tree's root net
+set clock_mux_cell     AO21x2_ASAP7_75t_L
+
+# The tree builder leaves the ungated registers about 10 ps ahead of those behind the
+# clock gates. Its balancing buffers on their branch take RVT, which closes the gap.
+set clock_delay_vt     R
+
+# ---------------------------------------------------------------------------
+# Timing repair after the tree
+# ---------------------------------------------------------------------------
+
+# In ps. Flat timing across the hierarchy reads hold inside a lane a few ps worse than the lane alone.
+set setup_margin  5.0
+set hold_margin   10.0
+
+# ---------------------------------------------------------------------------
+# Detailed routing and fill
+# ---------------------------------------------------------------------------
+
+set route_iterations  64
+
+# Each threshold flavour has its own implant, so every row gap takes fill of its neighbours' flavour
+set fill_cells        {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

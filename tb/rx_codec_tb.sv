@@ -199,6 +199,7 @@ module rx_codec_tb;
   int           last_block         = -1;
   int           blocks_checked     = 0;
   int           blocks_counted     = 0;
+  longint       take_ps            [$];
   int           blocks_with_error  = 0;
   longint       rows_taken         = 0;
   bit           lane_was_data      [LANES];
@@ -762,6 +763,7 @@ module rx_codec_tb;
       hold_pending   = 1'b0;
       next_block     = -1;
       blocks_counted = 0;
+      take_ps.delete();
       for (int lane = 0; lane < LANES; lane++)
         lane_was_data[lane] = 1'b0;
     end else begin
@@ -796,6 +798,7 @@ module rx_codec_tb;
         if (row_index == ROWS - 1 && ready_hold_last > 0)
           ready_low_left = ready_hold_last;
         if (row_index == ROWS) begin
+          take_ps.push_back(now_ps() + 100);
           check_block();
           row_index = 0;
         end
@@ -819,8 +822,9 @@ module rx_codec_tb;
   // ===========================================================================
   // AXI4-Lite manager
   // ===========================================================================
-  semaphore write_lock = new(1);
-  semaphore read_lock  = new(1);
+  semaphore write_lock     = new(1);
+  semaphore read_lock      = new(1);
+  longint   read_accept_ps = 0;
   int       cfg_reset_cycles = 0;
   int       aw_count;
   int       w_count;
@@ -904,7 +908,8 @@ module rx_codec_tb;
     s_axi_arvalid = 1'b1;
     do begin
       to_cfg_sample();
-      accepted = s_axi_arready;
+      accepted       = s_axi_arready;
+      read_accept_ps = cfg_next_rise_ps;
       to_cfg_drive();
     end while (!accepted);
     s_axi_arvalid = 1'b0;
@@ -1142,14 +1147,22 @@ module rx_codec_tb;
     end
   endtask
 
+  // BLOCK_COUNT stands as it did one core period after the edge that took the read
+  // address, so it holds no block taken later, and at most the last block before
+  // the read is still on its way
   task automatic check_block_count(input string what);
     logic [31:0] data;
     int          earlier;
+    int          latest;
 
     earlier = blocks_counted;
     axi_read(REG_BLOCK_COUNT, data);
-    if (int'(data) < earlier - 1 || int'(data) > blocks_counted)
-      fail($sformatf("%s BLOCK_COUNT %0d, blocks taken %0d to %0d", what, data, earlier, blocks_counted));
+    latest = 0;
+    foreach (take_ps[i])
+      if (take_ps[i] <= read_accept_ps + longint'(core_period_ps) + 50)
+        latest++;
+    if (int'(data) < earlier - 1 || int'(data) > latest)
+      fail($sformatf("%s BLOCK_COUNT %0d, blocks taken %0d before the read and %0d up to its sample point", what, data, earlier, latest));
   endtask
 
   task automatic check_irq_pin(input bit expected, input string what);
@@ -1286,8 +1299,8 @@ module rx_codec_tb;
     if (gbps < source * 0.999 || gbps > source * 1.001)
       fail($sformatf("throughput %.3f Gb/s differs from the source rate %.3f Gb/s by more than 0.1%%", gbps, source));
 
-    // Counters and status after the traffic
-    wait_block(window_last + 1, 1500);
+    // Counters and status once the last corrupted codeword has been decoded
+    wait_ns(150);
     check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after traffic");
     check_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clean traffic");
     check_irq_pin(1'b0, "cfg_irq after clean traffic");
@@ -1438,9 +1451,12 @@ module rx_codec_tb;
     axi_read(REG_STATUS, data);
     if (data[late_lane] !== 1'b1 || data[8 + late_lane] !== 1'b0)
       fail($sformatf("late lane %0d not locked, or already aligned, as its marker is sent (STATUS %08h)", late_lane, data));
-    wait_block(2 * BLOCKS_A_PERIOD + 1, 1500);
-    expected = 32'h0000_FFFF & ~lane_bits(loss_lane) & ~lane_bits(8 + loss_lane);
-    check_read(REG_STATUS, expected, "STATUS with the late lane joined");
+    // The lane that lost lock hunts again and may hold a false lock one or two bits off
+    wait_block(2 * BLOCKS_A_PERIOD, 1500);
+    axi_read(REG_STATUS, data);
+    expected = 32'h0000_FFFF & ~lane_bits(8 + loss_lane);
+    if ((data | lane_bits(loss_lane)) !== (expected | lane_bits(loss_lane)))
+      fail($sformatf("STATUS %08h with the late lane joined, expected %08h (lane %0d locked or not)", data, expected, loss_lane));
     for (int lane = 0; lane < LANES; lane++)
       if (lane != loss_lane)
         check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h0, $sformatf("LOCK_LOSSES_%0d at the end", lane));
@@ -1514,7 +1530,7 @@ module rx_codec_tb;
       set_mode(lane, block - 1, block + 1, MODE_DATA_OFF);
       set_mode(lane, block + 2, MAX_BLOCKS - 1, MODE_OFF);
     end
-    wait_quiet(250, 1500, "every lane disabled");
+    wait_quiet(200, 1500, "every lane disabled");
     check_read(REG_STATUS, 32'h0000_00FF, "STATUS with every lane disabled");
   endtask
 
@@ -1673,7 +1689,6 @@ module rx_codec_tb;
   // ---------------------------------------------------------------------------
   task automatic test_axi();
     logic [31:0] data;
-    logic [31:0] earlier;
     int          index;
     int          outcome [6];
     int          fast_lane;
@@ -1824,10 +1839,7 @@ module rx_codec_tb;
 
     // Counter read beside its increments: never decreasing, never ahead
     for (int trial = 0; trial < 6; trial++) begin
-      earlier = blocks_counted;
-      axi_read(REG_BLOCK_COUNT, data);
-      if (int'(data) < earlier - 1 || int'(data) > blocks_counted)
-        fail($sformatf("BLOCK_COUNT %0d while %0d to %0d blocks were taken", data, earlier, blocks_counted));
+      check_block_count("counter read beside its increments");
       wait_ns(37 + 31 * trial);
     end
 

@@ -1,0 +1,114 @@
+// ---------------------------------------------------------------------------
+// scan_shift_tb.sv  Shift test through every lane scan chain
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS = 3;
+  localparam int MARGIN = 300;
+  localparam int LIMIT  = 2000;
+
+  logic              scan_clk = 1'b0;
+  logic [CHAINS-1:0] scan_in  = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+
+  // Shift mode: scan_mode and scan_en high, functional clocks still, resets released
+  rx_lane dut (
+    .rclk               (1'b0),
+    .phy_rst_n          (1'b1),
+    .phy_data           (32'd0),
+    .phy_valid          (1'b0),
+    .core_clk           (1'b0),
+    .core_rst_n         (1'b1),
+    .dec_data           (),
+    .dec_valid          (),
+    .dec_last           (),
+    .dec_fail           (),
+    .ctl_enable         (1'b0),
+    .ctl_lock_threshold (5'd0),
+    .ctl_loss_threshold (5'd0),
+    .stat_locked        (),
+    .stat_lock_lost     (),
+    .stat_corrected     (),
+    .scan_clk           (scan_clk),
+    .scan_mode          (1'b1),
+    .scan_en            (1'b1),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Shift and compare
+  // ---------------------------------------------------------------------------
+
+  int   length [CHAINS];
+  logic pattern [CHAINS][LIMIT + MARGIN + 1];
+  int   checked [CHAINS];
+  int   errors;
+  int   cycles;
+  int   seed;
+
+  initial begin
+    errors = 0;
+    cycles = 0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int flops;
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), flops) || flops < 1 || flops > LIMIT) begin
+        $display("SCAN SHIFT ERROR: no valid length for chain %0d", chain);
+        $finish;
+      end
+      length[chain] = flops;
+      if (length[chain] > cycles) begin
+        cycles = length[chain];
+      end
+      checked[chain] = 0;
+    end
+    cycles = cycles + MARGIN;
+
+    // scan_in changes and scan_out is read with scan_clk low. Each SDFH inverts from SI
+    // to QN, so a chain of odd length returns its input inverted.
+    for (int cycle = 1; cycle <= cycles; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int   source;
+        logic expected;
+        source = cycle - length[chain];
+        if (source >= 1) begin
+          expected = pattern[chain][source] ^ length[chain][0];
+          checked[chain]++;
+          if (scan_out[chain] !== expected) begin
+            errors++;
+            if (errors <= 10) begin
+              $display("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain], expected);
+            end
+          end
+        end
+        pattern[chain][cycle] = $urandom() & 1;
+        scan_in[chain] = pattern[chain][cycle];
+      end
+      #5 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("chain %0d: %0d flops, %0d bits compared", chain, length[chain], checked[chain]);
+    end
+    if (errors == 0) begin
+      $display("SCAN SHIFT PASS: %0d cycles", cycles);
+    end else begin
+      $display("SCAN SHIFT FAIL: %0d bits differ", errors);
+    end
+    $finish;
+  end
+
+endmodule

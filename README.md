@@ -72,4 +72,11 @@ lock,design,bench,mutants` at both levels, the lane flow through placement with
 its floorplan check, and `signoff run --early` on the lane's global placement
 and on the top's synthesized netlist. `.ci/run` installs the packages and
 calls it. `make lane-place` and `make top-place` build the levels through
-placement; `build/` should be a link to a cache folder.
+placement, and `make check-floorplan check-top-floorplan` hold them to the
+floorplan targets; `build/` should be a link to a cache folder.
+
+Two branches of the flow are in trial and not yet part of the main flow or
+CI: `make lane-scan lane-scan-check` swaps and stitches the lane's three scan
+chains on a copy of the database and shifts a pattern through every chain in
+Icarus, and `make lane-cts lane-grt lane-route lane-final` builds the lane's
+clock trees and routes it.
