@@ -7,9 +7,11 @@ Implementation Runs
 =====================
 
 Every run below was made with ``make`` at the commit given, with THREADS of 4
-to 8. Timing is at SS (0.63 V, 100 C) with 5% derates, 3% setup uncertainty
-and ideal clocks, on wire estimates from placement. No run has reached clock
-tree synthesis or routing, so hold, overflow and DRC have no figures yet. Areas
+to 8. Timing is at SS (0.63 V, 100 C) with 5% derates and 3% setup
+uncertainty. Runs 1 to 6 use ideal clocks and wire estimates from placement.
+Run 7 has propagated clocks and global-route wires, and its hold figure is
+the worst of SS and FF. No run has reached detailed routing, so DRC has no
+figure yet. Areas
 are standard-cell areas without taps. The top is timed with the lane's SS
 model, which is written from the placed lane before its clock tree, so the
 top's figures are estimates.
@@ -19,17 +21,17 @@ top's figures are estimates.
 
 The runs are listed below in the order they were made.
 
-====  ============================  =======  ===========  ==========  =======  ====  ========  =====  ==========
-Run   Level and step                Commit   Stage        WNS (ps)    TNS      Hold  Overflow  DRC    Area um^2
-====  ============================  =======  ===========  ==========  =======  ====  ========  =====  ==========
-1     rx_lane, CHIEN_WIDTH 32       ec3e984  placement    +80.9       0        -     -         -      1,929
-2     rx_lane, CHIEN_WIDTH 64       0fd7094  synthesis    +58         0        -     -         -      2,380
-3     rx_codec, first placement     e9dacc2  placement    -33.8       -        -     -         -      -
-4     rx_codec, repair after        e9dacc2  placement    +7.2        0        -     -         -      -
-      legalization
-5     rx_lane, CHIEN_WIDTH 64       957787d  placement    +33.1       0        -     -         -      2,324
-6     rx_codec                      957787d  placement    +4.8        0        -     -         -      2,900
-====  ============================  =======  ===========  ==========  =======  ====  ========  =====  ==========
+===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
+Run  Level and step                       Commit   Stage         WNS (ps)  TNS  Hold (ps)  Overflow  DRC  Area um^2
+===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
+1    rx_lane, CHIEN_WIDTH 32              ec3e984  placement     +80.9     0    -          -         -    1,929
+2    rx_lane, CHIEN_WIDTH 64              0fd7094  synthesis     +58       0    -          -         -    2,380
+3    rx_codec, first placement            e9dacc2  placement     -33.8     -    -          -         -    -
+4    rx_codec, repair after legalization  e9dacc2  placement     +7.2      0    -          -         -    -
+5    rx_lane, CHIEN_WIDTH 64              957787d  placement     +33.1     0    -          -         -    2,324
+6    rx_codec                             957787d  placement     +4.8      0    -          -         -    2,900
+7    rx_lane, clock trees (trial)         cec7549  global route  +3.9      0    +11.3      0         -    2,456
+===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. Run 3 is the
 only one with a negative slack. The TNS of run 3 and the areas of runs 3 and 4
@@ -41,3 +43,4 @@ were not recorded. Run 2 is synthesis only, so its slack has no wires.
 - ``rx_lane_width.rst``: the choice of CHIEN_WIDTH from the first synthesis.
 - ``rx_lane_place.rst``: the lane outline and placement.
 - ``rx_codec_place.rst``: the top's L-shaped die, macros, grid and placement.
+- ``rx_lane_cts_grt.rst``: the lane's clock trees and global route, a trial.
