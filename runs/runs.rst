@@ -9,9 +9,9 @@ Implementation Runs
 Every run below was made with ``make`` at the commit given, with THREADS of 4
 to 8. Timing is at SS (0.63 V, 100 C) with 5% derates and 3% setup
 uncertainty. Runs 1 to 6 use ideal clocks and wire estimates from placement.
-Run 7 has propagated clocks and global-route wires, and its hold figure is
-the worst of SS and FF. No run has reached detailed routing, so DRC has no
-figure yet. Areas
+Runs 7 and 8 have propagated clocks, global-route wires (7) or extracted
+parasitics (8), and their hold figure is the worst of SS and FF. DRC is the
+router's count; no GDS has been streamed. Areas
 are standard-cell areas without taps. The top is timed with the lane's SS
 model, which is written from the placed lane before its clock tree, so the
 top's figures are estimates.
@@ -31,6 +31,7 @@ Run  Level and step                       Commit   Stage         WNS (ps)  TNS  
 5    rx_lane, CHIEN_WIDTH 64              957787d  placement     +33.1     0    -          -         -    2,324
 6    rx_codec                             957787d  placement     +4.8      0    -          -         -    2,900
 7    rx_lane, clock trees (trial)         cec7549  global route  +3.9      0    +11.3      0         -    2,456
+8    rx_lane, routed (trial)              cec7549  routed        +17.6     0    +10.2      0         0    2,458
 ===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. Run 3 is the
@@ -43,4 +44,4 @@ were not recorded. Run 2 is synthesis only, so its slack has no wires.
 - ``rx_lane_width.rst``: the choice of CHIEN_WIDTH from the first synthesis.
 - ``rx_lane_place.rst``: the lane outline and placement.
 - ``rx_codec_place.rst``: the top's L-shaped die, macros, grid and placement.
-- ``rx_lane_cts_grt.rst``: the lane's clock trees and global route, a trial.
+- ``rx_lane_cts_grt.rst``: the lane's clock trees and routing, a trial.

@@ -10,8 +10,8 @@ of the hardened lane partition `rx_lane` inside the top `rx_codec`, with 16 SRAM
 macros at the top.
 
 The design is not signed off. It has been taken through placement at both
-levels, and the lane's clock trees and global route exist as a trial. No
-detailed routing, GDS or full `signoff run` exists yet, and the
+levels, and the lane has been routed as a trial (0 router violations). No
+GDS or full `signoff run` exists yet, and the
 run records in `runs/` say what was run. The table below gives each target of
 the specification against the latest measured figure. Figures from the top
 rest on the lane's pre-clock-tree Liberty model and the kit's typical-only SRAM
@@ -29,9 +29,9 @@ models, and are estimates.
 | Lane utilization at freeze | 58% | 57.3% projected (45.4% placed, no scan) | runs/rx_lane_place.rst, 957787d | open until freeze |
 | Top utilization at freeze | 52% | 51.9% derived, 53.8% by the floorplan check | runs/rx_codec_place.rst, 957787d | open: the two definitions are to be made one |
 | Channels between partitions | <= 12 um | 4.09 to 8.10 um | runs/rx_codec_place.rst, 957787d | met |
-| Setup and hold, both modes, SS and FF | met | lane at global route (trial, func): setup +3.9 ps SS, hold +11.3 ps FF; top: setup at placement only | runs/rx_lane_cts_grt.rst, cec7549 | open |
-| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | lane alone: 266 ps mean insertion, 19.7 ps spread at SS; no top tree | runs/rx_lane_cts_grt.rst, cec7549 | open |
-| rclk insertion and skew | <= 600 ps, <= 80 ps | 144 ps mean insertion at SS, 3.4 ps spread (lane, trial, clock pins of registers) | runs/rx_lane_cts_grt.rst, cec7549 | open until routed |
+| Setup and hold, both modes, SS and FF | met | lane routed and extracted (trial, func, flow's figures): setup +17.6 ps SS, hold +10.2 ps FF; top: setup at placement only | runs/rx_lane_cts_grt.rst, cec7549 | open |
+| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | lane alone, routed: 229 ps mean insertion, 21.8 ps spread at SS; no top tree | runs/rx_lane_cts_grt.rst, cec7549 | open |
+| rclk insertion and skew | <= 600 ps, <= 80 ps | 128 ps mean insertion at SS, 2.9 ps spread (lane routed, trial, register clock pins) | runs/rx_lane_cts_grt.rst, cec7549 | within the limits in the lane alone; open until sign-off |
 | Gray buses, delay and spread | <= 700 ps, <= 150 ps | worst crossing path in a lane has 116 ps of slack against its 700 ps bound at placement | runs/rx_lane_place.rst, 957787d | open: no per-bus report yet |
 | SLVT share | <= 35% of cells | 3.2% lane, 3.4% top | runs/, 957787d | met at placement |
 | Static IR drop | <= 2.5% per rail | not run; the top grid has 18 unconnected rail pieces a net | runs/rx_codec_place.rst | open |
