@@ -11,6 +11,14 @@ check_constraints
 
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjustment
+
+# The global router takes the top routing layer as blocked over a block that obstructs the layer below
+# it, unless a layer above is in range. That layer is listed with no capacity, so that only the top
+# layer opens over the blocks; detailed routing keeps to the top layer.
+if {[info exists route_ceiling_layer]} {
+  set_routing_layers -signal $bottom_layer-$route_ceiling_layer -clock $clock_bottom_layer-$route_ceiling_layer
+  set_global_routing_layer_adjustment $route_ceiling_layer 1.0
+}
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 

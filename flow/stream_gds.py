@@ -41,9 +41,13 @@ for cell in layout.each_cell():
         continue
     cell.clear()
 
+# A block's GDS holds the kit cells too: those replace the cells already read rather than adding their
+# shapes a second time
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in gds.split():
     print(f"[INFO] reading {path}")
-    layout.read(path)
+    layout.read(path, gds_options)
 
 # ---------------------------------------------------------------------------
 # Copy of the top's tree
@@ -76,5 +80,8 @@ if errors:
     print(f"[ERROR] {errors} errors, no GDS written")
     sys.exit(1)
 
-result.write(out)
+# No time stamps, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"[INFO] wrote {out}")
