@@ -14,10 +14,13 @@ set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjustment
 
 # The global router takes the top routing layer as blocked over a block that obstructs the layer below
 # it, unless a layer above is in range. That layer is listed with no capacity, so that only the top
-# layer opens over the blocks; detailed routing keeps to the top layer.
+# layer opens over the blocks; detailed routing keeps to the top layer. The router then counts the top
+# layer at less than half of its tracks, and over the blocks that layer carries only straight wires,
+# so it is not derated.
 if {[info exists route_ceiling_layer]} {
   set_routing_layers -signal $bottom_layer-$route_ceiling_layer -clock $clock_bottom_layer-$route_ceiling_layer
   set_global_routing_layer_adjustment $route_ceiling_layer 1.0
+  set_global_routing_layer_adjustment $top_layer 0.0
 }
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use

@@ -64,9 +64,12 @@ set lane_slots {
   7 {2 3 R0}
 }
 
-# Channels in um, each a whole number of rows or sites, sized by the nets that cross them
+# Channels in um, each a whole number of rows or sites, sized by the nets that cross them. The north
+# gap gives the global router free rows beside the out_ pins: with the pins in a row over the lanes,
+# it left hundreds of jogs over them.
 set west_gap       4.050
 set south_gap      3.240
+set north_gap      1.080
 set row_channels   {7.020 8.100 6.480}
 set column_channels {4.968 4.050}
 
@@ -75,11 +78,20 @@ set pair_channel   8.000
 set pocket_margin  2.500
 set pair_gap       2.000
 
-# Deskew SRAMs across the strip, axi_regs and counters east of them
-set deskew_pitch   12.000
-set deskew_start   4.000
+# Deskew SRAM of each lane as pair column and place in it, west to east. Lanes 0 to 3 arrive from
+# the west, lanes 4 and 6 from the north and lanes 5 and 7 through the strip.
+set deskew_places {
+  0 {0 0}  1 {0 1}  4 {0 2}  5 {0 3}
+  2 {1 0}  3 {1 1}  6 {1 2}  7 {1 3}
+}
+set deskew_inset   0.800
+set deskew_gap     3.700
 
 set tap_distance   25
+
+# Buffers of the out_ pins in the channel between the upper rows, and the rows that they take
+set out_bus_buffer BUFx4_ASAP7_75t_R
+set out_bus_rows   3
 set macro_halo     0.0
 
 # ---------------------------------------------------------------------------
@@ -109,6 +121,10 @@ set bottom_layer         M2
 set top_layer            M7
 set clock_bottom_layer   M4
 set layer_adjustment     0.25
+
+# No signal routes on M8. It is listed in global routing with no capacity, since the router otherwise
+# takes M7 as blocked over the lanes, whose abstract obstructs M1 to M6.
+set route_ceiling_layer  M8
 
 # ---------------------------------------------------------------------------
 # Power grid

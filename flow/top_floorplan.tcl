@@ -72,13 +72,15 @@ foreach channel $row_channels {
 
 # Rows and sites end on the outline, so it is rounded up to whole rows and sites
 set die_width  [snap_up [expr {[lindex $column_x 2] + $lane_width}] $site_width 0]
-set die_height [snap_up [expr {[lindex $row_y 3] + $lane_height}] $row_height 0]
+set rows_top   [snap_up [expr {[lindex $row_y 3] + $lane_height}] $row_height 0]
+set die_height [expr {$rows_top + $north_gap}]
 
-# Notch faces snapped to the site and row grid, so rows end exactly on them
+# Notch faces snapped to the site and row grid, so rows end exactly on them. The notch is sized on
+# the lane rows, without the pin band above them.
 set notch_x [expr {[snap [expr {(1 - $notch_width_share) * $die_width}] $site_width]}]
-set notch_y [expr {[snap [expr {$notch_height_share * $die_height}] $row_height]}]
+set notch_y [expr {[snap [expr {$notch_height_share * $rows_top}] $row_height]}]
 
-# Die and core are the same L, so that the lanes of the top row and east column meet the die edge
+# Die and core are the same L, so that the lanes of the east column meet the die edge
 set outline [list 0 0 $notch_x 0 $notch_x $notch_y $die_width $notch_y $die_width $die_height 0 $die_height]
 
 initialize_floorplan \
@@ -87,6 +89,14 @@ initialize_floorplan \
   -core_area $outline
 
 source $platform_dir/openRoad/make_tracks.tcl
+
+# The north gap is routing space only. Rows there would form a channel that the grid cannot feed
+# (PDN-0179).
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= round($rows_top * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Utilization at freeze
@@ -159,45 +169,54 @@ foreach inst $lanes {
 # ---------------------------------------------------------------------------
 
 # Pair k holds bit slice k of both banks: bank 0 mirrored with its pins east, bank 1 with its pins west.
-# Pairs 0 and 1 stand below the mouth of the channel between lanes 0 and 1, pairs 2 and 3 above it.
-set bank_lef    [$db findMaster $bank_master]
-set bank_width  [expr {[$bank_lef getWidth] / double($dbu)}]
-set bank_height [expr {[$bank_lef getHeight] / double($dbu)}]
-set pair_width  [expr {2 * $bank_width + $pair_channel}]
-set pocket_x    [expr {$west_gap + $lane_width + $pocket_margin}]
-set mouth_low   [expr {[lindex $row_y 0] + $lane_height}]
-set mouth_high  [lindex $row_y 1]
+# Pairs 0 and 1 stand below the mouth of the channel between lanes 0 and 1, the deskew SRAMs on them
+# across the mouth and pairs 2 and 3 on the deskew SRAMs. The macros abut, because the grid cannot
+# feed a sliver of rows between them (PDN-0179).
+set bank_lef      [$db findMaster $bank_master]
+set bank_width    [expr {[$bank_lef getWidth] / double($dbu)}]
+set bank_height   [expr {[$bank_lef getHeight] / double($dbu)}]
+set deskew_lef    [$db findMaster $deskew_master]
+set deskew_width  [expr {[$deskew_lef getWidth] / double($dbu)}]
+set deskew_height [expr {[$deskew_lef getHeight] / double($dbu)}]
+set pair_width    [expr {2 * $bank_width + $pair_channel}]
+set pocket_x      [expr {$west_gap + $lane_width + $pocket_margin}]
+set mouth_low     [expr {[lindex $row_y 0] + $lane_height}]
+set deskew_y      [snap $mouth_low 0.048]
+set lower_y       [snap [expr {$deskew_y - $bank_height}] 0.048]
+set upper_y       [snap [expr {$deskew_y + $deskew_height}] 0.048]
 
 foreach inst [instances_of $bank_master] {
   if {![regexp {g_bank\\?\[(\d)\\?\]\.g_part\\?\[(\d)\\?\]} [$inst getName] -> bank part]} {
     utl::error FLW 31 "SRAM [$inst getName] has no bank and part"
   }
   set x [expr {$pocket_x + ($part % 2) * ($pair_width + $pair_gap) + $bank * ($bank_width + $pair_channel)}]
-  if {$part < 2} {
-    set y [expr {$mouth_low - $bank_height}]
-  } else {
-    set y $mouth_high
-  }
+  set y [expr {$part < 2 ? $lower_y : $upper_y}]
   set orientation [expr {$bank == 0 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list [snap $x 0.108] [snap $y 0.048]] -orientation $orientation
+  place_macro -macro_name [$inst getName] -location [list [snap $x 0.108] $y] -orientation $orientation
 }
 
 # ---------------------------------------------------------------------------
-# Deskew SRAMs in the strip
+# Deskew SRAMs between the pair rows
 # ---------------------------------------------------------------------------
 
-# West to east in the order in which the lane outputs arrive: the west column, then lanes 4 and 6, then 5 and 7
-set deskew_order {0 1 2 3 4 6 5 7}
-set deskew_lef    [$db findMaster $deskew_master]
-set deskew_height [expr {[$deskew_lef getHeight] / double($dbu)}]
-set deskew_y      [expr {$notch_y + ($strip - $deskew_height) / 2}]
-
+# A slice stands beside the pair channel of the part that its lane writes (lanes 2k and 2k+1 in part k),
+# with its pins toward that channel: two mirrored SRAMs west of it and two east of it
 foreach inst [instances_of $deskew_master] {
   if {![regexp {g_slice\\?\[(\d)\\?\]} [$inst getName] -> lane]} {
     utl::error FLW 32 "SRAM [$inst getName] has no lane"
   }
-  set x [expr {$notch_x + $deskew_start + [lsearch $deskew_order $lane] * $deskew_pitch}]
-  place_macro -macro_name [$inst getName] -location [list [snap $x 0.108] [snap $deskew_y 0.048]] -orientation R0
+  lassign [dict get $deskew_places $lane] column place
+  set channel_west [expr {$pocket_x + $column * ($pair_width + $pair_gap) + $bank_width}]
+  set channel_east [expr {$channel_west + $pair_channel}]
+  switch $place {
+    0 { set x [expr {$channel_west - $deskew_inset - 2 * $deskew_width - $deskew_gap}] }
+    1 { set x [expr {$channel_west - $deskew_inset - $deskew_width}] }
+    2 { set x [expr {$channel_east + $deskew_inset}] }
+    3 { set x [expr {$channel_east + $deskew_inset + $deskew_width + $deskew_gap}] }
+  }
+  set orientation [expr {$place < 2 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list [snap $x 0.108] $deskew_y] \
+    -orientation $orientation
 }
 
 # ---------------------------------------------------------------------------
@@ -294,8 +313,22 @@ foreach inst $lanes {
   }
 }
 
-# Output bus on the north edge, above the pocket that holds the output register
-set out_pins [concat [port_names out_data*] {out_valid out_ready out_first out_error}]
+# Output bus on the north edge, above the pocket that holds the output register. SRAM part k of a
+# bank holds bits 64k+63:64k and stands in pair column k mod 2, so parts 0 and 2 take the west half
+# of the bus and parts 1 and 3 the east half, each above its own column.
+set out_bits  [llength [port_names out_data*]]
+set parts     [expr {[llength [instances_of $bank_master]] / 2}]
+set part_bits [expr {$out_bits / $parts}]
+set out_pins  {}
+foreach column {0 1} {
+  for {set part $column} {$part < $parts} {incr part 2} {
+    for {set bit [expr {$part * $part_bits}]} {$bit < ($part + 1) * $part_bits} {incr bit} {
+      lappend out_pins "out_data\[$bit\]"
+    }
+  }
+}
+lappend out_pins out_valid out_ready out_first out_error
+# The grid stage moves these pins onto the M7 tracks that its straps leave free
 place_edge_pins $out_pins north $die_height [expr {$pocket_x}] [expr {$notch_x}] $north_pin_layer
 
 # AXI at the east end of the strip

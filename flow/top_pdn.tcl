@@ -341,6 +341,156 @@ puts [format "feed points: %d VDD bumps, %d VSS bumps, in %s" [dict get $bumps V
   $reports/power_sources.toml]
 
 # ---------------------------------------------------------------------------
+# Output bus pins and buffers
+# ---------------------------------------------------------------------------
+
+# The out_ pins stand over the upper lanes on M7. A pin on the track of a strap over the upper row,
+# or on the next track, is reached only by a jog over the lane, where no horizontal track runs, so
+# the pins are spread in order over the free tracks of the stretch that the floorplan gave them.
+set pin_layer  [[ord::get_db_tech] findLayer $north_pin_layer]
+set pin_width  [$pin_layer getWidth]
+set pin_length [expr {8 * $pin_width}]
+set track_grid [$block findTrackGrid $pin_layer]
+lassign [$track_grid getGridPatternX 0] track_origin track_count track_pitch
+set die_top    [[$block getDieArea] yMax]
+
+set lane_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} {
+    set box [$inst getBBox]
+    dict set lane_rows [$box yMin] [$box yMax]
+  }
+}
+set row_bottoms  [lsort -integer [dict keys $lane_rows]]
+set channel_low  [dict get $lane_rows [lindex $row_bottoms end-1]]
+set channel_high [lindex $row_bottoms end]
+
+set out_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match out_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend out_ports [list [expr {([$box xMin] + [$box xMax]) / 2}] $bterm]
+  }
+}
+set out_ports [lsort -integer -index 0 $out_ports]
+set stretch_low  [lindex $out_ports 0 0]
+set stretch_high [lindex $out_ports end 0]
+
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $pin_layer && [$box yMax] > $channel_high} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+set free_tracks {}
+for {set track 0} {$track < $track_count} {incr track} {
+  set x [expr {$track_origin + $track * $track_pitch}]
+  if {$x < $stretch_low || $x > $stretch_high} continue
+  set free 1
+  foreach strap $straps {
+    lassign $strap low high
+    if {$x > $low - $track_pitch && $x < $high + $track_pitch} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    lappend free_tracks $x
+  }
+}
+if {[llength $free_tracks] < [llength $out_ports]} {
+  utl::error FLW 41 "[llength $free_tracks] free $north_pin_layer tracks for [llength $out_ports] out_ pins"
+}
+
+set index 0
+foreach entry $out_ports {
+  set bterm [lindex $entry 1]
+  set track [expr {int(($index + 0.5) * [llength $free_tracks] / [llength $out_ports])}]
+  set x     [expr {[lindex $free_tracks $track] / double($dbu)}]
+  place_pin -pin_name [$bterm getName] -layer $north_pin_layer \
+    -location [list $x [expr {($die_top - $pin_length / 2) / double($dbu)}]] \
+    -pin_size [list [expr {$pin_width / double($dbu)}] [expr {$pin_length / double($dbu)}]]
+  incr index
+}
+
+# Each pin gets its buffer in the channel between the upper rows, right below it, so that the wire
+# between them runs straight on M7. The buffers are fixed and the pin nets kept from repair. Left to
+# buffer_ports, the buffers were legalized into the column channels, away from their pins.
+set bus_buffer   [[ord::get_db] findMaster $out_bus_buffer]
+set buffer_width [$bus_buffer getWidth]
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $channel_low && [$box yMax] <= $channel_high} {
+    lappend channel_rows [list [$box yMin] $row]
+  }
+}
+set channel_rows [lsort -integer -index 0 $channel_rows]
+set first_row    [expr {([llength $channel_rows] - $out_bus_rows) / 2}]
+set bus_rows     [lrange $channel_rows $first_row [expr {$first_row + $out_bus_rows - 1}]]
+if {[llength $bus_rows] != $out_bus_rows} {
+  utl::error FLW 42 "the channel between the upper rows has [llength $channel_rows] rows"
+}
+
+# Cells already in a row, as {x_min x_max}
+proc row_cells {row} {
+  set box   [$row getBBox]
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMin] == [$box yMin] && [$inst_box xMax] > [$box xMin] && [$inst_box xMin] < [$box xMax]} {
+      lappend cells [list [$inst_box xMin] [$inst_box xMax]]
+    }
+  }
+  return $cells
+}
+
+set occupied {}
+foreach entry $bus_rows {
+  lappend occupied [row_cells [lindex $entry 1]]
+}
+
+set index 0
+foreach entry $out_ports {
+  set bterm   [lindex $entry 1]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set slot    [expr {$index % $out_bus_rows}]
+  set row     [lindex $bus_rows $slot 1]
+  set site    [[$row getSite] getWidth]
+  set row_x   [[$row getBBox] xMin]
+  set x [expr {$row_x + round(double($pin_x - $buffer_width / 2 - $row_x) / $site) * $site}]
+  set cells [lindex $occupied $slot]
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell low high
+    if {$x < $high && $x + $buffer_width > $low} {
+      set x [expr {$row_x + (($high - $row_x + $site - 1) / $site) * $site}]
+    }
+  }
+  lset occupied $slot [lappend cells [list $x [expr {$x + $buffer_width}]]]
+
+  set name [regsub -all {\[(\d+)\]} [$bterm getName] {_\1}]_bus_buffer
+  insert_buffer -buffer_cell $out_bus_buffer -net [[$bterm getNet] getName] -buffer_name $name
+  set buffer {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getMaster] eq $bus_buffer} {
+      set buffer [$iterm getInst]
+    }
+  }
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x [[$row getBBox] yMin]
+  $buffer setPlacementStatus FIRM
+  [$bterm getNet] setDoNotTouch 1
+  incr index
+}
+global_connect
+
+# ---------------------------------------------------------------------------
 # Checks and database
 # ---------------------------------------------------------------------------
 
