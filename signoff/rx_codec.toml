@@ -131,40 +131,40 @@ load_ff   = 4.0
 # VSS alternating; the grid stage writes the same list to reports/power_sources.toml
 [power]
 sources.VDD = [
-  ["M9", 21.200, 18.595], ["M9", 21.200, 22.595], ["M9", 21.200, 26.595], ["M9", 21.200, 30.595], ["M9", 21.200, 34.595],
-  ["M9", 21.200, 104.995], ["M9", 21.200, 108.995], ["M9", 21.200, 112.995], ["M9", 21.200, 116.995], ["M9", 21.200, 120.995],
-  ["M9", 21.200, 191.395], ["M9", 21.200, 195.395], ["M9", 21.200, 199.395], ["M9", 21.200, 203.395], ["M9", 21.200, 207.395],
-  ["M9", 64.400, 61.795], ["M9", 64.400, 65.795], ["M9", 64.400, 69.795], ["M9", 64.400, 73.795], ["M9", 64.400, 77.795],
-  ["M9", 64.400, 148.195], ["M9", 64.400, 152.195], ["M9", 64.400, 156.195], ["M9", 64.400, 160.195], ["M9", 64.400, 164.195],
-  ["M9", 107.600, 18.595], ["M9", 107.600, 22.595], ["M9", 107.600, 26.595], ["M9", 107.600, 30.595], ["M9", 107.600, 34.595],
-  ["M9", 107.600, 104.995], ["M9", 107.600, 108.995], ["M9", 107.600, 112.995], ["M9", 107.600, 116.995], ["M9", 107.600, 120.995],
-  ["M9", 107.600, 191.395], ["M9", 107.600, 195.395], ["M9", 107.600, 199.395], ["M9", 107.600, 203.395], ["M9", 107.600, 207.395],
-  ["M9", 150.800, 61.795], ["M9", 150.800, 65.795], ["M9", 150.800, 69.795], ["M9", 150.800, 73.795], ["M9", 150.800, 77.795],
-  ["M9", 150.800, 148.195], ["M9", 150.800, 152.195], ["M9", 150.800, 156.195], ["M9", 150.800, 160.195], ["M9", 150.800, 164.195],
-  ["M9", 194.000, 18.595], ["M9", 194.000, 22.595], ["M9", 194.000, 26.595], ["M9", 194.000, 30.595], ["M9", 194.000, 34.595],
-  ["M9", 194.000, 104.995], ["M9", 194.000, 108.995], ["M9", 194.000, 112.995], ["M9", 194.000, 116.995], ["M9", 194.000, 120.995],
-  ["M9", 194.000, 191.395], ["M9", 194.000, 195.395], ["M9", 194.000, 199.395], ["M9", 194.000, 203.395], ["M9", 194.000, 207.395],
-  ["M9", 237.200, 148.195], ["M9", 237.200, 152.195], ["M9", 237.200, 156.195], ["M9", 237.200, 160.195], ["M9", 237.200, 164.195],
-  ["M9", 280.400, 108.995], ["M9", 280.400, 112.995], ["M9", 280.400, 116.995], ["M9", 280.400, 120.995],
-  ["M9", 280.400, 191.395], ["M9", 280.400, 195.395], ["M9", 280.400, 199.395], ["M9", 280.400, 203.395], ["M9", 280.400, 207.395],
-  ["M9", 323.600, 148.195], ["M9", 323.600, 152.195], ["M9", 323.600, 156.195], ["M9", 323.600, 160.195], ["M9", 323.600, 164.195],
+  ["M9", 21.200, 19.135], ["M9", 21.200, 23.135], ["M9", 21.200, 27.135], ["M9", 21.200, 31.135], ["M9", 21.200, 35.135],
+  ["M9", 21.200, 105.535], ["M9", 21.200, 109.535], ["M9", 21.200, 113.535], ["M9", 21.200, 117.535], ["M9", 21.200, 121.535],
+  ["M9", 21.200, 191.935], ["M9", 21.200, 195.935], ["M9", 21.200, 199.935], ["M9", 21.200, 203.935], ["M9", 21.200, 207.935],
+  ["M9", 64.400, 62.335], ["M9", 64.400, 66.335], ["M9", 64.400, 70.335], ["M9", 64.400, 74.335], ["M9", 64.400, 78.335],
+  ["M9", 64.400, 148.735], ["M9", 64.400, 152.735], ["M9", 64.400, 156.735], ["M9", 64.400, 160.735], ["M9", 64.400, 164.735],
+  ["M9", 107.600, 19.135], ["M9", 107.600, 23.135], ["M9", 107.600, 27.135], ["M9", 107.600, 31.135], ["M9", 107.600, 35.135],
+  ["M9", 107.600, 105.535], ["M9", 107.600, 109.535], ["M9", 107.600, 113.535], ["M9", 107.600, 117.535], ["M9", 107.600, 121.535],
+  ["M9", 107.600, 191.935], ["M9", 107.600, 195.935], ["M9", 107.600, 199.935], ["M9", 107.600, 203.935], ["M9", 107.600, 207.935],
+  ["M9", 150.800, 62.335], ["M9", 150.800, 66.335], ["M9", 150.800, 70.335], ["M9", 150.800, 74.335], ["M9", 150.800, 78.335],
+  ["M9", 150.800, 148.735], ["M9", 150.800, 152.735], ["M9", 150.800, 156.735], ["M9", 150.800, 160.735], ["M9", 150.800, 164.735],
+  ["M9", 194.000, 19.135], ["M9", 194.000, 23.135], ["M9", 194.000, 27.135], ["M9", 194.000, 31.135], ["M9", 194.000, 35.135],
+  ["M9", 194.000, 105.535], ["M9", 194.000, 109.535], ["M9", 194.000, 113.535], ["M9", 194.000, 117.535], ["M9", 194.000, 121.535],
+  ["M9", 194.000, 191.935], ["M9", 194.000, 195.935], ["M9", 194.000, 199.935], ["M9", 194.000, 203.935], ["M9", 194.000, 207.935],
+  ["M9", 237.200, 148.735], ["M9", 237.200, 152.735], ["M9", 237.200, 156.735], ["M9", 237.200, 160.735], ["M9", 237.200, 164.735],
+  ["M9", 280.400, 105.535], ["M9", 280.400, 109.535], ["M9", 280.400, 113.535], ["M9", 280.400, 117.535], ["M9", 280.400, 121.535],
+  ["M9", 280.400, 191.935], ["M9", 280.400, 195.935], ["M9", 280.400, 199.935], ["M9", 280.400, 203.935], ["M9", 280.400, 207.935],
+  ["M9", 323.600, 148.735], ["M9", 323.600, 152.735], ["M9", 323.600, 156.735], ["M9", 323.600, 160.735], ["M9", 323.600, 164.735],
 ]
 sources.VSS = [
-  ["M9", 16.200, 61.795], ["M9", 16.200, 65.795], ["M9", 16.200, 69.795], ["M9", 16.200, 73.795], ["M9", 16.200, 77.795],
-  ["M9", 16.200, 148.195], ["M9", 16.200, 152.195], ["M9", 16.200, 156.195], ["M9", 16.200, 160.195], ["M9", 16.200, 164.195],
-  ["M9", 59.400, 18.595], ["M9", 59.400, 22.595], ["M9", 59.400, 26.595], ["M9", 59.400, 30.595], ["M9", 59.400, 34.595],
-  ["M9", 59.400, 104.995], ["M9", 59.400, 108.995], ["M9", 59.400, 112.995], ["M9", 59.400, 116.995], ["M9", 59.400, 120.995],
-  ["M9", 59.400, 191.395], ["M9", 59.400, 195.395], ["M9", 59.400, 199.395], ["M9", 59.400, 203.395], ["M9", 59.400, 207.395],
-  ["M9", 102.600, 61.795], ["M9", 102.600, 65.795], ["M9", 102.600, 69.795], ["M9", 102.600, 73.795], ["M9", 102.600, 77.795],
-  ["M9", 102.600, 148.195], ["M9", 102.600, 152.195], ["M9", 102.600, 156.195], ["M9", 102.600, 160.195], ["M9", 102.600, 164.195],
-  ["M9", 145.800, 18.595], ["M9", 145.800, 22.595], ["M9", 145.800, 26.595], ["M9", 145.800, 30.595], ["M9", 145.800, 34.595],
-  ["M9", 145.800, 104.995], ["M9", 145.800, 108.995], ["M9", 145.800, 112.995], ["M9", 145.800, 116.995], ["M9", 145.800, 120.995],
-  ["M9", 145.800, 191.395], ["M9", 145.800, 195.395], ["M9", 145.800, 199.395], ["M9", 145.800, 203.395], ["M9", 145.800, 207.395],
-  ["M9", 189.000, 61.795], ["M9", 189.000, 65.795], ["M9", 189.000, 69.795], ["M9", 189.000, 73.795], ["M9", 189.000, 77.795],
-  ["M9", 189.000, 148.195], ["M9", 189.000, 152.195], ["M9", 189.000, 156.195], ["M9", 189.000, 160.195], ["M9", 189.000, 164.195],
-  ["M9", 232.200, 108.995], ["M9", 232.200, 112.995], ["M9", 232.200, 116.995], ["M9", 232.200, 120.995],
-  ["M9", 232.200, 191.395], ["M9", 232.200, 195.395], ["M9", 232.200, 199.395], ["M9", 232.200, 203.395], ["M9", 232.200, 207.395],
-  ["M9", 275.400, 148.195], ["M9", 275.400, 152.195], ["M9", 275.400, 156.195], ["M9", 275.400, 160.195], ["M9", 275.400, 164.195],
-  ["M9", 318.600, 108.995], ["M9", 318.600, 112.995], ["M9", 318.600, 116.995], ["M9", 318.600, 120.995],
-  ["M9", 318.600, 191.395], ["M9", 318.600, 195.395], ["M9", 318.600, 199.395], ["M9", 318.600, 203.395], ["M9", 318.600, 207.395],
+  ["M9", 16.200, 62.335], ["M9", 16.200, 66.335], ["M9", 16.200, 70.335], ["M9", 16.200, 74.335], ["M9", 16.200, 78.335],
+  ["M9", 16.200, 148.735], ["M9", 16.200, 152.735], ["M9", 16.200, 156.735], ["M9", 16.200, 160.735], ["M9", 16.200, 164.735],
+  ["M9", 59.400, 19.135], ["M9", 59.400, 23.135], ["M9", 59.400, 27.135], ["M9", 59.400, 31.135], ["M9", 59.400, 35.135],
+  ["M9", 59.400, 105.535], ["M9", 59.400, 109.535], ["M9", 59.400, 113.535], ["M9", 59.400, 117.535], ["M9", 59.400, 121.535],
+  ["M9", 59.400, 191.935], ["M9", 59.400, 195.935], ["M9", 59.400, 199.935], ["M9", 59.400, 203.935], ["M9", 59.400, 207.935],
+  ["M9", 102.600, 62.335], ["M9", 102.600, 66.335], ["M9", 102.600, 70.335], ["M9", 102.600, 74.335], ["M9", 102.600, 78.335],
+  ["M9", 102.600, 148.735], ["M9", 102.600, 152.735], ["M9", 102.600, 156.735], ["M9", 102.600, 160.735], ["M9", 102.600, 164.735],
+  ["M9", 145.800, 19.135], ["M9", 145.800, 23.135], ["M9", 145.800, 27.135], ["M9", 145.800, 31.135], ["M9", 145.800, 35.135],
+  ["M9", 145.800, 105.535], ["M9", 145.800, 109.535], ["M9", 145.800, 113.535], ["M9", 145.800, 117.535], ["M9", 145.800, 121.535],
+  ["M9", 145.800, 191.935], ["M9", 145.800, 195.935], ["M9", 145.800, 199.935], ["M9", 145.800, 203.935], ["M9", 145.800, 207.935],
+  ["M9", 189.000, 62.335], ["M9", 189.000, 66.335], ["M9", 189.000, 70.335], ["M9", 189.000, 74.335], ["M9", 189.000, 78.335],
+  ["M9", 189.000, 148.735], ["M9", 189.000, 152.735], ["M9", 189.000, 156.735], ["M9", 189.000, 160.735], ["M9", 189.000, 164.735],
+  ["M9", 232.200, 105.535], ["M9", 232.200, 109.535], ["M9", 232.200, 113.535], ["M9", 232.200, 117.535], ["M9", 232.200, 121.535],
+  ["M9", 232.200, 191.935], ["M9", 232.200, 195.935], ["M9", 232.200, 199.935], ["M9", 232.200, 203.935], ["M9", 232.200, 207.935],
+  ["M9", 275.400, 148.735], ["M9", 275.400, 152.735], ["M9", 275.400, 156.735], ["M9", 275.400, 160.735], ["M9", 275.400, 164.735],
+  ["M9", 318.600, 105.535], ["M9", 318.600, 109.535], ["M9", 318.600, 113.535], ["M9", 318.600, 117.535], ["M9", 318.600, 121.535],
+  ["M9", 318.600, 191.935], ["M9", 318.600, 195.935], ["M9", 318.600, 199.935], ["M9", 318.600, 203.935], ["M9", 318.600, 207.935],
 ]

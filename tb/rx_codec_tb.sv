@@ -141,6 +141,7 @@ module rx_codec_tb;
   logic [63:0]  lane_random        [LANES];
   logic [63:0]  ready_random;
   bit           setup_done         = 1'b0;
+  bit           scan_run           = 1'b0;
 
   // A lane locks within 2s + 2 + T codewords of its start, s bits into its first valid
   // word; with s up to 4 and T up to 5 it locks three codewords ahead of its marker.
@@ -300,7 +301,7 @@ module rx_codec_tb;
   // core_clk from +period_ns; cfg_clk rises on every second core_clk rising edge
   initial begin : core_clock
     wait (setup_done);
-    for (longint k = 0; ; k++) begin
+    for (longint k = 0; !scan_run; k++) begin
       wait_until_ps(core_rise_ps(k));
       core_next_rise_ps = core_rise_ps(k + 1);
       if (k % 2 == 0)
@@ -310,6 +311,7 @@ module rx_codec_tb;
       wait_until_ps(longint'(2000.0 + k * core_period_ps + core_period_ps / 2.0));
       core_clk = 1'b0;
     end
+    cfg_clk = 1'b0;
   end
 
   // Sample points 100 ps ahead of the next rising edge; drive points 100 ps after it
@@ -321,6 +323,24 @@ module rx_codec_tb;
     wait_until_ps(cfg_next_rise_ps - 100);
   endtask
 
+  // scan_clk at the tester's 100 MHz, from the start of the scan phase
+  localparam longint SCAN_PERIOD_PS = 10000;
+  longint scan_rise_ps = -1;
+
+  initial begin : scan_clock
+    longint base_ps;
+
+    wait (scan_run);
+    base_ps = now_ps() + SCAN_PERIOD_PS;
+    for (longint k = 0; ; k++) begin
+      wait_until_ps(base_ps + k * SCAN_PERIOD_PS);
+      scan_rise_ps = now_ps();
+      scan_clk     = 1'b1;
+      wait_until_ps(base_ps + k * SCAN_PERIOD_PS + SCAN_PERIOD_PS / 2);
+      scan_clk = 1'b0;
+    end
+  end
+
   // Recovered clocks, each with its own phase and a slow frequency wander
   for (genvar lane = 0; lane < LANES; lane++) begin : recovered_clock
     initial begin
@@ -329,7 +349,7 @@ module rx_codec_tb;
 
       wait (setup_done);
       time_ps = 2000.0 + rclk_phase_ps[lane];
-      for (longint k = 0; ; k++) begin
+      for (longint k = 0; !scan_run; k++) begin
         period = rclk_period_ps[lane] * (((k / 1024) % 2 == 0) ? 1.0 + rclk_wander[lane] : 1.0 - rclk_wander[lane]);
         wait_until_ps(longint'(time_ps));
         rclk[lane] = 1'b1;
@@ -852,6 +872,42 @@ module rx_codec_tb;
       out_ready = ready_default;
     end
   end
+
+  // ===========================================================================
+  // Scan mode
+  // ===========================================================================
+  // With scan_mode high every clock root takes scan_clk, and every output comes from
+  // a register, so an output changes only at a rising edge of scan_clk
+  longint scan_rows = 0;
+
+  always @(out_data, out_valid, out_first, out_error, cfg_irq, s_axi_awready, s_axi_wready, s_axi_bvalid,
+           s_axi_arready, s_axi_rvalid, s_axi_rdata) begin
+    if (scan_mode === 1'b1 && (scan_clk !== 1'b1 || now_ps() != scan_rise_ps))
+      fail($sformatf("an output changed in scan mode away from a rising edge of scan_clk (out_valid %b, cfg_irq %b)",
+                     out_valid, cfg_irq));
+  end
+
+  always @(posedge scan_clk)
+    if (out_valid === 1'b1 && out_ready)
+      scan_rows++;
+
+  // Scan mode entered in the middle of a block's read: the functional clocks stop low,
+  // scan_mode rises, and the rest of the block leaves at the rising edges of scan_clk
+  task automatic check_scan_entry();
+    longint rows;
+
+    wait (row_index == 8);
+    scan_run = 1'b1;
+    wait_ns(5);
+    scan_mode = 1'b1;
+    out_ready = 1'b1;
+    rows      = scan_rows;
+    repeat (24) @(posedge scan_clk);
+    #100;
+    note($sformatf("%0d rows taken in the first 24 scan_clk cycles", scan_rows - rows));
+    if (scan_rows - rows < 16)
+      fail($sformatf("%0d rows taken in 24 scan_clk cycles after scan mode was entered mid-block", scan_rows - rows));
+  endtask
 
   // ===========================================================================
   // AXI4-Lite manager
@@ -1795,7 +1851,7 @@ module rx_codec_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // out_ready within the allowance and past it
+  // out_ready within the allowance and past it, then scan mode entered mid-block
   // ---------------------------------------------------------------------------
   task automatic test_ready();
     int skipped;
@@ -1839,6 +1895,9 @@ module rx_codec_tb;
     check_irq_pin(1'b0, "cfg_irq after clearing");
     check_block_count("ready");
     check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after the stall");
+
+    // Scan mode mid-block
+    check_scan_entry();
   endtask
 
   // ---------------------------------------------------------------------------
