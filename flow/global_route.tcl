@@ -40,17 +40,24 @@ report_stage global_route_initial
 # ---------------------------------------------------------------------------
 
 # Wires from the global route replace the placement estimates, so misses that
-# appear here are repaired and the touched nets routed again
+# appear here are repaired and the touched nets routed again. GRT_HOLD_REPAIR=0 leaves
+# hold to the routed database: at the top, every hold buffer was routed again on its
+# own, and the hold repair had not ended after 50 minutes.
+set hold_repair [expr {[info exists ::env(GRT_HOLD_REPAIR)] ? $::env(GRT_HOLD_REPAIR) : 1}]
 set misses 0
 foreach corner {ss ff} {
-  if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+  if {[sta::worst_slack -max -corner $corner] < 0 || ($hold_repair && [sta::worst_slack -min -corner $corner] < 0)} {
     set misses 1
   }
 }
 if {$misses} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+  if {$hold_repair} {
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+  } else {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repair.rpt
   check_placement -verbose
