@@ -66,8 +66,8 @@ R13    low       The clock plan counts 16 SRAM clock pins    24 pins counted, bo
 Of the open rows, R5 has a bench run with one lane's reset alone in
 mid-traffic (the rejoin run) and one with the only enabled lane's reset, not
 yet one for each lane. R3 and R4 have the floorplan checks and the channel
-count of the plan, and wait for global routing at the top, which does not yet
-converge (R14). R7 and R13 have the designed top tree, whose branches land
+count of the plan, and the top's global route, which ends with zero overflow,
+and wait for its detailed route. R7 and R13 have the designed top tree, whose branches land
 within 430 to 440 ps of one target at SS, and wait for the insertion and skew
 script on a routed top. R10 has the lane's ir check passing (within 0.5%) and
 waits for the top's. R9 is closed by the bench runs and by the crossings check
@@ -105,24 +105,23 @@ S6     high      The core-side pins of the two easternmost   Core-side pins on t
 =====  ========  ==========================================  ==========================================  ======================================  ======
 
 S6 has the floorplan checks of both levels, which hold every lane's core-side
-edge to a channel, the strip or the pocket, and waits for global routing at the
-top.
+edge to a channel, the strip or the pocket, and the top's global route, which
+ends with zero overflow; it waits for the top's detailed route.
 
 4 Findings from the Runs
 ========================
 
 The first runs of the full pass found the cases below. The plan was changed
-for R15 and R16. R14 and R17 need a change of the floorplan, which is reviewed
-with it. A placement and global-route study with the deskew SRAMs next to the
-gearbox cleared the strip and the notch of overflow and left R17.
+for R15 and R16, and the floorplan for R14 and R17. With both changes the top's
+global route ends with zero overflow.
 
 =====  ========  ==========================================  ==========================================  ======================================  ======
 Id     Severity  Failing case                                Fix                                         Covered by                              Status
 =====  ========  ==========================================  ==========================================  ======================================  ======
-R14    high      The eight deskew SRAMs fill the 17.06 um    Move the deskew SRAMs and slices next to    top global route with zero overflow     open
-                 strip, so only M6 runs east-west over them  the gearbox, so that only lane outputs
-                 (about 200 tracks), while about 800 nets    cross the strip; to be derived and
-                 cross the strip's west end; global route    reviewed with the new floorplan
+R14    high      The eight deskew SRAMs fill the 17.06 um    The deskew SRAMs stand in a row between     top global route with zero overflow     closed
+                 strip, so only M6 runs east-west over them  the lower and upper pairs of the pocket,    (runs/rx_codec_global_route.rst)
+                 (about 200 tracks), while about 800 nets    so that only lane outputs cross the strip
+                 cross the strip's west end; global route
                  overflows by about 80,000 after 10 passes
 R15    high      The top's 4,243 flops exceed its two        The deskew read data register is dropped,   scan stitch report (1,957 and 1,958     closed
                  chains of 2,000                             since the SRAM's output register stands     flops); top bench passes unchanged
@@ -131,11 +130,11 @@ R16    high      With every lane disabled, the flush         Draining lanes stay
                  clears the gearbox before rows 254 and 255  row is emitted, the flush waits five        disabled in blocks 4, 9 and 10 of a
                  of the block reach the deinterleaver, so    cycles with no lane aligned, and no read    marker period
                  the last complete block is lost             starts before it
-R17    high      The 260-net output bus and other top nets   To be found: where the router may cross a   top global route with zero overflow     open
-                 run north over lanes 4 and 6, where the     lane (M7 only) and how the output pins
-                 router finds no free vertical track; with   and their buffers are ordered and placed
-                 the deskew SRAMs moved next to the
-                 gearbox, about 32,000 of overflow stays
-                 over the lanes after 10 passes
+R17    high      The 260-net output bus and other top nets   M8 is listed in global routing with no      top global route with zero overflow     closed
+                 run north over lanes 4 and 6, where the     capacity, since the router blocks the top   (runs/rx_codec_global_route.rst);
+                 router finds no free vertical track; with   layer over a block unless a layer above is  no M8 wire after the detailed route's
+                 the deskew SRAMs moved next to the          in range, and M7 is not derated; a 1.08 um  first pass
+                 gearbox, about 32,000 of overflow stays     north gap without rows gives the router
+                 over the lanes after 10 passes              free rows beside the out_ pins
 =====  ========  ==========================================  ==========================================  ======================================  ======
 

@@ -236,9 +236,9 @@ of the width and 45% of the height, for the chip's PLL and laser-driver bias.
 The die is drawn as an L-shaped polygon. The lanes stand in an inverted L:
 lanes 0 to 3 form a column on the west edge, and lanes 4 to 7 continue the two
 upper rows eastward, two lanes a row, above the notch. The top's pocket lies
-west of the notch, east of lanes 2 and 3. A strip between the notch's north
-face and the upper rows holds the clock and reset roots, the deskew SRAMs and
-the register port.
+west of the notch, east of lanes 2 and 3, and holds the deinterleaver and
+deskew SRAMs. A strip between the notch's north face and the upper rows holds
+the clock and reset roots and the register port.
 
 The utilization figures of this project are defined as follows, because the
 sign-off figure counts the bounding box and the partitions.
@@ -284,13 +284,17 @@ top core needed at 52%                        19,299 um^2
 The die follows from the lane outline and the channels. Its width is 4.05 um
 of west gap, three lanes and channels of 4.968 and 4.05 um, 342.04 um in all.
 Its height is 3.24 um of south gap, four lanes and channels of 7.02, 8.10 and
-6.48 um, 225.99 um in all. The aspect is 1.514 and the notch is 136.84 x
-101.79 um. The L-shaped core is 63,368 um^2, and less the eight lanes
-(44,041 um^2) it leaves 19,327 um^2 for the top, 51.9% at freeze.
+6.48 um, and a north gap of 1.08 um, 227.07 um in all. The aspect is 1.506 and
+the notch, sized on the lane rows without the north gap, is 136.84 x 101.79 um.
+The L-shaped core is 63,738 um^2, and less the eight lanes (44,041 um^2) it
+leaves 19,697 um^2 for the top. The north gap adds 369 um^2 of core without
+rows, about one point of the top's utilization.
 
-The strip between the notch and the upper rows is 17.06 um high, enough for the
-16.8 um deskew SRAMs on a 12 um pitch. At an aspect of 3:2 and 52%, the strip
-cannot exceed about 17.5 um.
+The north gap holds no rows. It gives the global router free gcell rows beside
+the output pins, which stand on M7 over the upper lanes (R17). The strip
+between the notch and the upper rows is 17.06 um high. The deskew SRAMs first
+stood in it, where they left only M6 for about 800 crossing nets (R14), and now
+stand in the pocket.
 
 5.2 Partitions and Macros
 -------------------------
@@ -304,7 +308,18 @@ The deinterleaver SRAMs stand in the pocket in four mirrored pairs. Pair k is
 part k of bank 0 (MY) facing part k of bank 1 (R0) across an 8 um channel that
 holds both pin edges and room for hold buffers. The gearbox, row assembly and
 output register stay in the pocket, so that no wide top bus crosses a channel.
-The output bus leaves on M7 over the upper lanes to the north edge.
+The deskew SRAMs stand in a row between the lower and upper pairs, abutting
+them, each beside the pair channel of the SRAM part that its lanes write, with
+its pins toward that channel.
+
+The output bus leaves on M7 over the upper lanes to the north edge. The out_
+pins are ordered by SRAM part column (parts 0 and 2 west, parts 1 and 3 east,
+then the four control pins) and spread over the free M7 tracks between the
+supply straps. Each out_ port has a fixed BUFx4 in the middle rows of the
+channel between the upper lane rows, right below its pin. The placer puts
+the output register beside these buffers (292 of the out_stage's 778 flops)
+and leaves the skid buffer in the pocket, so the bus crosses lane 4 once, from
+the skid buffer to the output register.
 
 5.3 Channels
 ------------

@@ -36,6 +36,9 @@ Run  Level and step                       Commit   Stage         WNS (ps)  TNS  
 10   rx_lane, scan, build 2               2ba128a  signoff       +14.7     0    +4.2       0         0    2,841
 11   rx_codec, scan and trees (trial)     draft    global route  +4.6      0    +7.7       78,604    -    3,312
 12   rx_codec, scan and trees             draft    global route  -8.1      -15  +7.8       stopped   -    3,572
+13   rx_lane, rebuilt on a new machine    11eebe8  signoff       +14.7     0    +4.2       0         0    2,841
+14   rx_codec, new floorplan (scratch)    draft    global route  -         -    -          33        -    -
+15   rx_codec, new floorplan              3ea7aa0  global route  -67.0     -288 -17.0      0         -    3,595
 ===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -50,7 +53,14 @@ and run 12's global route was stopped for the cause found in run 11 (overflow
 after 10 passes). Their areas include
 the taps. A third lane build between runs 9 and 10 was stopped after its
 shift hold repair inserted 3,323 buffers on false violations
-(rx_lane_signoff.rst).
+(rx_lane_signoff.rst). Run 13 rebuilt the lane from the repository on a new
+machine; its global route database is the same as run 10's, byte for byte, and
+sign-off gave SIGNOFF PASS with the same figures on a GDS streamed without
+time stamps. Run 14 is the best of the scratch probes of
+rx_codec_global_route.rst (10 passes, a lane view without parasitics), and
+run 15 is the build from the repository, whose global route ends with zero
+overflow after 16 passes; its figures are after the setup repair, with hold
+left to the routed database.
 
 2 Records
 =========
@@ -65,3 +75,7 @@ shift hold repair inserted 3,323 buffers on false violations
 - ``rx_codec_floorplan_study.rst``: floorplan candidates for the strip
   overflow, at placement and global route, with edited scripts outside the
   repository.
+- ``rx_codec_global_route.rst``: the cause of the overflow over the lanes and
+  the floorplan and router settings that cleared it.
+- ``rx_codec_mutants.rst``: the scan-mode test that lifted the top's mutant
+  figure, and the survivors.

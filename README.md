@@ -11,11 +11,13 @@ macros at the top.
 
 The lane partition `rx_lane` is signed off: `signoff run signoff/rx_lane.toml`
 gave SIGNOFF PASS on its routed GDS with scan chains (commit 743ed54, recorded in
-`runs/signoff.csv`). The top `rx_codec` is not signed off. It has been taken
-through scan insertion, its power grid, placement and its designed clock trees,
-and its global routing does not converge, because the deskew SRAMs fill the
-strip that about 800 nets must cross (design review R14) and the output bus
-finds no track over lanes 4 and 6 (R17); the floorplan is to be changed. No routed top, top GDS or top sign-off run exists yet. The table
+`runs/signoff.csv`), and again, with the same figures, on a rebuild from the
+repository at commit 11eebe8 (runs/runs.rst, run 13). The top `rx_codec` is not
+signed off. With the floorplan of commit a86983f (deskew SRAMs in the pocket,
+out_ pins over the upper lanes with their buffers, a north gap) and the router
+settings of runs/rx_codec_global_route.rst, its global route ends with zero
+overflow (design review R14 and R17 closed). Its detailed route has not yet
+ended, so no top GDS, top views or top sign-off run exists yet. The table
 below gives each target of the specification against the latest measured
 figure. Figures that rest on the kit's typical-only SRAM models or on the
 lane's Liberty view are estimates.
@@ -29,19 +31,19 @@ report, a review or a failing test, named in its commit.
 |---|---|---|---|---|
 | Throughput, top bench workload | >= 193.6 Gb/s | 193.64 Gb/s | signoff bench rx_codec, 5556360 | met |
 | Decoder latency | <= 30 core cycles | 17 to 19 cycles at the lane ports | signoff run rx_lane, 743ed54 | met |
-| Lane setup and hold, func and shift, SS/TT/FF | met | setup +14.7 ps (func SS), hold +4.2 ps (FF) | signoff run rx_lane, 743ed54 (runs/rx_lane_signoff.rst) | met, SIGNOFF PASS |
-| Top setup and hold | met | after the tree, flow's figures: setup -8.1 ps SS (out_ready to the output register), hold +7.8 ps FF | runs/rx_codec_cts.rst, run 12 | open: not routed |
+| Lane setup and hold, func and shift, SS/TT/FF | met | setup +14.7 ps (func SS), hold +4.2 ps (FF) | signoff run rx_lane, 743ed54 and 11eebe8 (runs/rx_lane_signoff.rst) | met, SIGNOFF PASS |
+| Top setup and hold | met | after global route, flow's figures: setup -67.0 ps SS (TNS -288 ps), hold -17.0 ps FF; hold is left to the routed database | runs/runs.rst, run 15, 3ea7aa0 | open: not routed, no hold repair after global route |
 | Flat timing across the hierarchy | met | not run | scripts/flat_timing.tcl | open: no routed top |
 | Lane utilization at freeze | 58% | 55.4% | signoff run rx_lane, 743ed54 | open: 2.6 points under; the outline was sized for 15% growth after synthesis and the lane grew 9.6% by scan and 9% by the tree and repair |
-| Top utilization at freeze | 52% | 51.8% after the tree (project's definition) | make measure-utilization on the top's cts.odb, de70346 | open: not routed |
-| Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization, de70346 | met |
+| Top utilization at freeze | 52% | 50.9% after global route (project's definition) | make measure-utilization on the top's global_route.odb, 3ea7aa0 | open: 1.1 points under; the north gap costs about one point |
+| Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization, 3ea7aa0 | met |
 | core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | lane alone 236.5 ps mean, 27.3 ps spread (SS); top branches 430.6 to 439.4 ps against a 432.7 ps target at SS, lane insertion included | runs/rx_lane_signoff.rst; runs/rx_codec_cts.rst | open: flat measurement needs a routed top |
 | rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | lane 131.3 ps mean, 5.2 ps spread (SS); top branches 31 to 269 ps to the lane pins | runs/rx_lane_signoff.rst; runs/rx_codec_cts.rst | within the limits in the lane; open flat |
 | Gray buses, delay and spread | <= 700 ps, <= 150 ps | lane alone: write pointer 251.5 / 59.5 ps at SS, 124.8 / 30.2 ps at FF; read pointer 131.2 / 54.2 ps at SS, 66.9 / 28.4 ps at FF | make measure-gray, 743ed54 | met in the lane; the flat report of all 16 buses waits for a routed top |
-| SLVT share | <= 35% of cells | lane 2.9%, top 4.7% (after the tree), whole 3.2% | make measure-slvt, de70346 | met so far |
+| SLVT share | <= 35% of cells | lane 2.9%, top 4.0% (after global route), whole 3.1% | make measure-slvt, 3ea7aa0 | met so far |
 | Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | lane 0.36% (signoff); top 1.31% VDD, 1.55% VSS (flow's analysis, placed, estimate) | signoff run rx_lane, 743ed54; runs/rx_codec_cts.rst | open: no top sign-off run |
-| Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,957, 1,958 with one lockup; shift simulation passes through all 26 chains | make lane-scan-check; runs/rx_codec_cts.rst | met |
-| Top mutants | >= 85% | 25 of 30 before the deskew fix, on a copy; rerun pending | signoff mutants rx_codec | open (signoff/pending) |
+| Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup (scan_chains.rpt of the build at 3ea7aa0); the shift simulation passed through all 26 chains on the earlier placement | make lane-scan-check; runs/rx_codec_cts.rst | met; the shift simulation of the new placement is not yet run |
+| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec --only design,bench,mutants, b018a82 | met; survivors listed in runs/rx_codec_mutants.rst |
 
 ## Layout
 
