@@ -42,7 +42,7 @@ report, a review or a failing test, named in its commit.
 | Gray buses, delay and spread | <= 700 ps, <= 150 ps | lane alone: write pointer 251.5 / 59.5 ps at SS, 124.8 / 30.2 ps at FF; read pointer 131.2 / 54.2 ps at SS, 66.9 / 28.4 ps at FF | make measure-gray, 743ed54 | met in the lane; the flat report of all 16 buses waits for a routed top |
 | SLVT share | <= 35% of cells | lane 2.9%, top 4.0% (after global route), whole 3.1% | make measure-slvt, 3ea7aa0 | met so far |
 | Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | lane 0.36% (signoff); top 1.31% VDD, 1.55% VSS (flow's analysis, placed, estimate) | signoff run rx_lane, 743ed54; runs/rx_codec_cts.rst | open: no top sign-off run |
-| Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup (scan_chains.rpt of the build at 3ea7aa0); the shift simulation passed through all 26 chains on the earlier placement | make lane-scan-check; runs/rx_codec_cts.rst | met; the shift simulation of the new placement is not yet run |
+| Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup; the shift simulation of the placed top netlist of 3ea7aa0 with the routed lane netlist passes through all 26 chains (2,260 cycles) | make lane-scan-check; tests/scan_shift/run_shift.tcl rx_codec on build/rx_codec/placed.v, 3ea7aa0 | met |
 | Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec --only design,bench,mutants, b018a82 | met; survivors listed in runs/rx_codec_mutants.rst |
 
 ## Layout
