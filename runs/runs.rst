@@ -60,8 +60,8 @@ time stamps. Run 14 is the best of the scratch probes of
 rx_codec_global_route.rst (10 passes, a lane view without parasitics), and
 run 15 is the build from the repository, whose global route ends with zero
 overflow after 16 passes; its figures are after the setup repair, with hold
-left to the routed database. Its detailed route had 45 violations left after
-12 passes and was still running when this table was written.
+left to the routed database. Its detailed route had 26 violations left after
+22 passes and was still running when this table was written.
 
 2 Records
 =========

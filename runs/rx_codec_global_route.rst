@@ -109,14 +109,15 @@ repair, which routed each hold buffer again on its own; hold is now left to
 the routed database. The detailed route keeps to M2 to M7: its first pass put
 no wire on M8 and left 10,790 violations. The passes that followed brought
 them down as listed below, at about 11 minutes a pass on 8 threads; when this
-record was written the route was still running, with 45 violations left (shorts
-on M2 to M7, 16 of them on M6).
+record was written the route was still running, with 26 violations left after
+22 passes (after pass 11 there were 45, shorts on M2 to M7, 16 of them on M6).
 
 ==============  ==========================================================
 Passes          Violations after each pass
 ==============  ==========================================================
 0 to 5          10,790, 1,678, 1,275, 164, 128, 121
 6 to 11         106, 105, 94, 58, 58, 45
+12 to 21        39, 39, 39, 39, 39, 53, 34, 34, 26, 26
 ==============  ==========================================================
 
 No routed top, top GDS, top views or top sign-off run exists yet. The routed
