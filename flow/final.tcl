@@ -5,8 +5,10 @@
 source $::env(FLOW_DIR)/session.tcl
 source $::env(FLOW_DIR)/stage_reports.tcl
 
+# SOURCE_DB names another routed database, such as the one of a repair on the routed wires
 set ::clock_tree_built 1
-open_stage $out_dir/routed.odb $::env(SDC)
+set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$out_dir/routed.odb"}]
+open_stage $source_db $::env(SDC)
 check_constraints
 
 # ---------------------------------------------------------------------------

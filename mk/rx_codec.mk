@@ -76,11 +76,12 @@ $(TOP)/placed.odb: $(TOP)/stamps/placed.sum
 	$(TOP_ENV) STAGE=report MODE=func DATABASE=placed $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(TOP)/logs/placed_timing_func.log $(FLOW_DIR)/report_timing.tcl
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-abstract top-views
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-abstract top-views
 
 top-cts:       $(TOP)/cts.odb
 top-grt:       $(TOP)/global_route.odb
 top-route:     $(TOP)/routed.odb
+top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
 top-abstract:  $(TOP)/rx_codec.lef $(TOP)/rx_codec_ss.lib $(TOP)/rx_codec_tt.lib $(TOP)/rx_codec_ff.lib
@@ -121,6 +122,15 @@ $(TOP)/stamps/routed.sum: $(TOP)/global_route.odb $(FLOW_DIR)/detail_route.tcl $
 $(TOP)/routed.odb: $(TOP)/stamps/routed.sum
 	$(TOP_ENV) STAGE=detail_route $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/logs/detail_route.log \
 	  $(FLOW_DIR)/detail_route.tcl
+
+# Setup and hold repair on the extracted routed wires, in rounds. It runs with the detailed route's
+# corners and constraints, which leave scan_en free.
+$(TOP)/stamps/eco.sum: $(TOP)/routed.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/stage_reports.tcl $(TOP_SESSION) $(TOP_SDC) FORCE
+	$(update_stamp)
+
+$(TOP)/eco.odb: $(TOP)/stamps/eco.sum
+	$(TOP_ENV) STAGE=detail_route $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/logs/eco.log \
+	  $(FLOW_DIR)/eco.tcl
 
 # Final database, netlist, parasitics and timing
 $(TOP)/stamps/final.sum: $(TOP)/routed.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stage_reports.tcl $(TOP_SESSION) $(TOP_SDC) FORCE
