@@ -5,6 +5,7 @@
 # Run as: klayout -zz -r stream_gds.py -rd def_path=... -rd top=... -rd lefs="..." -rd gds="..."
 #         -rd out=... -rd allow_empty=REGEX
 
+import os
 import re
 import sys
 
@@ -16,13 +17,22 @@ errors = 0
 # Technology and DEF
 # ---------------------------------------------------------------------------
 
-# The LEF files are named in full, since the technology file's LEF paths count from the DEF's folder
-# and a missing LEF loses the vias with only a warning. LEFs beside the DEF are not read, because a
-# level's own abstract lies there.
+# The LEF files are named in full and made absolute, since the reader counts a relative path from the
+# DEF's folder, and a LEF that it does not find costs the vias or leaves a dummy macro, with only a
+# warning. A dummy macro has no size, so a flipped block lands off its site. LEFs beside the DEF are
+# not read, because a level's own abstract lies there.
+lef_paths = [os.path.abspath(path) for path in lefs.split()]
+for path in lef_paths:
+    if not os.path.isfile(path):
+        print(f"[ERROR] no LEF at {path}")
+        errors += 1
+if errors:
+    sys.exit(1)
+
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = lef_paths
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
