@@ -59,6 +59,35 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a top chain passes from the core_clk tree to the cfg_clk tree"
 
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every register access completes, so both responses are always OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[3]",
+          "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are 32-bit words at aligned addresses and hold at most 18 bits, so the byte offset, the top byte lane's strobe and data bits 18 to 31 are not used"
+
+# ---------------------------------------------------------------------------
+# Reset crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+to     = ["core_reset_reg", "u_core_reset_sync.meta_reg", "cfg_reset_reg", "u_cfg_reset_sync.meta_reg"]
+modes  = ["func"]
+reason = "each top reset asserts asynchronously and is released through a reset_sync wrapper in its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "phy*_rst_n"]
+to     = ["u_lane*.core_rst_n", "u_lane*.phy_rst_n"]
+modes  = ["func"]
+reason = "a lane's resets pass its own reset_sync wrappers, which the lane's crossings check judges at its level"
+
 # ---------------------------------------------------------------------------
 # Port drivers and loads
 # ---------------------------------------------------------------------------
