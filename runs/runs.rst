@@ -11,7 +11,7 @@ to 8. The commit of a run is the one whose scripts its stage stamps match. Timin
 uncertainty. Runs 1 to 6 use ideal clocks and wire estimates from placement.
 Runs 7 and 8 have propagated clocks, global-route wires (7) or extracted
 parasitics (8), and their hold figure is the worst of SS and FF. DRC is the
-router's count; no GDS has been streamed. Areas
+router's count. Areas
 are standard-cell areas without taps. The top is timed with the lane's SS
 model, which is written from the placed lane before its clock tree, so the
 top's figures are estimates.
@@ -39,6 +39,7 @@ Run  Level and step                       Commit   Stage         WNS (ps)  TNS  
 13   rx_lane, rebuilt on a new machine    11eebe8  signoff       +14.7     0    +4.2       0         0    2,841
 14   rx_codec, new floorplan (scratch)    draft    global route  -         -    -          33        -    -
 15   rx_codec, new floorplan              3ea7aa0  global route  -67.0     -288 -17.0      0         -    3,595
+16   rx_codec, routed, first sign-off     bf0897a  signoff       -62.2     -264 -17.9      0         11   3,364
 ===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -60,8 +61,10 @@ time stamps. Run 14 is the best of the scratch probes of
 rx_codec_global_route.rst (10 passes, a lane view without parasitics), and
 run 15 is the build from the repository, whose global route ends with zero
 overflow after 16 passes; its figures are after the setup repair, with hold
-left to the routed database. Its detailed route had 26 violations left after
-22 passes and was still running when this table was written.
+left to the routed database. Run 16 is that build routed in detail (64
+passes, 11 violations left) and judged by the first full top sign-off run,
+whose figures it gives (SIGNOFF FAIL, rx_codec_route.rst); its area is
+sign-off's cell area of the top.
 
 2 Records
 =========
@@ -80,3 +83,5 @@ left to the routed database. Its detailed route had 26 violations left after
   the floorplan and router settings that cleared it.
 - ``rx_codec_mutants.rst``: the scan-mode test that lifted the top's mutant
   figure, and the survivors.
+- ``rx_codec_route.rst``: the top's detailed route, its first full sign-off
+  run, the GDS of the flipped lane, and the repair stage on routed wires.
