@@ -63,8 +63,19 @@ module bch_chien
     end
   end
 
+  // Checks start at the first reset: from a random start, state is
+  // meaningless until the reset has reached this unit (simulation only;
+  // synthesis ignores assertions and removes the flag)
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert (!(locator_valid && locator_pending))
         else $error("error locator overwritten before the search took it");
     end
@@ -123,24 +134,37 @@ module bch_chien
   end
 
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    // Constant powers of alpha, named once so that simulators do not call
+    // the constant function at every evaluation
+    localparam element_t START_1 = alpha_power(1 * (8 * c + 1));
+    localparam element_t START_2 = alpha_power(2 * (8 * c + 1));
+    localparam element_t START_3 = alpha_power(3 * (8 * c + 1));
+    localparam element_t STEP_1  = alpha_power(1 * CHIEN_WIDTH);
+    localparam element_t STEP_2  = alpha_power(2 * CHIEN_WIDTH);
+    localparam element_t STEP_3  = alpha_power(3 * CHIEN_WIDTH);
+
     always_ff @(posedge clk) begin
       if (load) begin
-        term[c][1] <= multiply(locator_1, alpha_power(1 * (8 * c + 1)));
-        term[c][2] <= multiply(locator_2, alpha_power(2 * (8 * c + 1)));
-        term[c][3] <= multiply(locator_3, alpha_power(3 * (8 * c + 1)));
+        term[c][1] <= multiply(locator_1, START_1);
+        term[c][2] <= multiply(locator_2, START_2);
+        term[c][3] <= multiply(locator_3, START_3);
       end else if (searching && advance) begin
-        term[c][1] <= multiply(term[c][1], alpha_power(1 * CHIEN_WIDTH));
-        term[c][2] <= multiply(term[c][2], alpha_power(2 * CHIEN_WIDTH));
-        term[c][3] <= multiply(term[c][3], alpha_power(3 * CHIEN_WIDTH));
+        term[c][1] <= multiply(term[c][1], STEP_1);
+        term[c][2] <= multiply(term[c][2], STEP_2);
+        term[c][3] <= multiply(term[c][3], STEP_3);
       end
     end
 
     // Evaluators of this copy
     for (genvar q = 0; q < 8; q++) begin : g_evaluator
+      localparam element_t OFFSET_1 = alpha_power(1 * q);
+      localparam element_t OFFSET_2 = alpha_power(2 * q);
+      localparam element_t OFFSET_3 = alpha_power(3 * q);
+
       assign root[8*c+q] = ((constant_term
-                           ^ multiply(term[c][1], alpha_power(1 * q))
-                           ^ multiply(term[c][2], alpha_power(2 * q))
-                           ^ multiply(term[c][3], alpha_power(3 * q))) == '0);
+                           ^ multiply(term[c][1], OFFSET_1)
+                           ^ multiply(term[c][2], OFFSET_2)
+                           ^ multiply(term[c][3], OFFSET_3)) == '0);
     end
   end
 

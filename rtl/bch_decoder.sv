@@ -227,8 +227,19 @@ module bch_decoder
     end
   end
 
+  // Checks start at the first reset: from a random start, state is
+  // meaningless until the reset has reached this unit (simulation only;
+  // synthesis ignores assertions and removes the flag)
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert (!(waiting != 2'd0 && age[0] > 6'(LATENCY_LIMIT - 1) + 6'(first_word)))
         else $error("first payload word later than %0d cycles after in_first", LATENCY_LIMIT);
       assert (!(waiting == 2'd2 && in_valid && in_first && !first_word))

@@ -73,9 +73,15 @@ module bch_syndrome
   assign code_bits = {in_data[31] && (word_index != 4'd15), in_data[30:0]};
 
   for (genvar b = 0; b < 32; b++) begin : g_weight
-    assign weighted_1[b] = {M{code_bits[b]}} & alpha_power(1 * (30 - b));
-    assign weighted_3[b] = {M{code_bits[b]}} & alpha_power(3 * (30 - b));
-    assign weighted_5[b] = {M{code_bits[b]}} & alpha_power(5 * (30 - b));
+    // Constant powers of alpha, named once so that simulators do not call
+    // the constant function at every evaluation
+    localparam element_t WEIGHT_1 = alpha_power(1 * (30 - b));
+    localparam element_t WEIGHT_3 = alpha_power(3 * (30 - b));
+    localparam element_t WEIGHT_5 = alpha_power(5 * (30 - b));
+
+    assign weighted_1[b] = {M{code_bits[b]}} & WEIGHT_1;
+    assign weighted_3[b] = {M{code_bits[b]}} & WEIGHT_3;
+    assign weighted_5[b] = {M{code_bits[b]}} & WEIGHT_5;
   end
 
   always_comb begin
