@@ -186,6 +186,12 @@ module rx_codec_tb;
   longint       phy_release_at     [LANES];
 
   // Error injection and expected counts
+  localparam int ERRORS_ANYWHERE    = 0;
+  localparam int ERRORS_PARITY      = 1;
+  localparam int ERRORS_SWEEP       = 2;
+  localparam int ERRORS_UNEXPLAINED = 3;
+  localparam int ERRORS_THREE_ROOTS = 4;
+  int           failure_kinds      [3] = '{ERRORS_ANYWHERE, ERRORS_UNEXPLAINED, ERRORS_THREE_ROOTS};
   bit           random_errors      [LANES];
   int           random_error_percent = 0;
   bit           count_errors       [LANES];
@@ -371,6 +377,162 @@ module rx_codec_tb;
     return int'(next_random(state) % 32'(limit));
   endfunction
 
+  // ===========================================================================
+  // Failure patterns
+  // ===========================================================================
+  // GF(2^9) on p(x) = x^9 + x^4 + 1; bit c[i] has the error locator alpha^(510 - i)
+  int field_exp [1022];
+  int field_log [512];
+
+  function automatic void build_field();
+    int value;
+
+    value = 1;
+    for (int i = 0; i < 511; i++) begin
+      field_exp[i]       = value;
+      field_exp[i + 511] = value;
+      field_log[value]   = i;
+      value = value << 1;
+      if ((value & 'h200) != 0)
+        value = value ^ 'h211;
+    end
+  endfunction
+
+  function automatic int field_multiply(input int a, input int b);
+    if (a == 0 || b == 0)
+      return 0;
+    return field_exp[field_log[a] + field_log[b]];
+  endfunction
+
+  // S1, S3 and S5 of c[0] to c[510]
+  function automatic void syndromes(input logic [511:0] errors, output int s1, output int s3, output int s5);
+    int power;
+
+    s1 = 0;
+    s3 = 0;
+    s5 = 0;
+    for (int i = 0; i < 511; i++)
+      if (errors[i]) begin
+        power = 510 - i;
+        s1    = s1 ^ field_exp[power];
+        s3    = s3 ^ field_exp[(3 * power) % 511];
+        s5    = s5 ^ field_exp[(5 * power) % 511];
+      end
+  endfunction
+
+  function automatic logic [511:0] marker_bits(input int marker_bit);
+    logic [511:0] bits;
+
+    bits = '0;
+    if (marker_bit >= 0)
+      bits[marker_bit +: 44] = '1;
+    return bits;
+  endfunction
+
+  // Distinct random positions in c[0] to c[510] outside the given bits
+  function automatic logic [511:0] random_positions(input int lane, input int count, input logic [511:0] keep);
+    logic [511:0] errors;
+    int           position;
+
+    errors = '0;
+    for (int e = 0; e < count; e++) begin
+      do
+        position = random_below(lane_random[lane], 511);
+      while (errors[position] || keep[position]);
+      errors[position] = 1'b1;
+    end
+    return errors;
+  endfunction
+
+  // Five errors with S1 = S3 = 0 and S5 non-zero, which no locator of three or fewer
+  // errors explains. Four random positions fix S1 and S3; a fifth at the locator S1
+  // must also give S3, which about one draw in 511 meets.
+  function automatic logic [511:0] unexplained_errors(input int lane, input int marker_bit);
+    logic [511:0] keep;
+    logic [511:0] errors;
+    int           position;
+    int           power;
+    int           s1;
+    int           s3;
+    int           s5;
+
+    keep = marker_bits(marker_bit);
+    forever begin
+      errors = '0;
+      s1     = 0;
+      s3     = 0;
+      for (int e = 0; e < 4; e++) begin
+        do
+          position = random_below(lane_random[lane], 511);
+        while (errors[position] || keep[position]);
+        errors[position] = 1'b1;
+        power = 510 - position;
+        s1    = s1 ^ field_exp[power];
+        s3    = s3 ^ field_exp[(3 * power) % 511];
+      end
+      if (s1 == 0)
+        continue;
+      power    = field_log[s1];
+      position = 510 - power;
+      if (errors[position] || keep[position] || field_exp[(3 * power) % 511] != s3)
+        continue;
+      errors[position] = 1'b1;
+      syndromes(errors, s1, s3, s5);
+      if (s1 != 0 || s3 != 0 || s5 == 0 || bch_remainder(errors) == 0)
+        fail("bench pattern: five errors without a locator do not give S1 = S3 = 0 and S5 non-zero");
+      return errors;
+    end
+  endfunction
+
+  // Four errors whose syndromes give a degree-3 locator with three roots, about one
+  // pattern in six. The roots and the errors then form a codeword of weight 7, which
+  // checks the field arithmetic against the encoder.
+  function automatic logic [511:0] three_root_errors(input int lane, input int marker_bit);
+    logic [511:0] keep;
+    logic [511:0] errors;
+    logic [511:0] roots;
+    int           s1;
+    int           s3;
+    int           s5;
+    int           determinant;
+    int           numerator;
+    int           cubic;
+    int           linear;
+    int           value;
+    int           count;
+
+    keep = marker_bits(marker_bit);
+    forever begin
+      errors = random_positions(lane, 4, keep);
+      syndromes(errors, s1, s3, s5);
+      determinant = field_multiply(field_multiply(s1, s1), s1) ^ s3;
+      numerator   = field_multiply(field_multiply(s1, s1), s3) ^ s5;
+      cubic       = field_multiply(determinant, determinant) ^ field_multiply(s1, numerator);
+      if (determinant == 0 || cubic == 0)
+        continue;
+
+      // Peterson locator scaled by D = S1^3 + S3, at x = alpha^(i + 1) for bit c[i]
+      linear = field_multiply(determinant, s1);
+      roots  = '0;
+      count  = 0;
+      for (int i = 0; i < 511; i++) begin
+        value = determinant
+                ^ field_multiply(linear, field_exp[(i + 1) % 511])
+                ^ field_multiply(numerator, field_exp[(2 * (i + 1)) % 511])
+                ^ field_multiply(cubic, field_exp[(3 * (i + 1)) % 511]);
+        if (value == 0) begin
+          roots[i] = 1'b1;
+          count++;
+        end
+      end
+      if (count != 3 || (roots & keep) != 0)
+        continue;
+      if ((roots & errors) != 0 || bch_remainder(roots | errors) != 0)
+        fail("bench pattern: four errors and the three roots of their locator do not form a codeword");
+      return errors;
+    end
+  endfunction
+
   // Codeword of a lane with the planned or random errors applied
   function automatic logic [511:0] make_codeword(input int lane, input int index);
     logic [483:0] payload;
@@ -386,16 +548,16 @@ module rx_codec_tb;
       payload[44 * k +: 44] = payload_word(seed, lane, 11 * index + k);
     codeword = bch_encode(payload);
 
-    // Error count and kind: 0 anywhere, 1 in the parity bits, 2 the next of the sweep
+    // Error count and kind
     key   = codeword_key(lane, index);
     count = 0;
-    kind  = 0;
+    kind  = ERRORS_ANYWHERE;
     if (inject_plan.exists(key)) begin
       count = inject_plan[key] % 16;
       kind  = inject_plan[key] / 16;
     end else if (sweep_errors[lane] && sweep_next[lane] < 512) begin
       count = (sweep_next[lane] + 3 <= 512) ? 3 : 512 - sweep_next[lane];
-      kind  = 2;
+      kind  = ERRORS_SWEEP;
     end else if (random_errors[lane] && random_below(lane_random[lane], 100) < random_error_percent) begin
       count = 1 + random_below(lane_random[lane], 3);
     end
@@ -406,15 +568,21 @@ module rx_codec_tb;
       if ((11 * index + k) % MARKER_PERIOD == 0)
         marker_bit = 44 * k;
     mask = '0;
-    if (kind == 2) begin
+    if (kind == ERRORS_SWEEP) begin
       for (int e = 0; e < count; e++)
         mask[sweep_order[lane][sweep_next[lane] + e]] = 1'b1;
       sweep_next[lane] += count;
       count = 0;
+    end else if (kind == ERRORS_UNEXPLAINED) begin
+      mask  = unexplained_errors(lane, marker_bit);
+      count = 0;
+    end else if (kind == ERRORS_THREE_ROOTS) begin
+      mask  = three_root_errors(lane, marker_bit);
+      count = 0;
     end
     for (int e = 0; e < count; e++) begin
       do begin
-        if (kind == 1)
+        if (kind == ERRORS_PARITY)
           position = 484 + random_below(lane_random[lane], 28);
         else
           position = random_below(lane_random[lane], 512);
@@ -1435,6 +1603,11 @@ module rx_codec_tb;
     int          parity_lane;
     int          straddle_index;
     int          first_block;
+    int          lone_block;
+    int          lane;
+    int          pick;
+    int          start;
+    int          lane_order     [LANES];
     int          fail_index     [LANES];
     logic [31:0] failed_before  [LANES];
     logic [31:0] data;
@@ -1463,8 +1636,8 @@ module rx_codec_tb;
     straddle_lane  = random_below(test_random, LANES);
     parity_lane    = (straddle_lane + 1 + random_below(test_random, LANES - 1)) % LANES;
     straddle_index = codeword_of_bit(longint'(first_block + 1) * BLOCK_BITS);
-    plan_failure(straddle_lane, straddle_index, 0);
-    plan_failure(parity_lane, codeword_of_bit(longint'(first_block + 3) * BLOCK_BITS + 4000), 1);
+    plan_failure(straddle_lane, straddle_index, ERRORS_ANYWHERE);
+    plan_failure(parity_lane, codeword_of_bit(longint'(first_block + 3) * BLOCK_BITS + 4000), ERRORS_PARITY);
     note($sformatf("failed codeword %0d on lane %0d spans blocks %0d and %0d; parity-only failure on lane %0d in block %0d",
                    straddle_index, straddle_lane, first_block, first_block + 1, parity_lane, first_block + 3));
     wait_block(first_block - 1, 1500);
@@ -1488,6 +1661,38 @@ module rx_codec_tb;
     axi_write(REG_IRQ_ENABLE, 32'h0003_FFFF);
     check_irq_pin(1'b0, "cfg_irq with nothing pending");
 
+    // One failed codeword a block, each lane alone in its block and the three failing
+    // kinds in turn, so that out_error, IRQ_STATUS and FAILED are seen for every lane
+    for (int k = 0; k < LANES; k++)
+      lane_order[k] = k;
+    for (int k = LANES - 1; k > 0; k--) begin
+      pick             = random_below(test_random, k + 1);
+      lane             = lane_order[k];
+      lane_order[k]    = lane_order[pick];
+      lane_order[pick] = lane;
+    end
+    lone_block = slowest_phy_block() + 2;
+    for (int k = 0; k < LANES; k++) begin
+      lane             = lane_order[k];
+      fail_index[lane] = codeword_of_bit(longint'(lone_block + k) * BLOCK_BITS + BLOCK_BITS / 2);
+      plan_failure(lane, fail_index[lane], failure_kinds[k % 3]);
+    end
+    note($sformatf("one failed codeword a lane in blocks %0d to %0d, lanes in the order %0d%0d%0d%0d%0d%0d%0d%0d",
+                   lone_block, lone_block + LANES - 1, lane_order[0], lane_order[1], lane_order[2], lane_order[3],
+                   lane_order[4], lane_order[5], lane_order[6], lane_order[7]));
+    for (int k = 0; k < LANES; k++) begin
+      lane = lane_order[k];
+      while (lane_index[lane] <= fail_index[lane])
+        wait_ns(10);
+      wait_ns(150);
+      check_read(REG_IRQ_STATUS, lane_bits(8 + lane), $sformatf("IRQ_STATUS after a failed codeword on lane %0d alone", lane));
+      check_irq_pin(1'b1, $sformatf("cfg_irq after a failed codeword on lane %0d alone", lane));
+      check_read(REG_FAILED + 12'(16 * lane), 32'(expected_failed[lane]),
+                 $sformatf("FAILED_%0d after a failed codeword on that lane alone", lane));
+      axi_write(REG_IRQ_STATUS, lane_bits(8 + lane));
+      check_irq_pin(1'b0, $sformatf("cfg_irq after clearing lane %0d", lane));
+    end
+
     // Counters, past byte boundaries, once the last corrupted codeword has been decoded
     limit = now_ps() + 64'd3000000;
     for (int lane = 0; lane < LANES; lane++)
@@ -1505,12 +1710,14 @@ module rx_codec_tb;
     check_read(REG_BLOCK_DROPS, 32'h0, "BLOCK_DROPS");
     check_read(REG_OVERFLOWS, 32'h0, "OVERFLOWS");
 
-    // Loss threshold 4 on every lane: three failed codewords in a row keep lock
+    // Loss threshold 4 on every lane: three failed codewords in a row, one of each
+    // failing kind, keep lock
     axi_write(REG_THRESHOLD, 32'h0000_0404);
     for (int lane = 0; lane < LANES; lane++) begin
       fail_index[lane] = lane_index[lane] + 3;
+      start            = random_below(test_random, 3);
       for (int k = 0; k < 3; k++)
-        plan_failure(lane, fail_index[lane] + k, 0);
+        plan_failure(lane, fail_index[lane] + k, failure_kinds[(start + k) % 3]);
     end
     for (int lane = 0; lane < LANES; lane++)
       while (lane_index[lane] < fail_index[lane] + 4)
@@ -1524,12 +1731,15 @@ module rx_codec_tb;
       failed_before[lane] = 32'(expected_failed[lane]);
     end
     check_read(REG_STATUS, 32'h0000_FFFF, "STATUS after three failed codewords on every lane");
+    check_read(REG_IRQ_STATUS, 32'h0000_FF00, "IRQ_STATUS after three failed codewords on every lane");
+    check_irq_pin(1'b1, "cfg_irq after three failed codewords on every lane");
 
     // Four in a row drop lock on every lane; the lanes then hunt to the end of the run
     for (int lane = 0; lane < LANES; lane++) begin
       fail_index[lane] = lane_index[lane] + 2;
+      start            = random_below(test_random, 3);
       for (int k = 0; k < 4; k++)
-        plan_failure(lane, fail_index[lane] + k, 0);
+        plan_failure(lane, fail_index[lane] + k, failure_kinds[(start + k) % 3]);
       set_mode(lane, int'(longint'(fail_index[lane]) * 484 / BLOCK_BITS) - 1, MAX_BLOCKS - 1, MODE_ANY);
     end
     allow_skip = 1'b1;
@@ -1604,9 +1814,9 @@ module rx_codec_tb;
     axi_write(REG_THRESHOLD, 32'h0000_0204);
     fail_index = lane_index[loss_lane] + 12;
     fail_block = int'(longint'(fail_index) * 484 / BLOCK_BITS);
-    plan_failure(loss_lane, fail_index, 0);
-    plan_failure(loss_lane, fail_index + 1, 0);
-    plan_failure(other_lane, fail_index, 0);
+    plan_failure(loss_lane, fail_index, ERRORS_ANYWHERE);
+    plan_failure(loss_lane, fail_index + 1, ERRORS_ANYWHERE);
+    plan_failure(other_lane, fail_index, ERRORS_ANYWHERE);
     set_mode(loss_lane, fail_block - 1, fail_block + 1, MODE_ANY);
     set_mode(loss_lane, fail_block + 2, MAX_BLOCKS - 1, MODE_JOIN);
     wait_block(fail_block + 2, 2500);
@@ -1997,7 +2207,7 @@ module rx_codec_tb;
     axi_write(REG_IRQ_ENABLE, 32'h0000_0100);
     check_irq_pin(1'b0, "cfg_irq before the failed codeword");
     index = lane_index[0] + 2;
-    plan_failure(0, index, 0);
+    plan_failure(0, index, ERRORS_ANYWHERE);
     wait (lane_index[0] == index);
     wait_ns(150);
     check_irq_pin(1'b1, "cfg_irq after one failed codeword on lane 0");
@@ -2009,7 +2219,7 @@ module rx_codec_tb;
     // W1C against a new event: sweep the clear across the event; the bit is set when the clear is not later
     for (int trial = 0; trial < 6; trial++) begin
       index = lane_index[0] + 2;
-      plan_failure(0, index, 0);
+      plan_failure(0, index, ERRORS_ANYWHERE);
       wait (lane_index[0] == index);
       wait_ns(16 * trial);
       axi_write(REG_IRQ_STATUS, 32'h0000_0100);
@@ -2065,7 +2275,7 @@ module rx_codec_tb;
     check_irq_pin(1'b0, "cfg_irq before the loss of lock");
     axi_write(REG_THRESHOLD, 32'h0000_0104);
     index = lane_index[5] + 2;
-    plan_failure(5, index, 0);
+    plan_failure(5, index, ERRORS_ANYWHERE);
     set_mode(5, int'(longint'(index) * 484 / BLOCK_BITS) - 1, MAX_BLOCKS - 1, MODE_ANY);
     wait (lane_index[5] == index);
     wait_ns(150);
@@ -2218,6 +2428,9 @@ module rx_codec_tb;
     logic [511:0] codeword;
     logic [483:0] payload;
     int           position;
+    int           s1;
+    int           s3;
+    int           s5;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2249,12 +2462,16 @@ module rx_codec_tb;
     note($sformatf("test %s, seed %0d, core_clk %.1f ps", test_name, seed, core_period_ps));
 
     // The encoder gives codewords, and the remainder check sees one flipped bit
+    build_field();
     for (int trial = 0; trial < 4; trial++) begin
       for (int k = 0; k < 16; k++)
         payload[32 * k +: 32] = next_random(test_random);
       codeword = bch_encode(payload);
       if (bch_remainder(codeword) != 0 || ^codeword != 1'b0)
         fail("encoder self-check: codeword not divisible by g(x) or odd weight");
+      syndromes(codeword, s1, s3, s5);
+      if (s1 != 0 || s3 != 0 || s5 != 0)
+        fail("field self-check: a codeword has non-zero syndromes");
       position = random_below(test_random, 511);
       codeword[position] = ~codeword[position];
       if (bch_remainder(codeword) == 0)
@@ -2265,7 +2482,7 @@ module rx_codec_tb;
 
     case (test_name)
       "workload": begin watchdog_ns = 8000; test_workload(); end
-      "errors":   begin watchdog_ns = 8000; test_errors();   end
+      "errors":   begin watchdog_ns = 10000; test_errors();  end
       "sync":     begin watchdog_ns = 7000; test_sync();     end
       "rejoin":   begin watchdog_ns = 9500; test_rejoin();   end
       "resets":   begin watchdog_ns = 8500; test_resets();   end
