@@ -204,8 +204,9 @@ set clock_trunk_run    30.0
 # Each SRAM's own clock buffer, for its 25 fF clock pins
 set clock_sram_cell    BUFx8_ASAP7_75t_L
 
-# Largest side of a register group with a tree of its own, in um
-set clock_group_span   60.0
+# Largest side of a register group with a tree of its own, and of an SRAM group on one driver, in um
+set clock_group_span       60.0
+set clock_sram_group_span  30.0
 
 # Leaf clusters of the register trees, in sinks and um
 set clock_cluster_size      12
@@ -231,10 +232,12 @@ set clock_driver_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # Timing repair after the tree
 # ---------------------------------------------------------------------------
 
-# In ps, as in the lane
+# In ps. Hold at the top lost about 27 ps from the placement estimate to the global route (chain
+# links and short gearbox and deskew paths), and hold is repaired only after the tree, so its margin
+# covers that loss.
 set setup_margin       5.0
-set hold_margin        10.0
-set shift_hold_margin  10.0
+set hold_margin        30.0
+set shift_hold_margin  30.0
 
 # ---------------------------------------------------------------------------
 # Detailed routing and fill

@@ -453,7 +453,7 @@ set trunk_net [$block findNet core_clock_trunk_sink]
 # into tiles of at most clock_group_span a side, and each group gets a tree of its own below a branch
 # that ends at the group's centroid. One tree over the whole L spread its registers over 200 ps, and
 # one an area over 50 ps where the registers crowd in one part of it.
-proc tiles {iterms} {
+proc tiles {iterms span} {
   set points {}
   foreach iterm $iterms {
     lappend points [box_centre [[$iterm getInst] getBBox]]
@@ -463,14 +463,14 @@ proc tiles {iterms} {
     foreach point $points {
       lappend values [lindex $point $axis]
     }
-    set least($axis) [tcl::mathfunc::min {*}$values]
-    set span($axis)  [expr {[tcl::mathfunc::max {*}$values] - $least($axis) + 1e-3}]
-    set count($axis) [expr {int(ceil($span($axis) / $::clock_group_span))}]
+    set least($axis)  [tcl::mathfunc::min {*}$values]
+    set extent($axis) [expr {[tcl::mathfunc::max {*}$values] - $least($axis) + 1e-3}]
+    set count($axis)  [expr {int(ceil($extent($axis) / $span))}]
   }
   set groups {}
   foreach iterm $iterms point $points {
-    set column [expr {int(([lindex $point 0] - $least(0)) / $span(0) * $count(0))}]
-    set row    [expr {int(([lindex $point 1] - $least(1)) / $span(1) * $count(1))}]
+    set column [expr {int(([lindex $point 0] - $least(0)) / $extent(0) * $count(0))}]
+    set row    [expr {int(([lindex $point 1] - $least(1)) / $extent(1) * $count(1))}]
     dict lappend groups ${column}_$row $iterm
   }
   return $groups
@@ -478,7 +478,7 @@ proc tiles {iterms} {
 
 set tree_nets {}
 dict for {area iterms} $core_registers {
-  dict for {tile members} [tiles $iterms] {
+  dict for {tile members} [tiles $iterms $clock_group_span] {
     set name core_clock_${area}_$tile
     add_branch $name $trunk_net [route $trunk_point [centroid $members]] $members registers
     lappend tree_nets ${name}_sink
@@ -486,25 +486,30 @@ dict for {area iterms} $core_registers {
 }
 
 # The tree builder would put the SRAMs on a macro tree clocked well ahead of the registers. Instead
-# each SRAM has a buffer of its own beside its clock pins (25 fF each), and those of one area hang on
+# each SRAM has a buffer of its own beside its clock pins (25 fF each), and those of one tile hang on
 # a driver at their centroid, whose branch is balanced to the registers' arrival like every other group.
+# The tiles are small because a driver's net runs over the SRAMs' obstructions: one net for all 16
+# SRAMs took 81 fF of wire at global route and clocked the farthest SRAM 220 ps late at FF.
 dict for {area iterms} $sram_pins {
-  add_branch core_clock_sram_$area $trunk_net [route $trunk_point [centroid $iterms]] $iterms registers
-  set group_net [$block findNet core_clock_sram_${area}_sink]
-  set by_sram {}
-  foreach iterm $iterms {
-    dict lappend by_sram [[$iterm getInst] getName] $iterm
-  }
-  set index 0
-  dict for {name pins} $by_sram {
-    set local [new_buffer core_clock_sram_${area}_local$index $clock_sram_cell [centroid $pins]]
-    set net   [new_net core_clock_sram_${area}_local${index}_out]
-    connect [$local findITerm A] $group_net
-    connect [$local findITerm Y] $net
-    foreach iterm $pins {
-      connect $iterm $net
+  dict for {tile members} [tiles $iterms $clock_sram_group_span] {
+    set name core_clock_sram_${area}_$tile
+    add_branch $name $trunk_net [route $trunk_point [centroid $members]] $members registers
+    set group_net [$block findNet ${name}_sink]
+    set by_sram {}
+    foreach iterm $members {
+      dict lappend by_sram [[$iterm getInst] getName] $iterm
     }
-    incr index
+    set index 0
+    dict for {sram pins} $by_sram {
+      set local [new_buffer ${name}_local$index $clock_sram_cell [centroid $pins]]
+      set net   [new_net ${name}_local${index}_out]
+      connect [$local findITerm A] $group_net
+      connect [$local findITerm Y] $net
+      foreach iterm $pins {
+        connect $iterm $net
+      }
+      incr index
+    }
   }
 }
 

@@ -181,7 +181,33 @@ set deskew_height [expr {[$deskew_lef getHeight] / double($dbu)}]
 set pair_width    [expr {2 * $bank_width + $pair_channel}]
 set pocket_x      [expr {$west_gap + $lane_width + $pocket_margin}]
 set mouth_low     [expr {[lindex $row_y 0] + $lane_height}]
-set deskew_y      [snap $mouth_low 0.048]
+
+# A macro edge on a row boundary puts the rail of the row beyond it into the macro's M1 and M2
+# obstruction, which is a short. The stack is therefore raised in steps of 0.048 um from the mouth
+# until each of its horizontal edges clears the row boundaries by a rail's half width and spacing.
+set rail_clearance 0.036
+proc boundary_distance {y pitch} {
+  set phase [expr {fmod(round($y * 1000), round($pitch * 1000)) / 1000.0}]
+  return [expr {min($phase, $pitch - $phase)}]
+}
+set deskew_y ""
+for {set step 0} {$step < 6} {incr step} {
+  set candidate [expr {[snap $mouth_low 0.048] + $step * 0.048}]
+  set clear 1
+  foreach edge [list [expr {$candidate - $bank_height}] $candidate [expr {$candidate + $deskew_height}] \
+                     [expr {$candidate + $deskew_height + $bank_height}]] {
+    if {[boundary_distance $edge $row_height] < $rail_clearance} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    set deskew_y $candidate
+    break
+  }
+}
+if {$deskew_y eq ""} {
+  utl::error FLW 33 "no SRAM stack height near the mouth clears the row boundaries"
+}
 set lower_y       [snap [expr {$deskew_y - $bank_height}] 0.048]
 set upper_y       [snap [expr {$deskew_y + $deskew_height}] 0.048]
 

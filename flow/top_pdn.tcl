@@ -341,6 +341,43 @@ puts [format "feed points: %d VDD bumps, %d VSS bumps, in %s" [dict get $bumps V
   $reports/power_sources.toml]
 
 # ---------------------------------------------------------------------------
+# North gap
+# ---------------------------------------------------------------------------
+
+# The core grid also covers the north gap, which has no rows, so its M7 pieces there feed nothing.
+# Beside the out_ pins the router jogged pin nets into their wide-metal spacing, so those pieces and
+# their vias to M6 and M8 are removed. The rails of the top row stay fed by the M5 straps.
+set lane_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} {
+    set lane_top [expr {max($lane_top, [[$inst getBBox] yMax])}]
+  }
+}
+set gap_levels [list [[[ord::get_db_tech] findLayer M6] getRoutingLevel] [[[ord::get_db_tech] findLayer M7] getRoutingLevel]]
+set gap_shapes 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] < $lane_top} continue
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$box getTechLayer] getRoutingLevel]
+      }
+      if {$level in $gap_levels} {
+        odb::dbSBox_destroy $box
+        incr gap_shapes
+      }
+    }
+  }
+}
+puts "$gap_shapes grid shapes removed from the north gap"
+
+# ---------------------------------------------------------------------------
 # Output bus pins and buffers
 # ---------------------------------------------------------------------------
 
