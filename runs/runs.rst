@@ -40,6 +40,7 @@ Run  Level and step                       Commit   Stage         WNS (ps)  TNS  
 14   rx_codec, new floorplan (scratch)    draft    global route  -         -    -          33        -    -
 15   rx_codec, new floorplan              3ea7aa0  global route  -67.0     -288 -17.0      0         -    3,595
 16   rx_codec, routed, first sign-off     bf0897a  signoff       -62.2     -264 -17.9      0         11   3,364
+17   rx_lane, decoder RTL of ba252d6      ba252d6  signoff       +23.2     0    +5.3       0         0    2,838
 ===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -64,7 +65,12 @@ overflow after 16 passes; its figures are after the setup repair, with hold
 left to the routed database. Run 16 is that build routed in detail (64
 passes, 11 violations left) and judged by the first full top sign-off run,
 whose figures it gives (SIGNOFF FAIL, rx_codec_route.rst); its area is
-sign-off's cell area of the top.
+sign-off's cell area of the top. Run 17 rebuilt the lane on a new machine
+from the decoder RTL of commit ba252d6 (constant powers of alpha as
+localparams and assertions armed at the first reset), which synthesizes to
+15,726 cells in place of 15,743; ``make lane-views THREADS=8`` took 1 h 35
+min (detailed route 81 minutes, clean after 7 passes), and the full sign-off
+run gave SIGNOFF PASS with 28 checks passed (rx_lane_signoff.rst).
 
 2 Records
 =========

@@ -89,3 +89,31 @@ rclk spread at SS                      5.0 ps          5.2 ps
 The second build's sign-off run passed every check but rtl and record,
 and rtl passed with the ``[[retimed]]`` entry. Hold at FF is +4.2 ps in the
 lane alone, so flat timing at the top may read it negative.
+
+4 Third Build, Decoder RTL of ba252d6
+=====================================
+
+The lane was built again on a new machine with ``make lane-views THREADS=8``
+(1 h 35 min, of which the detailed route took 81 minutes and ended clean
+after 7 passes) from the decoder RTL of commit ba252d6. That change names the
+constant powers of alpha as localparams and arms the decoder's and the Chien
+search's assertions at the first reset; it synthesizes to 15,726 cells, 17
+fewer than before. The full ``signoff run signoff/rx_lane.toml -j 4`` gave
+SIGNOFF PASS with 28 checks passed (run 17), and runs/signoff.csv now holds
+its figures.
+
+=====================================  ==============  ==============
+Figure                                 Build 2         Build 3
+=====================================  ==============  ==============
+setup WNS                              +14.7 ps        +23.2 ps
+hold WNS                               +4.2 ps         +5.3 ps
+static IR drop, VSS                    within 0.5%     0.33%
+cell area                              2,840.8 um^2    2,837.8 um^2
+wire length                            78,593 um       78,448 um
+mutants, all and control               not recorded    28 of 30, 19 of 20
+=====================================  ==============  ==============
+
+The worst setup path runs from u_decoder.mask[51] to the Chien search's root
+count, and the worst hold path (+5.3 ps at FF) is a chain link in the decoder's
+codeword buffer. The rtl check passed with 6 of 9,508 compare points resting on
+random cycles (the Chien search's result and root counts).
