@@ -232,12 +232,12 @@ set clock_driver_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # Timing repair after the tree
 # ---------------------------------------------------------------------------
 
-# In ps. Hold at the top lost about 27 ps from the placement estimate to the global route (chain
-# links and short gearbox and deskew paths), and hold is repaired only after the tree, so its margin
-# covers that loss.
+# In ps. Hold at the top lost about 27 ps from the placement estimate to the global route, partly
+# at the SRAMs of a late clock net, and hold is repaired only after the tree. A margin of 30 ps ran
+# out of buffers (RSZ-0060 after 6,164), so the margin is 15 ps.
 set setup_margin       5.0
-set hold_margin        30.0
-set shift_hold_margin  30.0
+set hold_margin        15.0
+set shift_hold_margin  15.0
 
 # ---------------------------------------------------------------------------
 # Detailed routing and fill
