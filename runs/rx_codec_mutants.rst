@@ -50,13 +50,46 @@ Number  Change                                                  Why no run sees 
 103     deskew emit_q reset value (control)                     not analysed
 ======  ======================================================  ==========================================================
 
-3 Open Points
+3 Failed Codewords on Every Lane
+================================
+
+The decoder RTL of commit ba252d6 changed the draw. Its new mutant 4 holds
+lane 6's result_fail at 0 in the Chien search, and the run of ``signoff run
+signoff/rx_codec.toml --only lock,design,bench,mutants,coverage -j 3`` on that
+commit counted it as a survivor (25 of 30), because its equivalence proof did
+not end within the tool's time limit. In the mutated netlist result_fail is
+cleared one cycle after it is loaded, and lane_output always takes the
+outcome in that cycle, so the mutant is equivalent; runs with less load proved
+it so and drew mutants 30 and 31 instead, which the bench catches.
+
+The errors run was still extended (commit 1f30b56). It puts one failed
+codeword on each lane alone in its block, in the three failing kinds of the
+outcome table, and checks IRQ_STATUS, cfg_irq, the lane's FAILED count and
+out_error for each lane. With one lane's result_fail forced to 0 in a copy of
+the RTL, the old bench passed all eight runs and the new one fails the errors
+run on every lane.
+
+=====================  ============  ============
+Draw                   ba252d6       1f30b56
+=====================  ============  ============
+all modules (bar 26)   25 of 30      26 of 30
+control (bar 14)       18 of 20      18 of 20
+=====================  ============  ============
+
+The margin on the all-modules bar is zero, and it rests on the proof of
+mutant 4 ending in time. The per-lane check with one failure alone in a block
+covers one failing kind a lane for each seed; the other kinds are seen on
+each lane only through the FAILED and LOCK_LOSSES counts. The bench waits a
+fixed 150 ns for the counters and the interrupt after a failure, since the
+specification gives no bound.
+
+4 Open Points
 =============
 
-The eight bench runs take 59 to 66 s together in Verilator, over the 40 s that
-the sign-off command asks for; they took 66 s before this change. A run of the
-bench from random initial values (+verilator+rand+reset+2) stops at 2 ns on
-the decoder's assertion of the first payload word in lane 4, because the
-resets start low without an edge and some reset synchronizers hold random
-values at the first clock edge. The sign-off command's gate-level runs from
-random starts have not yet been run on the top.
+The eight bench runs took 59 to 66 s together in Verilator, over the 40 s
+that the sign-off command asks for; with the constant powers of alpha named as
+localparams (commit ba252d6) they take 13.3 s. A run of the bench from random
+initial values stopped at 2 ns on the decoder's assertion of the first
+payload word, because the resets start low without an edge and some reset
+synchronizers hold random values at the first clock edge; the decoder's and
+the Chien search's assertions are now armed at the first reset (ba252d6).

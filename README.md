@@ -30,9 +30,10 @@ report, a review or a failing test, named in its commit.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, top bench workload | >= 193.6 Gb/s | 193.64 Gb/s | signoff bench rx_codec, 5556360 | met |
-| Decoder latency | <= 30 core cycles | 17 to 19 cycles at the lane ports | signoff run rx_lane, 743ed54 | met |
-| Lane setup and hold, func and shift, SS/TT/FF | met | setup +14.7 ps (func SS), hold +4.2 ps (FF) | signoff run rx_lane, 743ed54 and 11eebe8 (runs/rx_lane_signoff.rst) | met, SIGNOFF PASS |
+| Throughput, top bench workload | >= 193.6 Gb/s | 193.64 Gb/s | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met |
+| Top bench run time | <= 40 s for the eight runs (sign-off's bar) | 13.3 s in Verilator | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met since the constant powers of alpha became localparams (ba252d6); 52 s before |
+| Decoder latency | <= 30 core cycles | 17 to 19 cycles at the lane ports | signoff run rx_lane, ba252d6 (run 17) | met |
+| Lane setup and hold, func and shift, SS/TT/FF | met | setup +23.2 ps (func SS), hold +5.3 ps (FF) | signoff run rx_lane, ba252d6 (run 17, runs/rx_lane_signoff.rst) | met, SIGNOFF PASS |
 | Top setup and hold | met | setup -62.2 ps at SS (7 endpoints), output scan_out[4] -49.6 ps; hold -17.9 ps at FF (61 endpoints) | signoff run rx_codec, bf0897a (runs/rx_codec_route.rst, run 16) | open: no hold repair since the tree; the routed-database repair stage is written but not run on the top |
 | Flat timing across the hierarchy | met | func: setup -89.8 ps at SS (15 endpoints), hold -17.9 ps at FF (63); shift figures wrong (the script's gated scan clock loses the top's tree latency) | make measure-flat-timing, bf0897a | open |
 | Top layout: routing, DRC, LVS | clean | router 11 violations and 9 shorts; DRC deck clean; LVS fails only on 2 shorts | signoff run rx_codec, bf0897a; --only drc,lvs on the GDS of 1adb775 | open: shorts at the out_ pins and the M7 and M2 VSS shapes |
@@ -46,7 +47,7 @@ report, a review or a failing test, named in its commit.
 | SLVT share | <= 35% of cells | lane 2.9%, top 4.0%, whole 3.1% on the routed views | make measure-slvt, bf0897a | met |
 | Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | lane 0.33% and top 4.23% (VDD), sum 4.56%; VSS sum 4.47% | signoff run rx_codec, bf0897a; make measure-ir | open: the top's drop is twice its share, worst at the deskew SRAMs |
 | Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup; the shift simulation of the placed top netlist of 3ea7aa0 with the routed lane netlist passes through all 26 chains (2,260 cycles) | make lane-scan-check; tests/scan_shift/run_shift.tcl rx_codec on build/rx_codec/placed.v, 3ea7aa0 | met |
-| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec --only design,bench,mutants, b018a82 | met; survivors listed in runs/rx_codec_mutants.rst |
+| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met at the bar: mutant 4 counts as caught only when its equivalence proof ends in time (a run under load counted it as a survivor, 25 of 30); survivors listed in runs/rx_codec_mutants.rst |
 
 ## Layout
 
