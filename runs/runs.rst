@@ -41,6 +41,7 @@ Run  Level and step                       Commit   Stage         WNS (ps)  TNS  
 15   rx_codec, new floorplan              3ea7aa0  global route  -67.0     -288 -17.0      0         -    3,595
 16   rx_codec, routed, first sign-off     bf0897a  signoff       -62.2     -264 -17.9      0         11   3,364
 17   rx_lane, decoder RTL of ba252d6      ba252d6  signoff       +23.2     0    +5.3       0         0    2,838
+18   rx_codec, grid, SRAM and clock fixes ea8e8e9  routed        -77.0     -369 -7.4       0         8    -
 ===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -71,6 +72,10 @@ localparams and assertions armed at the first reset), which synthesizes to
 15,726 cells in place of 15,743; ``make lane-views THREADS=8`` took 1 h 35
 min (detailed route 81 minutes, clean after 7 passes), and the full sign-off
 run gave SIGNOFF PASS with 28 checks passed (rx_lane_signoff.rst).
+Run 18 rebuilt the top on run 17's lane with the fixes of commits e81ed0f
+and ea8e8e9 (``make top-views THREADS=10``); its figures are the flow's on
+the extracted final database, with the lane's Liberty views, and its worst
+setup endpoint is the output scan_out[1] from lane 0 (rx_codec_rebuild.rst).
 
 2 Records
 =========
@@ -91,3 +96,5 @@ run gave SIGNOFF PASS with 28 checks passed (rx_lane_signoff.rst).
   figure, and the survivors.
 - ``rx_codec_route.rst``: the top's detailed route, its first full sign-off
   run, the GDS of the flipped lane, and the repair stage on routed wires.
+- ``rx_codec_rebuild.rst``: the top rebuilt with the grid, SRAM stack and
+  SRAM clock fixes, and its detailed route.

@@ -256,13 +256,17 @@ proc flat::lane_exceptions {} {
   }
 
   # OpenSTA passes no edge through an ICG whose test enable is held at 1, which leaves
-  # the gated registers untimed in shift. The gate outputs carry a copy of scan_clk instead.
+  # the gated registers untimed in shift. Each gate output carries a copy of scan_clk
+  # sourced at that gate's clock pin, so that it keeps the latency of the tree up to the
+  # gate; a copy sourced at the port starts at the gate with no latency.
   if {$mode eq "shift"} {
-    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
-    if {[llength $gates] > 0} {
-      create_generated_clock -name scan_clk_gated -combinational -source [get_ports scan_clk] \
-        [get_pins -of_objects $gates -filter "direction == output"]
-      set_propagated_clock [get_clocks scan_clk_gated]
+    set index 0
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+      set name [get_full_name $gate]
+      create_generated_clock -name scan_clk_gated_$index -combinational -master_clock [get_clocks scan_clk] \
+        -source [get_pins $name/CLK] [get_pins $name/GCLK]
+      set_propagated_clock [get_clocks scan_clk_gated_$index]
+      incr index
     }
   }
 }

@@ -10,21 +10,23 @@ of the hardened lane partition `rx_lane` inside the top `rx_codec`, with 16 SRAM
 macros at the top.
 
 The lane partition `rx_lane` is signed off: `signoff run signoff/rx_lane.toml`
-gave SIGNOFF PASS on its routed GDS with scan chains (commit 743ed54, recorded in
-`runs/signoff.csv`), and again, with the same figures, on a rebuild from the
-repository at commit 11eebe8 (runs/runs.rst, run 13). The top `rx_codec` is not
-signed off. It is routed (11 router violations left after 64 passes), streamed
-to GDS with the lanes' layout, and the first full top sign-off run gave SIGNOFF
-FAIL with 19 checks passed (runs/rx_codec_route.rst, run 16). Its misses are
-timing (setup -62.2 ps at SS, hold -17.9 ps at FF), slew on one net, routing
-shorts, IR drop (4.2% against 2.0%) and the gate-level runs from random
-starts; each stands in `signoff/pending`. After a fix to the GDS stream, the
-kit's DRC deck finds nothing in the top's GDS. The table below gives each target of the specification
+gave SIGNOFF PASS on its routed GDS with scan chains, last on a rebuild from
+commit ba252d6 (runs/runs.rst, run 17, recorded in `runs/signoff.csv`). The
+top `rx_codec` is not signed off. Its latest build (run 18, scripts of commit
+ea8e8e9, runs/rx_codec_rebuild.rst) is routed with 8 router violations left,
+streamed to GDS with the lanes' layout and written as views. A sign-off run
+on it without drc, mutants and coverage reads setup -36.9 ps at SS (12
+deskew endpoints) and -72.1 ps on five far-lane scan outputs, and hold -7.4 ps
+at FF (2 endpoints), against -62.2 ps and -17.9 ps (61 endpoints) in run 16.
+The top's misses (timing, slew on one net, routing, IR drop) each stand in
+`signoff/pending`. The table below gives each target of the specification
 against the latest measured figure. Figures that rest on the kit's
 typical-only SRAM models or on the lane's Liberty view are estimates.
 
 RTL freeze: commit 5556360. After it, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+report, a review or a failing test, named in its commit. The decoder change
+of commit ba252d6 came from the top's gate-level runs from random starts and
+from the bench's run time.
 
 ## Targets and measured figures
 
@@ -34,10 +36,10 @@ report, a review or a failing test, named in its commit.
 | Top bench run time | <= 40 s for the eight runs (sign-off's bar) | 13.3 s in Verilator | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met since the constant powers of alpha became localparams (ba252d6); 52 s before |
 | Decoder latency | <= 30 core cycles | 17 to 19 cycles at the lane ports | signoff run rx_lane, ba252d6 (run 17) | met |
 | Lane setup and hold, func and shift, SS/TT/FF | met | setup +23.2 ps (func SS), hold +5.3 ps (FF) | signoff run rx_lane, ba252d6 (run 17, runs/rx_lane_signoff.rst) | met, SIGNOFF PASS |
-| Top setup and hold | met | setup -62.2 ps at SS (7 endpoints), output scan_out[4] -49.6 ps; hold -17.9 ps at FF (61 endpoints) | signoff run rx_codec, bf0897a (runs/rx_codec_route.rst, run 16) | open: no hold repair since the tree; the routed-database repair stage is written but not run on the top |
+| Top setup and hold | met | setup -36.9 ps at SS (12 deskew endpoints), outputs scan_out[1] and four more far-lane scan outputs down to -72.1 ps; hold -7.4 ps at FF (2 endpoints), -0.4 ps in shift | signoff run rx_codec without drc, mutants and coverage, ea8e8e9 (run 18, runs/rx_codec_rebuild.rst) | open: the scan_out pins stand at the far end of the notch face |
 | Flat timing across the hierarchy | met | func: setup -89.8 ps at SS (15 endpoints), hold -17.9 ps at FF (63); shift figures wrong (the script's gated scan clock loses the top's tree latency) | make measure-flat-timing, bf0897a | open |
-| Top layout: routing, DRC, LVS | clean | router 11 violations and 9 shorts; DRC deck clean; LVS fails only on 2 shorts | signoff run rx_codec, bf0897a; --only drc,lvs on the GDS of 1adb775 | open: shorts at the out_ pins and the M7 and M2 VSS shapes |
-| Gate-level runs from random starts | pass | every top run fails from 2 of 3 random starts: the lanes' RTL model asserts before reset has acted | signoff run rx_codec, bf0897a | open: RTL guard waits for the next rebuild |
+| Top layout: routing, DRC, LVS | clean | router 8 violations (M6 beside lanes 0 and 5, M7 at the lanes grid's VSS strap ends); DRC not run on this GDS; LVS see the sign-off run | make top-views, ea8e8e9 (run 18); DRC of run 16: deck clean | open: the out_ pin and bank SRAM shorts of run 16 are gone |
+| Gate-level runs from random starts | pass | every top gate-level run passes (16 items) | signoff run rx_codec, ea8e8e9 (run 18) | met since the decoder's assertions are armed at the first reset (ba252d6) |
 | Lane utilization at freeze | 58% | 55.4% | signoff run rx_lane, 743ed54 | open: 2.6 points under; the outline was sized for 15% growth after synthesis and the lane grew 9.6% by scan and 9% by the tree and repair |
 | Top utilization at freeze | 52% | 50.9% on the routed top (project's definition) | make measure-utilization, bf0897a | open: 1.1 points under; the north gap costs about one point |
 | Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization, bf0897a | met |
