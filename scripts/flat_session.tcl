@@ -46,6 +46,7 @@ proc flat::input_file {name} {
 set flat::expected_warnings {
   198  {module (FILLER|DECAP|TAPCELL)\S*_ASAP7_75t_\S+ not found}  "fill, decap and tap cells have no Liberty"
   1010 {between clocks (core_clk|rclk\d*) and (core_clk|rclk\d*)}   "lane crossings are bounded by set_max_delay"
+  1521 {value 1 differs from constraint value of 0 on pin \S+u_icg/SE}  "shift holds the clock gates' test enables at 0"
 }
 
 # Runs a step with its messages captured, then sorts its warnings
@@ -177,6 +178,18 @@ proc flat::open {} {
   # Constraints, with the clocks propagated through the built trees
   set ::clock_tree_built 1
   step "constraints" "read_sdc $sdc"
+
+  # A clock gate passes no rising edge while its test enable is held at 1, because the kit's
+  # ICG cells time the rise on a default arc that their true fall condition disables, and a
+  # generated clock on the gate output then starts with no latency. In shift the gates' test
+  # enables are held at 0 instead, so that scan_clk passes every gate with its tree latency.
+  if {$mode eq "shift"} {
+    step "clock gates" {
+      set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+      set_case_analysis 0 [get_pins [lmap gate $gates {string cat [get_full_name $gate] /SE}]]
+    }
+  }
+
   if {$design eq "rx_codec"} {
     check_macro_derates $sdc
     step "lane constraints" {
@@ -189,6 +202,15 @@ proc flat::open {} {
     find_timing_paths -path_delay min_max -group_path_count 1 -endpoint_path_count 1
   }
   suppress_msg 1010
+
+  # Clock gates in shift
+  if {$mode eq "shift"} {
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+      if {[clock_arrival [get_pins [get_full_name $gate]/GCLK] scan_clk] eq ""} {
+        fault "[get_full_name $gate] passes no rising edge of scan_clk"
+      }
+    }
+  }
 }
 
 # The SRAM derate is the constraints' own; a mode file without it is a fault.
@@ -252,21 +274,6 @@ proc flat::lane_exceptions {} {
       # The clocks are asynchronous, so no hold relation exists between them
       set_false_path -hold -from [get_clocks $rclk] -to [get_clocks core_clk]
       set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $rclk]
-    }
-  }
-
-  # OpenSTA passes no edge through an ICG whose test enable is held at 1, which leaves
-  # the gated registers untimed in shift. Each gate output carries a copy of scan_clk
-  # sourced at that gate's clock pin, so that it keeps the latency of the tree up to the
-  # gate; a copy sourced at the port starts at the gate with no latency.
-  if {$mode eq "shift"} {
-    set index 0
-    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
-      set name [get_full_name $gate]
-      create_generated_clock -name scan_clk_gated_$index -combinational -master_clock [get_clocks scan_clk] \
-        -source [get_pins $name/CLK] [get_pins $name/GCLK]
-      set_propagated_clock [get_clocks scan_clk_gated_$index]
-      incr index
     }
   }
 }
