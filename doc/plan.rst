@@ -321,6 +321,12 @@ the output register beside these buffers (292 of the out_stage's 778 flops)
 and leaves the skid buffer in the pocket, so the bus crosses lane 4 once, from
 the skid buffer to the output register.
 
+On the notch's north face, the clock and reset roots stand at the west end,
+nearest the inner corner. The chain outputs follow, the farthest lane's first,
+and the chain inputs take the east end. A lane's chain output is timed in
+functional mode against the ports' 400 ps outside share, and the wire from the
+west column of lanes to the face leaves little of it.
+
 5.3 Channels
 ------------
 
@@ -356,16 +362,22 @@ on a 10.8 um pitch, with its supply pins on M6. The M5 pitch was halved after
 the first sign-off run of the lane read 0.75% of static drop on VSS against
 the lane's 0.5%.
 
-The top grid adds M5 and M6 straps over its own rows, macro grids with M5
-straps over the SRAMs' M4 supply pins, M7 straps and an M8 and M9 mesh. The
-M7 straps are needed because M6 and M8 are both horizontal, so a via stack
-from M6 to M9 would collide with the M8 straps. The analysis feeds a macro's
-current into the centre of each of its supply pin shapes, so the M7 straps
-are centred on the lanes' M6 pins (21.6 um pitch) and on the SRAMs' pins
-(5.4 um pitch). M8 straps are 1.6 um wide on a 5.4 um pitch and M9 straps
-4.0 um on a 10.8 um pitch, both with 1.0 um of spacing, as the technology LEF
-requires for straps of 1 um and wider. The platform gives M8 and M9 no
-resistance, so the grid stage sets them to 0.01 ohm/um.
+The top grid adds M5 and M6 straps over its own rows, macro grids over the
+SRAMs, M7 straps and an M8 and M9 mesh. The M7 straps are needed because M6
+and M8 are both horizontal, so a via stack from M6 to M9 would collide with
+the M8 straps. The analysis feeds a macro's current into the centre of each
+of its supply pin shapes, so the M7 straps are centred on the lanes' M6 pins
+(21.6 um pitch) and on the SRAMs' pins (5.4 um pitch). Over each SRAM, M5
+pairs 0.216 um wide stand on the M4 supply bars at the bars' own pitch
+(1.08 um), and M6 straps on a 2.16 um pitch gather them. M8 straps are 2.0 um
+wide (the layer's maximum) on a 6.0 um pitch and M9 straps 4.0 um on a
+10.8 um pitch, both with 1.0 um of spacing, as the technology LEF requires for
+straps of 1 um and wider. The platform gives M8 and M9 no resistance, so the
+grid stage sets them to 0.01 ohm/um.
+
+The core grid's M7 pieces in the row channels stop 0.6 um short of the lanes'
+north and south edges, which leaves room for the via stacks onto the lanes'
+M5 pins.
 
 Rows whose rails the grid cannot reach are removed before the grid is built,
 with their taps. These are the rows within the via keep-out of a horizontal
@@ -374,12 +386,16 @@ face) and row pieces that run more than 20 um along the keep-out of a lane or
 SRAM. The grid stage lists them (about 2% of the top's row area) and stops on
 any unconnected supply shape.
 
-The top is fed from a micro-bump array of 43.2 um pitch (four M9 pitches)
+The top is fed from a micro-bump array of 32.4 um pitch (three M9 pitches)
 over the die, with VDD and VSS alternating and 20 um pads, of which those
-wholly inside the L count (17 for each rail). Each pad feeds its rail's M9
-strap at points 4 um apart, and the sign-off configuration lists these
-points. Static IR drop is shared out as 0.5% in a lane and 2.0% at the top,
-at 4 mW for each 256x64 SRAM and 2 mW for each 32x46 SRAM.
+wholly inside the L count (29 for each rail). The columns start at the third
+M9 pair, which puts bumps of both rails over the deskew SRAM row. Each pad
+feeds its rail's M9 strap at points 4 um apart, and the sign-off
+configuration lists these points. Static IR drop is shared out as 0.5% in a
+lane and 2.0% at the top, at 4 mW for each 256x64 SRAM and 2 mW for each
+32x46 SRAM. The sign-off analysis adds these figures to each SRAM's own
+Liberty power, so that it counts about 7.2 mW for a bank part and 8.2 mW for a
+deskew SRAM. The grid is sized for those larger figures.
 
 7 Test and Sign-off
 ===================

@@ -152,10 +152,14 @@ set m8_m9_cut_pitch  0.114
 set rail_via_keepout  0.1
 set rail_feed_span    20.0
 
-# Straps of 1 um or more on M8 and M9 need 1 um of spacing. M8 is at most 2 um wide, so it runs
-# at half the pitch of M9, which takes the bumps.
-set m8_strap_width    1.6
-set m8_strap_pitch    5.4
+# Core M7 pieces in the row channels end this far from the lanes' north and south edges, which
+# leaves room for the via stacks onto the lanes' M5 pins
+set lane_edge_clearance  0.6
+
+# Straps of 1 um or more on M8 and M9 need 1 um of spacing. M8 carries no signals and is at most
+# 2 um wide, so its pairs fill the layer at that width.
+set m8_strap_width    2.0
+set m8_strap_pitch    6.0
 set m9_strap_width    4.0
 set m9_strap_pitch    10.8
 set mesh_strap_space  1.0
@@ -163,12 +167,19 @@ set mesh_strap_space  1.0
 # In kohm/um at the minimum width, so 0.4 ohm a square as in the sign-off drop analysis
 set mesh_resistance   0.01
 
-set sram_m5_pitch     2.16
+# SRAM grids, M5 pairs on the M4 bars at their pitch
+set sram_m5_width     0.216
+set sram_m5_space     0.072
+set sram_m5_pitch     1.08
+set sram_m6_pitch     2.16
 set sram_m7_pitch     5.4
 
-# Micro-bumps, VDD and VSS alternating, on a whole number of M9 pitches
-set bump_pitch        43.2
+# Micro-bumps, VDD and VSS alternating, on a whole number of M9 pitches. The phase is the first M9
+# pair of the columns, and phase 2 puts bumps of both nets over the deskew SRAM row, which draws the
+# most current.
+set bump_pitch        32.4
 set bump_pad          20.0
+set bump_phase        2
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -187,6 +198,7 @@ set unconstrained_allowed {
 
 # Inputs under case analysis, which buffer_ports leaves out
 set held_inputs    {scan_mode scan_en}
+
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -234,8 +246,10 @@ set clock_driver_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # In ps. Hold at the top lost about 27 ps from the placement estimate to the global route, partly
 # at the SRAMs of a late clock net, and hold is repaired only after the tree. A margin of 30 ps ran
-# out of buffers (RSZ-0060 after 6,164), so the margin is 15 ps.
-set setup_margin       5.0
+# out of buffers (RSZ-0060 after 6,164), and 20 ps doubled the hold buffers (4,529) and left the
+# global route with overflow, so the margin is 15 ps. Setup lost up to 37 ps from the global route
+# to the extracted wires on the deskew slices' read pointers, so the repairs keep 30 ps.
+set setup_margin       30.0
 set hold_margin        15.0
 set shift_hold_margin  15.0
 

@@ -679,6 +679,19 @@ foreach corner {ss ff} {
 close $handle
 puts [exec cat $reports/clock_tree_sinks.rpt]
 
+# ---------------------------------------------------------------------------
+# Held inputs
+# ---------------------------------------------------------------------------
+
+# repair_design passes over a net under case analysis, so scan_mode's port buffer drove the eight
+# lanes' pins alone (0.75 ns of slew at SS). The case analysis is lifted for one more repair, which
+# buffers that net; the next stage reads the constraints again.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
 report_design_area
 utl::redirectFileBegin $reports/clock_tree_cells.rpt
 report_cell_usage -verbose

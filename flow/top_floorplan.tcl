@@ -362,12 +362,30 @@ set axi_pins [concat [port_names s_axi_aw*] [port_names s_axi_w*] [port_names s_
                      [port_names s_axi_ar*] [port_names s_axi_r*] cfg_irq]
 place_edge_pins $axi_pins east $die_width [expr {$notch_y + 0.5}] [expr {[lindex $row_y 2] - 0.5}] $east_pin_layer
 
-# Clock and reset roots at the west end of the notch's north face, scan beyond them
+# Clock and reset roots at the west end of the notch's north face, scan beyond them. A lane's chain
+# outputs are timed in func mode against the 400 ps outside share, and the far lanes' wires to the
+# face took all that the budget left (-72 ps at lane 0 with the outputs at the face's east end). The
+# outputs therefore come first, the farthest lane's nearest the inner corner, and the inputs last.
 set root_pins {core_clk cfg_clk scan_clk core_rst_n cfg_rst_n scan_mode scan_en}
-set scan_pins [concat [port_names scan_in*] [port_names scan_out*]]
 set face      [expr {$die_width - $notch_x}]
-place_edge_pins $root_pins notch $notch_y [expr {$notch_x + 1.0}] [expr {$notch_x + 0.2 * $face}] $notch_pin_layer
-place_edge_pins $scan_pins notch $notch_y [expr {$notch_x + 0.2 * $face}] [expr {$die_width - 1.0}] $notch_pin_layer
+set distances {}
+foreach name [port_names scan_out*] {
+  set distance 0.0
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $lane_master} continue
+    lassign [lane_pin_center $inst [[$iterm getMTerm] getName]] x y
+    set distance [expr {abs($x - $notch_x) + abs($y - $notch_y)}]
+  }
+  lappend distances [list $name $distance]
+}
+set scan_out_pins {}
+foreach entry [lsort -real -decreasing -index 1 $distances] {
+  lappend scan_out_pins [lindex $entry 0]
+}
+set scan_pins [concat $scan_out_pins [port_names scan_in*]]
+place_edge_pins $root_pins notch $notch_y [expr {$notch_x + 1.0}] [expr {$notch_x + 0.1 * $face}] $notch_pin_layer
+place_edge_pins $scan_pins notch $notch_y [expr {$notch_x + 0.1 * $face}] [expr {$die_width - 1.0}] $notch_pin_layer
 
 # ---------------------------------------------------------------------------
 # Checks and database

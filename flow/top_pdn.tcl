@@ -190,30 +190,34 @@ set_layer_rc -layer M9 -resistance $mesh_resistance
 # The drop analysis feeds a macro's current into the centre of each supply pin shape, so an M7 pair
 # straddles that centre on every lane and SRAM. Otherwise a lane's current runs along its M6 pins
 # to the nearest strap.
-proc centred_offset {master_name pitch} {
-  global dbu m7_strap_width m7_strap_space
+proc centred_offset {master_name pitch width space} {
+  global dbu
   set master [[ord::get_db] findMaster $master_name]
   set box    [lindex [[lindex [[$master findMTerm VDD] getMPins] 0] getGeometry] 0]
   set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  return [expr {fmod($centre - ($m7_strap_width + $m7_strap_space) / 2, $pitch)}]
+  return [expr {fmod($centre - ($width + $space) / 2, $pitch)}]
 }
 
 define_pdn_grid -name lanes -macro -cells $lane_master -grid_over_boundary -halo {0 0 0 0}
 
 add_pdn_stripe -grid lanes -layer M7 -width $m7_strap_width -spacing $m7_strap_space -pitch $m7_strap_pitch \
-  -offset [centred_offset $lane_master $m7_strap_pitch]
+  -offset [centred_offset $lane_master $m7_strap_pitch $m7_strap_width $m7_strap_space]
 
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid lanes -layers {M7 M8}
 
-# M5 straps cross the SRAMs' M4 supply bars, and M7 straps over each SRAM reach the mesh
+# M5 pairs stand on the SRAMs' M4 supply bars at the bars' own pitch, where the drop analysis feeds
+# the current, M6 straps gather them, and M7 straps over each SRAM reach the mesh. The analysis adds
+# the specified power to each SRAM's Liberty power, about 8 mW for a deskew SRAM and 7 mW for a bank.
 foreach master [list $bank_master $deskew_master] {
   define_pdn_grid -name $master -macro -cells $master -grid_over_boundary -halo {0 0 0 0}
 
-  add_pdn_stripe -grid $master -layer M5 -width $m5_strap_width -spacing $m5_strap_space -pitch $sram_m5_pitch \
-    -offset [expr {$sram_m5_pitch / 2}]
+  add_pdn_stripe -grid $master -layer M5 -width $sram_m5_width -spacing $sram_m5_space -pitch $sram_m5_pitch \
+    -offset [centred_offset $master $sram_m5_pitch $sram_m5_width $sram_m5_space]
+  add_pdn_stripe -grid $master -layer M6 -width $m6_strap_width -spacing $m6_strap_space -pitch $sram_m6_pitch \
+    -offset [expr {$sram_m6_pitch / 2}]
   add_pdn_stripe -grid $master -layer M7 -width $m7_strap_width -spacing $m7_strap_space -pitch $sram_m7_pitch \
-    -offset [centred_offset $master $sram_m7_pitch]
+    -offset [centred_offset $master $sram_m7_pitch $m7_strap_width $m7_strap_space]
 
   add_pdn_connect -grid $master -layers {M4 M5}
   add_pdn_connect -grid $master -layers {M5 M6}
@@ -270,20 +274,11 @@ foreach strap [dict get $straps VSS] {
   }
 }
 
-# The bump columns take the phase whose span is nearer the die's centre
-set die_width  [[$block getDieArea] dx]
+# The bump columns start at the M9 pair that the phase names
 set die_height [[$block getDieArea] dy]
 set columns    {}
-for {set phase 0} {$phase < $stride} {incr phase} {
-  set candidate {}
-  for {set index $phase} {$index < [llength $pairs]} {incr index $stride} {
-    lappend candidate [lindex $pairs $index]
-  }
-  set centre [expr {([lindex $candidate 0] + [lindex $candidate end]) / 2}]
-  if {$columns eq "" || abs($centre - $die_width / 2) < abs($best - $die_width / 2)} {
-    set columns $candidate
-    set best    $centre
-  }
+for {set index $bump_phase} {$index < [llength $pairs]} {incr index $stride} {
+  lappend columns [lindex $pairs $index]
 }
 set bump_rows [expr {($die_height - $bump_size) / $bump_step + 1}]
 set first_row [expr {($die_height - ($bump_rows - 1) * $bump_step) / 2}]
@@ -526,6 +521,65 @@ foreach entry $out_ports {
   incr index
 }
 global_connect
+
+# ---------------------------------------------------------------------------
+# Lane edges
+# ---------------------------------------------------------------------------
+
+# Top nets reach the lanes' north-edge pins by via stacks right at the edge. The core grid's M7
+# pieces in the row channels began 72 nm above the lanes, and three such stacks shorted to VSS at
+# their ends, so the pieces now stop short of the lane edges and lose their vias there.
+set m7_layer       [[ord::get_db_tech] findLayer M7]
+set edge_clearance [expr {round($lane_edge_clearance * $dbu)}]
+set lane_boxes     {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} {
+    lappend lane_boxes [$inst getBBox]
+  }
+}
+set trims {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7_layer} continue
+      set low  [$box yMin]
+      set high [$box yMax]
+      foreach lane $lane_boxes {
+        if {[$box xMax] <= [$lane xMin] || [$box xMin] >= [$lane xMax]} continue
+        if {$low >= [$lane yMax] && $low < [$lane yMax] + $edge_clearance} {
+          set low [expr {[$lane yMax] + $edge_clearance}]
+        }
+        if {$high <= [$lane yMin] && $high > [$lane yMin] - $edge_clearance} {
+          set high [expr {[$lane yMin] - $edge_clearance}]
+        }
+      }
+      if {$low != [$box yMin] || $high != [$box yMax]} {
+        lappend trims [list $swire $box $low $high]
+      }
+    }
+  }
+}
+set trimmed_vias 0
+foreach trim $trims {
+  lassign $trim swire box low high
+  set left  [$box xMin]
+  set right [$box xMax]
+  set kept  [list [$box yMin] $low $high [$box yMax]]
+  foreach via [$swire getWires] {
+    if {![$via isVia] || [$via xMax] <= $left || [$via xMin] >= $right} continue
+    set level [[[expr {[$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia]}] getBottomLayer] getName]
+    if {$level ni {M6 M7}} continue
+    if {([$via yMin] < $low && [$via yMax] > [lindex $kept 0]) || ([$via yMax] > $high && [$via yMin] < [lindex $kept 3])} {
+      odb::dbSBox_destroy $via
+      incr trimmed_vias
+    }
+  }
+  odb::dbSBox_destroy $box
+  if {$high > $low} {
+    odb::dbSBox_create $swire $m7_layer $left $low $right $high STRIPE
+  }
+}
+puts "[llength $trims] M7 grid pieces stopped $lane_edge_clearance um short of the lane edges, $trimmed_vias vias removed"
 
 # ---------------------------------------------------------------------------
 # Checks and database
