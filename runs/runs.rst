@@ -42,6 +42,10 @@ Run  Level and step                       Commit   Stage         WNS (ps)  TNS  
 16   rx_codec, routed, first sign-off     bf0897a  signoff       -62.2     -264 -17.9      0         11   3,364
 17   rx_lane, decoder RTL of ba252d6      ba252d6  signoff       +23.2     0    +5.3       0         0    2,838
 18   rx_codec, grid, SRAM and clock fixes ea8e8e9  routed        -77.0     -369 -7.4       0         8    -
+19   rx_codec, pins, margins, slew 240    draft    global route  -         -    -          21        -    -
+20   rx_codec, SRAM grids, M8, bumps      draft    global route  -         -    -          26        -    -
+21   rx_codec, run 20 without M6 band     draft    global route  -         -    -          25        -    -
+22   rx_codec, run 21 without slew 240    4ebf4d6  global route  -         -    -          25        -    -
 ===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -76,6 +80,11 @@ Run 18 rebuilt the top on run 17's lane with the fixes of commits e81ed0f
 and ea8e8e9 (``make top-views THREADS=10``); its figures are the flow's on
 the extracted final database, with the lane's Liberty views, and its worst
 setup endpoint is the output scan_out[1] from lane 0 (rx_codec_rebuild.rst).
+Runs 19 to 21 stopped at global route with overflow (GRT-0116), so they have
+no slack figures; they were made from uncommitted drafts of the scripts of
+run 22, each named in rx_codec_closure.rst, with THREADS of 8, 10 and 14, and
+run 22 with THREADS=7 from the scripts of the commit that records it
+(rx_codec_closure.rst, section 5).
 
 2 Records
 =========
@@ -98,3 +107,5 @@ setup endpoint is the output scan_out[1] from lane 0 (rx_codec_rebuild.rst).
   run, the GDS of the flipped lane, and the repair stage on routed wires.
 - ``rx_codec_rebuild.rst``: the top rebuilt with the grid, SRAM stack and
   SRAM clock fixes, and its detailed route.
+- ``rx_codec_closure.rst``: the fixes for run 18's misses, the static drop
+  study behind the new grid, and runs 19 to 22 to global route.
