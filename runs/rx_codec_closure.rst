@@ -180,8 +180,11 @@ order, the shortened channel M7 pieces and (from run 20) the SRAM grids, M8
 width and bumps; run 19 had the old grid and also stopped. Run 18 itself
 needed 17 of the router's 30 extra iterations to clear its overflow, so the
 top is near the router's limit at the lane edges, and a trial with the old
-pin order and full channel pieces was started but had not ended when this
-record was written.
+pin order and full channel pieces (the grid of run 20 kept, THREADS=14) also
+stopped, with overflow 13 and 470,950 um. None of the changes of section 1
+alone accounts for the overflow. The next step is run 18's own scripts built
+again on this machine, to tell a change from the router's spread between
+builds.
 
 6 Open Points
 =============
