@@ -367,9 +367,12 @@ SRAMs, M7 straps and an M8 and M9 mesh. The M7 straps are needed because M6
 and M8 are both horizontal, so a via stack from M6 to M9 would collide with
 the M8 straps. The analysis feeds a macro's current into the centre of each
 of its supply pin shapes, so the M7 straps are centred on the lanes' M6 pins
-(21.6 um pitch) and on the SRAMs' pins (5.4 um pitch). Over each SRAM, M5
-pairs 0.216 um wide stand on the M4 supply bars at the bars' own pitch
-(1.08 um), and M6 straps on a 2.16 um pitch gather them. M8 straps are 2.0 um
+(21.6 um pitch) and on the SRAMs' pins (5.4 um pitch). Over each deskew
+SRAM, M5 pairs 0.216 um wide stand on the M4 supply bars at the bars' own
+pitch (1.08 um), and M6 straps on a 2.16 um pitch gather them. The bank parts
+keep M5 pairs 0.12 um wide on a 2.16 um pitch and no M6 straps of their own,
+because M6 is the only horizontal layer across the SRAM block and the lanes'
+pins and the pocket's nets cross it there. M8 straps are 2.0 um
 wide (the layer's maximum) on a 6.0 um pitch and M9 straps 4.0 um on a
 10.8 um pitch, both with 1.0 um of spacing, as the technology LEF requires for
 straps of 1 um and wider. The platform gives M8 and M9 no resistance, so the

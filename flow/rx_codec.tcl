@@ -122,6 +122,12 @@ set top_layer            M7
 set clock_bottom_layer   M4
 set layer_adjustment     0.25
 
+# The routing stages derate less than placement. At 0.25 the global route left single nets over
+# gcells that the lanes' west edges block, where vertical channel nets stepped off M7 over a lane.
+if {$::env(STAGE) in {global_route detail_route}} {
+  set layer_adjustment   0.22
+}
+
 # No signal routes on M8. It is listed in global routing with no capacity, since the router otherwise
 # takes M7 as blocked over the lanes, whose abstract obstructs M1 to M6.
 set route_ceiling_layer  M8
@@ -167,11 +173,13 @@ set mesh_strap_space  1.0
 # In kohm/um at the minimum width, so 0.4 ohm a square as in the sign-off drop analysis
 set mesh_resistance   0.01
 
-# SRAM grids, M5 pairs on the M4 bars at their pitch
-set sram_m5_width     0.216
-set sram_m5_space     0.072
-set sram_m5_pitch     1.08
-set sram_m6_pitch     2.16
+# SRAM grids as M5 width, space and pitch, and M6 pitch (0 for none). The deskew SRAMs draw the most
+# current and get M5 pairs on every M4 bar with M6 straps of their own. M6 is the only horizontal
+# layer across the SRAM block, so the bank parts keep sparse M5 pairs and no M6 of their own, which
+# leaves the lanes' east pins a way across them.
+set sram_grids [dict create \
+  $bank_master   {0.12  0.072 2.16 0} \
+  $deskew_master {0.216 0.072 1.08 2.16}]
 set sram_m7_pitch     5.4
 
 # Micro-bumps, VDD and VSS alternating, on a whole number of M9 pitches. The phase is the first M9
@@ -198,7 +206,6 @@ set unconstrained_allowed {
 
 # Inputs under case analysis, which buffer_ports leaves out
 set held_inputs    {scan_mode scan_en}
-
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -257,7 +264,8 @@ set shift_hold_margin  15.0
 # Detailed routing and fill
 # ---------------------------------------------------------------------------
 
-set route_iterations  64
+# Run 18 reached its last eight violations in the 24th iteration and kept them for 40 more (65 minutes)
+set route_iterations  40
 
 # Each threshold flavour has its own implant, so every row gap takes fill of its neighbours' flavour
 set fill_cells        {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

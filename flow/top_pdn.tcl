@@ -206,16 +206,19 @@ add_pdn_stripe -grid lanes -layer M7 -width $m7_strap_width -spacing $m7_strap_s
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid lanes -layers {M7 M8}
 
-# M5 pairs stand on the SRAMs' M4 supply bars at the bars' own pitch, where the drop analysis feeds
-# the current, M6 straps gather them, and M7 straps over each SRAM reach the mesh. The analysis adds
+# M5 pairs stand on the SRAMs' M4 supply bars, where the drop analysis feeds the current, and M7
+# straps over each SRAM reach the mesh through the SRAM's own M6 straps or the core's. The analysis adds
 # the specified power to each SRAM's Liberty power, about 8 mW for a deskew SRAM and 7 mW for a bank.
-foreach master [list $bank_master $deskew_master] {
+dict for {master grid} $sram_grids {
+  lassign $grid m5_width m5_space m5_pitch m6_pitch
   define_pdn_grid -name $master -macro -cells $master -grid_over_boundary -halo {0 0 0 0}
 
-  add_pdn_stripe -grid $master -layer M5 -width $sram_m5_width -spacing $sram_m5_space -pitch $sram_m5_pitch \
-    -offset [centred_offset $master $sram_m5_pitch $sram_m5_width $sram_m5_space]
-  add_pdn_stripe -grid $master -layer M6 -width $m6_strap_width -spacing $m6_strap_space -pitch $sram_m6_pitch \
-    -offset [expr {$sram_m6_pitch / 2}]
+  add_pdn_stripe -grid $master -layer M5 -width $m5_width -spacing $m5_space -pitch $m5_pitch \
+    -offset [centred_offset $master $m5_pitch $m5_width $m5_space]
+  if {$m6_pitch > 0} {
+    add_pdn_stripe -grid $master -layer M6 -width $m6_strap_width -spacing $m6_strap_space -pitch $m6_pitch \
+      -offset [expr {$m6_pitch / 2}]
+  }
   add_pdn_stripe -grid $master -layer M7 -width $m7_strap_width -spacing $m7_strap_space -pitch $sram_m7_pitch \
     -offset [centred_offset $master $sram_m7_pitch $m7_strap_width $m7_strap_space]
 
@@ -517,6 +520,15 @@ foreach entry $out_ports {
   $buffer setOrient [$row getOrient]
   $buffer setLocation $x [[$row getBBox] yMin]
   $buffer setPlacementStatus FIRM
+
+  # insert_buffer leaves the register's own loads on the port side. They move back to the register,
+  # since repair_timing stops with ODB-0373 when a move reconnects a pin of the held port net.
+  set register_net [[$buffer findITerm A] getNet]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm connect $register_net
+    }
+  }
   [$bterm getNet] setDoNotTouch 1
   incr index
 }
