@@ -46,6 +46,7 @@ Run  Level and step                       Commit   Stage         WNS (ps)  TNS  
 20   rx_codec, SRAM grids, M8, bumps      draft    global route  -         -    -          26        -    -
 21   rx_codec, run 20 without M6 band     draft    global route  -         -    -          25        -    -
 22   rx_codec, run 21 without slew 240    4ebf4d6  global route  -         -    -          25        -    -
+23   rx_codec, deskew SRAM grids, 0.22    c5fda1d  signoff       -17.1     -17  -4.9       0         4    -
 ===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -84,7 +85,11 @@ Runs 19 to 21 stopped at global route with overflow (GRT-0116), so they have
 no slack figures; they were made from uncommitted drafts of the scripts of
 run 22, each named in rx_codec_closure.rst, with THREADS of 8, 10 and 14, and
 run 22 with THREADS=7 from the scripts of the commit that records it
-(rx_codec_closure.rst, section 5).
+(rx_codec_closure.rst, section 5). Run 23 was built to the global
+route with THREADS=7 by the chain of the make recipes and routed by
+``make top-views THREADS=13`` (rx_codec_closure.rst, section 6); its figures
+are from ``signoff run signoff/rx_codec.toml``, and its global route needed
+16 extra iterations.
 
 2 Records
 =========
@@ -108,4 +113,5 @@ run 22 with THREADS=7 from the scripts of the commit that records it
 - ``rx_codec_rebuild.rst``: the top rebuilt with the grid, SRAM stack and
   SRAM clock fixes, and its detailed route.
 - ``rx_codec_closure.rst``: the fixes for run 18's misses, the static drop
-  study behind the new grid, and runs 19 to 22 to global route.
+  study behind the new grid, runs 19 to 22 to global route, the cause of
+  their overflow, and run 23, routed and signed off.

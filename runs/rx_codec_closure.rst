@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. rx_codec_closure.rst  Top closure changes after run 18, to global route
+.. rx_codec_closure.rst  Top closure changes after run 18, runs 19 to 23
 .. ===========================================================================
 
 =====================================================
@@ -12,8 +12,11 @@ and 4.24% of static drop against the top's 2.0%. The changes below answer
 those causes. Runs 19 to 21 took them to global route, where each stopped with
 overflow (GRT-0116), so no routed top came out of them. A fourth build
 (run 22) without the tighter implementation slew limit was started from the
-same scripts otherwise, and stopped the same way (section 5). The cause of
-the overflow is not yet found.
+same scripts otherwise, and stopped the same way (section 5). The cause was
+the SRAM M6 straps over the bank parts (section 6). Run 23, with dense SRAM
+grids on the deskew SRAMs only and a routing derate of 0.22, routed with four
+violations and reads -17.1 ps of setup and -4.9 ps of hold in sign-off
+(section 7).
 
 1 Changes
 =========
@@ -186,13 +189,131 @@ alone accounts for the overflow. The next step is run 18's own scripts built
 again on this machine, to tell a change from the router's spread between
 builds.
 
-6 Open Points
+6 Cause of the Overflow and Run 23
+==================================
+
+The scripts of run 18 (``git archive 0fe9a93 flow``) were built again from the
+same synthesis with the chain of the make recipes at THREADS=7. The global
+route matched run 18 exactly (404,087 um, overflow 0 after 16 extra
+iterations), so the overflow of the later builds comes from the changes and
+not from the machine or the router's spread.
+
+The overflow of run 22 stood on single nets at gcells with no horizontal
+capacity just inside the lanes' edges (for example 112.86 to 113.43 um at
+lane 0's east edge). A net there came down on M7 over the lane, which is open,
+and stepped sideways into the channel. The fakeram abstracts obstruct M1 to
+M4, so M6 is the only horizontal layer across the SRAM block, and the SRAM M6
+straps of run 20 on a 2.16 um pitch took about a third of it over the eight
+bank parts that the lanes' pins and the pocket's nets cross. The bank parts
+went back to run 18's sparse M5 pairs with no M6 of their own, and the deskew
+SRAMs keep the dense grid. The drop study gave 1.78% on VDD and 1.58% on VSS
+for this grid on run 18's placement (section 2, the row with SRAM grids only
+on the deskew SRAMs).
+
+A first build with that grid stopped in the repair after the tree with
+ODB-0373 (a pin of the held port net out_data[253]). insert_buffer had left
+the out_ registers' own loads (259 nets) on the port side of the bus
+buffers, where repair_timing cannot reconnect them. The grid stage now moves
+those loads back to the register's net.
+
+The builds from the tree database are given below. Each used THREADS=7.
+
+==============================================  =========  ========  ==========
+Build                                           Wire (um)  Overflow  Iterations
+==============================================  =========  ========  ==========
+run 18's scripts, rebuilt                       404,087    0         16
+run 23 chain, derate 0.25                       440,115    8         30
+run 23 chain with setup margin 15 ps            439,114    11        30
+run 23's tree, routing derate 0.22              375,858    0         16
+run 23's tree, routing derate 0.20              367,595    0         13
+==============================================  =========  ========  ==========
+
+The eight overflows left at 0.25 stood at the west edge of lanes 4 and 6
+(118.56 to 119.13 um), on nets of the column channel beside lanes 2 and 3,
+among them a PHY data bit of lane 5 and two top scan nets. A setup margin of
+15 ps instead of 30 ps made no difference. Placement keeps its derate of
+0.25, and global routing and the repairs on routed wires use 0.22, the
+smaller step that cleared the overflow. Run 18's detailed route needed 24
+iterations to reach its last eight violations and kept them for 40 more, so
+the route now stops at 40 iterations.
+
+Run 23 (commit c5fda1d) is that build: floorplan to the tree by the chain of
+the make recipes at THREADS=7 from the committed scripts, the global route
+from the run with derate 0.22, with make's stamps then written for them
+(``make top-grt`` finds nothing to do), and detailed routing onwards by
+``make top-views THREADS=13``. After the global route's repair, setup at SS
+was +12.1 ps and hold at FF -1.6 ps (one endpoint, left to the routed
+database), with 2,089 hold buffers.
+
+7 Run 23 Routed
+===============
+
+The detailed route of run 23 took 2 h 13 min at 13 threads and ended after
+its 40 iterations with four violations, against eight in run 18, still
+falling (9 from the 22nd iteration to the 35th, then 8, 7, 5 and 4). The M7
+shorts at the channel pieces' ends are gone. Two M6 wires on the first track
+beside lanes 0 and 4 and one M2 wire at the notch's obstruction edge remain.
+
+``signoff run signoff/rx_codec.toml`` (every check) on run 23 compares with
+run 18 as given below.
+
+======================================  ===================  ===================
+Item                                    Run 18               Run 23
+======================================  ===================  ===================
+setup, func SS                          -36.9 ps, 12         -17.1 ps, 1
+far-lane scan outputs                   down to -72.1 ps     met
+hold, FF                                -7.4 ps, 2           -4.9 ps, 8
+slew at SS                              0.653 ns, 38 pins    0.410 ns, 22 pins
+router violations                       8                    4
+LVS                                     1 short              pass
+static drop, VDD                        4.24%                1.65%
+static drop, VSS                        4.12%                3.76%
+======================================  ===================  ===================
+
+The setup miss is the input out_ready to out_first_reg, and the hold misses
+are SRAM write data and address inputs (17.2 ps in all). The flow's own
+final report agrees (-17.3 ps and -4.9 ps). The repair stage on routed wires
+(``make top-eco``) was not run, since a round reroutes the whole die and
+takes about as long as the first detailed route.
+
+The VSS drop lies in the channel between lanes 0 and 1, where every cell
+reads 20 mV or more (worst 26.4 mV at 86.4, 58.9 um). The routed database
+shows the cause. The channel's five VSS M7 pieces now run from 54.10 to
+59.93 um and still cross the VSS M8 strap at 54.03 to 56.03 um, but they
+have no M7 to M8 vias. The trim that shortens the pieces by 0.6 um at the
+lane edges removed each via array that reached past the new end, and these
+arrays reached 0.07 um below it, so the channel's VSS mesh hangs on the M5
+and M6 straps alone. The VDD pieces of the same channel (56.94 to 59.03 um)
+lie wholly on their M8 strap and kept their vias. The trim must keep or
+rebuild the vias inside the shortened piece.
+
+The project's own measurements on run 23's views are given below.
+
+=========================================  ===================  ===================
+Measurement                                Run 18               Run 23
+=========================================  ===================  ===================
+core_clk and cfg_clk insertion, SS         544.5 ps             512.3 ps
+skew across the hierarchy, SS              147.5 ps             127.6 ps
+flat func setup, SS                        -64.1 ps             -77.0 ps
+flat func hold, FF                         -13.0 ps             -4.9 ps
+flat shift hold, SS and FF                 -131.8, -158.2 ps    -83.4, -75.9 ps
+=========================================  ===================  ===================
+
+Lane 0's core_clk sinks now arrive 45 ps earlier (mean 442.0 ps against
+486.9 ps), so the detours of its branch in the congested channel are gone.
+Lane 1 is still the latest (mean 464.9 ps) and sets the skew against the
+top's earliest registers (373.4 ps). The flat func setup misses are chain
+inputs (scan_in[2] to lane 0, -77.0 ps) that sign-off does not time with
+scan_en held, and out_ready. The flat shift misses are data pins of lane 5's
+status outputs into the top's counters and interrupt registers.
+
+8 Open Points
 =============
 
-- No routed top came out of runs 19 to 21, so the router violations, the
-  scan output slack, the deskew endpoints and the scan_mode slew are not
-  measured after routing, and the new grid's drop is an estimate.
-- The far-lane scan outputs and the PHY buses need slew repair without chains
-  of buffers in the column channels; a limit between 240 and 320 ps, or a
-  repair of named nets, has not been tried.
-- The M6 violations at lane edges of run 18 have no fix in the scripts.
+- The four router violations, the setup miss on out_ready and the eight hold
+  misses at the SRAM inputs need the repair stage on routed wires or an ECO
+  of named nets.
+- 22 pins over the slew limit at SS, on long port and lane nets.
+- The VSS vias of the channel M7 pieces between lanes 0 and 1 (section 7).
+- Skew across the hierarchy (lane 1's branch and the top's early registers).
+- The M6 violations at lane edges have no fix in the scripts.

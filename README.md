@@ -12,18 +12,17 @@ macros at the top.
 The lane partition `rx_lane` is signed off: `signoff run signoff/rx_lane.toml`
 gave SIGNOFF PASS on its routed GDS with scan chains, last on a rebuild from
 commit ba252d6 (runs/runs.rst, run 17, recorded in `runs/signoff.csv`). The
-top `rx_codec` is not signed off. Its latest build (run 18, scripts of commit
-ea8e8e9, runs/rx_codec_rebuild.rst) is routed with 8 router violations left,
-streamed to GDS with the lanes' layout and written as views. A sign-off run
-on it without drc, mutants and coverage reads setup -36.9 ps at SS (12
-deskew endpoints) and -72.1 ps on five far-lane scan outputs, and hold -7.4 ps
-at FF (2 endpoints), against -62.2 ps and -17.9 ps (61 endpoints) in run 16.
-The top's misses (timing, slew on one net, routing, IR drop) each stand in
-`signoff/pending`. Runs 19 to 21 took fixes for each of them (scan pin order,
-grid ends at the lanes, scan_mode repair, SRAM grids, M8 width, bump pitch)
-to global route, where each stopped with overflow, as did run 22 from the
-committed scripts of 4ebf4d6 (runs/rx_codec_closure.rst); they are not
-routed, and the cause of the overflow is open. The table below gives each target of the specification
+top `rx_codec` is not signed off. Its latest build (run 23, commit c5fda1d,
+runs/rx_codec_closure.rst) is routed with 4 router violations left, streamed
+to GDS with the lanes' layout and written as views. The full sign-off run on
+it (`signoff run signoff/rx_codec.toml`) reads setup -17.1 ps at SS (one
+endpoint) and hold -4.9 ps at FF (8 endpoints at SRAM inputs), against
+-36.9 ps and -7.4 ps in run 18; its LVS passes and VDD's static drop meets
+the top's share, while slew (22 pins), routing and VSS's drop (3.76%, a
+channel whose grid pieces lost their vias to M8) stay open in
+`signoff/pending`. The overflow that stopped runs 19 to 22 at global route
+came from SRAM M6 straps across the bank parts.
+The table below gives each target of the specification
 against the latest measured figure. Figures that rest on the kit's
 typical-only SRAM models or on the lane's Liberty view are estimates.
 
@@ -40,20 +39,20 @@ from the bench's run time.
 | Top bench run time | <= 40 s for the eight runs (sign-off's bar) | 13.3 s in Verilator | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met since the constant powers of alpha became localparams (ba252d6); 52 s before |
 | Decoder latency | <= 30 core cycles | 17 to 19 cycles at the lane ports | signoff run rx_lane, ba252d6 (run 17) | met |
 | Lane setup and hold, func and shift, SS/TT/FF | met | setup +23.2 ps (func SS), hold +5.3 ps (FF) | signoff run rx_lane, ba252d6 (run 17, runs/rx_lane_signoff.rst) | met, SIGNOFF PASS |
-| Top setup and hold | met | setup -36.9 ps at SS (12 deskew endpoints), outputs scan_out[1] and four more far-lane scan outputs down to -72.1 ps; hold -7.4 ps at FF (2 endpoints), -0.4 ps in shift | signoff run rx_codec without drc, mutants and coverage, ea8e8e9 (run 18, runs/rx_codec_rebuild.rst) | open: with the scan_out pins first on the notch face (runs 19 on), the far-lane outputs read +37.7 to +45.5 ps after the tree in run 21 (placement estimates, +3.8 to +17.7 in run 18); not routed |
-| Flat timing across the hierarchy | met | func: setup -64.1 ps at SS (26 endpoints), hold -13.0 ps at FF (2); shift: hold -131.8 ps at SS and -158.2 ps at FF on scan output and PHY input paths | make measure-flat-timing on the views of run 18, 4dc4fb0 | open: the gated registers' shift figures are sound since 4dc4fb0 (-792.9 ps before) |
-| Top layout: routing, DRC, LVS | clean | router 8 violations (M6 beside lanes 0 and 5, M7 at the core grid's channel piece ends); DRC not run on this GDS; LVS one short (the M7 shorts) | make top-views, ea8e8e9 (run 18); DRC of run 16: deck clean | open: the channel pieces stop short of the lanes from run 19 on; runs 19 to 21 stopped at global route with overflow |
-| Gate-level runs from random starts | pass | every top gate-level run passes (16 items) | signoff run rx_codec, ea8e8e9 (run 18) | met since the decoder's assertions are armed at the first reset (ba252d6) |
+| Top setup and hold | met | setup -17.1 ps at SS (1 endpoint, out_ready to out_first_reg); the far-lane scan outputs met; hold -4.9 ps at FF in func and shift (8 endpoints at SRAM write inputs) | signoff run rx_codec, c5fda1d (run 23, runs/rx_codec_closure.rst) | open: the repair stage on routed wires is not run on run 23 |
+| Flat timing across the hierarchy | met | func: setup -77.0 ps at SS (14 endpoints, chain inputs such as scan_in[2] to lane 0, and out_ready), hold -4.9 ps at FF (9); shift: hold -83.4 ps at SS and -75.9 ps at FF on lane 5's status outputs into the top's counters | make measure-flat-timing on the views of run 23, c5fda1d | open |
+| Top layout: routing, DRC, LVS | clean | router 4 violations (M6 beside lanes 0 and 4, M2 at the notch edge); DRC passes (the deck on 161 of 805 windows); LVS passes | signoff run rx_codec, c5fda1d (run 23) | open: routing |
+| Gate-level runs from random starts | pass | every top gate-level run passes (16 items) | signoff run rx_codec, c5fda1d (run 23) | met since the decoder's assertions are armed at the first reset (ba252d6) |
 | Lane utilization at freeze | 58% | 55.4% | signoff run rx_lane, 743ed54 | open: 2.6 points under; the outline was sized for 15% growth after synthesis and the lane grew 9.6% by scan and 9% by the tree and repair |
-| Top utilization at freeze | 52% | 51.3% on the routed top (project's definition) | make measure-utilization on run 18, 0fe9a93 | open: 0.7 points under; the north gap costs about one point |
-| Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization on run 18, 0fe9a93 | met |
-| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 544.5 ps and 147.5 ps at SS; FF within both | make measure-clock-insertion on run 18, 0fe9a93 | open: skew 47.5 ps over at SS (a lane 1 decoder register late, an AXI register early) |
-| rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 442.6 ps (lane 7) and 17.7 ps at SS | make measure-clock-insertion on run 18, 0fe9a93 | met |
-| Gray buses, delay and spread | <= 700 ps, <= 150 ps | flat, all 16 buses: write pointer 256.3 / 70.5 ps and read pointer 179.7 / 103.9 ps at SS (worst), 125.4 / 53.9 ps at FF | make measure-gray on run 18, 0fe9a93 | met |
-| SLVT share | <= 35% of cells | lane 2.9%, top 3.6%, whole 3.0% on the routed views | make measure-slvt on run 18, 0fe9a93 | met |
-| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | lane 0.32% and top 4.24% (VDD), sum 4.56%; VSS sum 4.45%; estimate for the grid of runs 20 on: top 1.57% on VDD on run 18's placement | signoff run rx_codec on run 18, ea8e8e9; make measure-ir; own drop analysis (runs/rx_codec_closure.rst) | open: sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW); with the specification's figures run 18 reads 1.73% at the top. The new grid is not routed |
+| Top utilization at freeze | 52% | 51.3% on the routed top (project's definition) | make measure-utilization on run 23, c5fda1d | open: 0.7 points under; the north gap costs about one point |
+| Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization on run 23, c5fda1d | met |
+| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 512.3 ps and 127.6 ps at SS; FF within both | make measure-clock-insertion on run 23, c5fda1d | open: skew 27.6 ps over at SS (lane 1's decoder registers late, the top's row registers early) |
+| rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 425.0 ps (lane 5) and 17.7 ps at SS | make measure-clock-insertion on run 23, c5fda1d | met |
+| Gray buses, delay and spread | <= 700 ps, <= 150 ps | flat, all 16 buses: write pointer 256.3 / 70.5 ps and read pointer 179.7 / 103.9 ps at SS (worst), FF within both | make measure-gray on run 23, c5fda1d | met |
+| SLVT share | <= 35% of cells | lane 2.9%, top 5.9%, whole 3.4% on the routed views | make measure-slvt on run 23, c5fda1d | met |
+| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.65%, sum 1.97%; VSS: lane 0.33%, top 3.76%, sum 4.09% | signoff run rx_codec on run 23, c5fda1d; make measure-ir | VDD met; VSS open: the VSS M7 pieces of the channel between lanes 0 and 1 lost their vias to M8 when the grid stage shortened them at the lane edges (runs/rx_codec_closure.rst, section 7). Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not |
 | Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup; the shift simulation of the placed top netlist of 3ea7aa0 with the routed lane netlist passes through all 26 chains (2,260 cycles) | make lane-scan-check; tests/scan_shift/run_shift.tcl rx_codec on build/rx_codec/placed.v, 3ea7aa0 | met |
-| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met at the bar: mutant 4 counts as caught only when its equivalence proof ends in time (a run under load counted it as a survivor, 25 of 30); survivors listed in runs/rx_codec_mutants.rst |
+| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec, c5fda1d (run 23) | met at the bar: mutant 4 counts as caught only when its equivalence proof ends in time (a run under load once counted it as a survivor, 25 of 30); survivors listed in runs/rx_codec_mutants.rst |
 
 ## Layout
 
