@@ -161,6 +161,10 @@ set rail_feed_span    20.0
 # Core M7 pieces in the row channels end this far from the lanes' north and south edges, which
 # leaves room for the via stacks onto the lanes' M5 pins
 set lane_edge_clearance  0.6
+# A piece end moves back to a via array's edge when that keeps it this far from the lane. Run 23
+# lost the VSS vias to M8 of the channel between lanes 0 and 1, whose arrays reached 0.07 um past
+# the cut.
+set lane_edge_minimum    0.4
 
 # Straps of 1 um or more on M8 and M9 need 1 um of spacing. M8 carries no signals and is at most
 # 2 um wide, so its pairs fill the layer at that width.

@@ -543,6 +543,7 @@ global_connect
 # their ends, so the pieces now stop short of the lane edges and lose their vias there.
 set m7_layer       [[ord::get_db_tech] findLayer M7]
 set edge_clearance [expr {round($lane_edge_clearance * $dbu)}]
+set edge_minimum   [expr {round($lane_edge_minimum * $dbu)}]
 set lane_boxes     {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $lane_master} {
@@ -563,6 +564,22 @@ foreach net {VDD VSS} {
         }
         if {$high <= [$lane yMin] && $high > [$lane yMin] - $edge_clearance} {
           set high [expr {[$lane yMin] - $edge_clearance}]
+        }
+      }
+
+      # An end that would cut through a via array stops at the array's edge instead, so that the
+      # piece keeps its vias to M6 and M8
+      foreach via [$swire getWires] {
+        if {![$via isVia] || [$via xMax] <= [$box xMin] || [$via xMin] >= [$box xMax]} continue
+        set level [[[expr {[$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia]}] getBottomLayer] getName]
+        if {$level ni {M6 M7}} continue
+        if {$low != [$box yMin] && [$via yMin] < $low && [$via yMax] > $low
+            && [$via yMin] >= $low - $edge_clearance + $edge_minimum} {
+          set low [$via yMin]
+        }
+        if {$high != [$box yMax] && [$via yMin] < $high && [$via yMax] > $high
+            && [$via yMax] <= $high + $edge_clearance - $edge_minimum} {
+          set high [$via yMax]
         }
       }
       if {$low != [$box yMin] || $high != [$box yMax]} {

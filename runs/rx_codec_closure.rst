@@ -285,7 +285,12 @@ lane edges removed each via array that reached past the new end, and these
 arrays reached 0.07 um below it, so the channel's VSS mesh hangs on the M5
 and M6 straps alone. The VDD pieces of the same channel (56.94 to 59.03 um)
 lie wholly on their M8 strap and kept their vias. The trim must keep or
-rebuild the vias inside the shortened piece.
+rebuild the vias inside the shortened piece. From the commit after run 23's
+records, a piece end that would cut through a via array stops at the array's
+edge when that leaves at least 0.4 um to the lane. The grid stage alone, run
+on run 23's floorplan, then kept the VSS arrays of that channel (42 pieces
+shortened and 127 vias removed, against 47 and 137). No build has gone past
+the grid stage with it.
 
 The project's own measurements on run 23's views are given below.
 
@@ -314,6 +319,7 @@ status outputs into the top's counters and interrupt registers.
   misses at the SRAM inputs need the repair stage on routed wires or an ECO
   of named nets.
 - 22 pins over the slew limit at SS, on long port and lane nets.
-- The VSS vias of the channel M7 pieces between lanes 0 and 1 (section 7).
+- The VSS drop between lanes 0 and 1, whose fix (section 7) is not yet built
+  past the grid stage.
 - Skew across the hierarchy (lane 1's branch and the top's early registers).
 - The M6 violations at lane edges have no fix in the scripts.
