@@ -24,7 +24,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 
 set eco_log    $out_dir/logs/eco.log
-set eco_rounds 2
+
+# A round routes the whole die again (about an hour at the top), so the top takes one
+set eco_rounds 1
+
+# Clock delay of one BUFx4 stage beside a register at SS, in ps, and the most stages a register takes
+set useful_skew_stage       20.0
+set useful_skew_stages_max  3
+set early_register_limit    25.0
 
 set fill_masters {}
 foreach vt $vt_flavours {
@@ -146,6 +153,86 @@ proc route_in_detail {round} {
   error "detailed routing stopped three times on pins without access"
 }
 
+# Buffers beside a register on its clock pin, one stage a time
+proc delay_clock_pin {name stages} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set location [$inst getLocation]
+  set x [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}]
+  set y [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [[$inst findITerm CLK] getNet]
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] -load_pins [get_pins $name/CLK] \
+      -location [list $x $y] -buffer_name ${name}_skew$stage -net_name ${name}_skew${stage}_clk
+  }
+}
+
+# Stages that a register's launch paths allow, with 30 ps left
+proc launch_room {name} {
+  expr {int(floor(([get_property [get_pins $name/QN] slack_max] - 30.0) / $::useful_skew_stage))}
+}
+
+# A setup miss that repair cannot mend, where the capturing register's own launch and hold have room,
+# gets the register's clock delayed. At the top the input out_ready is budgeted from the output
+# registers' mean clock arrival and ends at registers that are clocked earlier.
+proc delay_capture_clocks {} {
+  global useful_skew_stage useful_skew_stages_max
+  set block [ord::get_db_block]
+  set count 0
+  foreach path [find_timing_paths -path_delay max -corner ss -slack_max 0.0 -group_path_count 20 -endpoint_path_count 1] {
+    set slack    [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set name     [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+    set inst     [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+    set hold   [get_property [get_pins $endpoint] slack_min]
+    set stages [expr {int(ceil((15.0 - $slack) / $useful_skew_stage))}]
+    set hold_room [expr {int(floor(($hold - 10.0) / $useful_skew_stage))}]
+    set stages [expr {min($stages, [launch_room $name], $hold_room, $useful_skew_stages_max)}]
+    puts [format "ECO useful skew: %s setup %.1f ps, hold %.1f ps, %d stages" $endpoint $slack $hold \
+      [expr {max($stages, 0)}]]
+    if {$stages < 1} continue
+    delay_clock_pin $name $stages
+    incr count
+  }
+  return $count
+}
+
+# A top register that the tree clocks well ahead of the others (one sink hung a level up in a group's
+# tree) is delayed towards the mean arrival of the top's registers, since it sets the skew against the
+# lanes' late registers.
+proc delay_early_registers {} {
+  global useful_skew_stage useful_skew_stages_max early_register_limit
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin eq ""} continue
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times core_clk ss]} continue
+    dict set arrivals [$inst getName] [expr {[dict get $times core_clk ss] * 1e12}]
+  }
+  set total 0.0
+  dict for {name time} $arrivals {
+    set total [expr {$total + $time}]
+  }
+  set mean [expr {$total / [dict size $arrivals]}]
+  set count 0
+  dict for {name time} $arrivals {
+    if {$time > $mean - $early_register_limit} continue
+    set stages [expr {int(round(($mean - $time) / $useful_skew_stage))}]
+    set stages [expr {min($stages, [launch_room $name], $useful_skew_stages_max)}]
+    puts [format "ECO early register: %s at %.1f ps against a mean of %.1f ps, %d stages" $name $time $mean \
+      [expr {max($stages, 0)}]]
+    if {$stages < 1} continue
+    delay_clock_pin $name $stages
+    incr count
+  }
+  return $count
+}
+
 # ---------------------------------------------------------------------------
 # Rounds
 # ---------------------------------------------------------------------------
@@ -168,7 +255,11 @@ for {set round 1} {$round <= $eco_rounds && [llength $misses] > 0} {incr round} 
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design
   }
+  delay_early_registers
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+  if {[delay_capture_clocks] > 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 
   set locked [lock_cells $masters]
   detailed_placement

@@ -132,13 +132,13 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco.sum
 	$(TOP_ENV) STAGE=detail_route $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/logs/eco.log \
 	  $(FLOW_DIR)/eco.tcl
 
-# Final database, netlist, parasitics and timing
-$(TOP)/stamps/final.sum: $(TOP)/routed.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stage_reports.tcl $(TOP_SESSION) $(TOP_SDC) FORCE
+# Final database, netlist, parasitics and timing, from the repaired routed database
+$(TOP)/stamps/final.sum: $(TOP)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stage_reports.tcl $(TOP_SESSION) $(TOP_SDC) FORCE
 	$(update_stamp)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/stamps/final.sum
-	$(TOP_ENV) STAGE=final $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/logs/final.log \
-	  $(FLOW_DIR)/final.tcl
+	$(TOP_ENV) STAGE=final SOURCE_DB=$(TOP)/eco.odb $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(TOP)/logs/final.log $(FLOW_DIR)/final.tcl
 
 # GDS with the lane's layout; the kit ships no layout for the SRAMs, which stay empty cells
 LANE_GDS     ?= $(LANE_VIEWS)/final.gds
