@@ -268,8 +268,10 @@ set shift_hold_margin  15.0
 # Detailed routing and fill
 # ---------------------------------------------------------------------------
 
-# Run 18 reached its last eight violations in the 24th iteration and kept them for 40 more (65 minutes)
-set route_iterations  40
+# Run 18 reached its last eight violations in the 24th iteration and kept them for 40 more (65 minutes).
+# Run 24 was down to 32 by the 7th, and from there each iteration took 4 to 10 minutes on a few
+# stubborn tiles. The repair stage on routed wires routes again with the same count.
+set route_iterations  16
 
 # Each threshold flavour has its own implant, so every row gap takes fill of its neighbours' flavour
 set fill_cells        {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

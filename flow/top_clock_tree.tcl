@@ -231,6 +231,24 @@ proc centroid {iterms} {
   return [list [mean $xs] [mean $ys]]
 }
 
+# Removes a net that has lost its loads together with its driving buffer, and so on up the chain
+proc remove_unloaded {name} {
+  set net [$::block findNet $name]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    puts "removed [$driver getName], which drove [$net getName] alone"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Arrival procedures
 # ---------------------------------------------------------------------------
@@ -246,8 +264,18 @@ proc arrival {pin_name corner} {
   utl::error FLW 61 "no clock arrives at $pin_name"
 }
 
+# scan_clk reaches the lane's decoder clock mux through the lane's port buffer and test gate, which
+# core_clk skips, and the tree below the mux is shared, so the lane's core_clk registers see scan_clk
+# this much later than core_clk (ps). The lane's views carry no scan_clk clock, so the lag was measured
+# on the routed lane with its SPEF and an ideal edge at the pins, as the views are written. It must be
+# measured again whenever the lane is rebuilt.
+set lane_scan_clk_lag {ss 89.8 ff 42.7}
+
 # Insertion inside the lane from its Liberty view, midway between its shortest and longest tree path
 proc lane_insertion {corner pin} {
+  if {$pin eq "scan_clk"} {
+    return [expr {[lane_insertion $corner core_clk] + [dict get $::lane_scan_clk_lag $corner]}]
+  }
   set handle [open $::lane_dir/rx_lane_$corner.lib]
   set text [read $handle]
   close $handle
@@ -263,6 +291,21 @@ proc lane_insertion {corner pin} {
 proc update_arrivals {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+}
+
+# Shift mode inside this functional session, for clock arrivals only: scan_mode at 1, so that every
+# clock mux passes scan_clk, and scan_clk a propagated clock
+proc enter_shift {} {
+  unset_case_analysis [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_mode]
+  create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_clk]
+}
+
+proc leave_shift {} {
+  delete_clock [get_clocks scan_clk]
+  unset_case_analysis [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # ---------------------------------------------------------------------------
@@ -315,7 +358,8 @@ proc set_feeds {name count} {
   dict set ::branches $name feeds $feeds
 }
 
-# Arrival of a branch at its sinks: a lane's pin plus the lane's own insertion, or the sinks' mean
+# Arrival of a branch at its sinks: a lane's pin plus the lane's own insertion, or the sinks' mean.
+# A scan_clk branch has an arrival only in shift mode.
 proc branch_arrival {name corner} {
   set branch [dict get $::branches $name]
   if {[dict get $branch kind] eq "trunk"} {
@@ -332,10 +376,33 @@ proc branch_arrival {name corner} {
     lappend times [arrival $pin $corner]
   }
   set time [mean $times]
-  if {[dict get $branch kind] eq "lane"} {
-    set time [expr {$time + [lane_insertion $corner core_clk]}]
+  switch [dict get $branch kind] {
+    lane { set time [expr {$time + [lane_insertion $corner core_clk]}] }
+    scan { set time [expr {$time + [lane_insertion $corner scan_clk]}] }
   }
   return $time
+}
+
+# Arrivals at the sinks of the top's register branches, flops and SRAMs
+proc register_arrivals {corner} {
+  set times {}
+  dict for {name branch} $::branches {
+    if {[dict get $branch kind] ne "registers"} continue
+    foreach pin [dict get $branch sinks] {
+      lappend times [arrival $pin $corner]
+    }
+  }
+  return $times
+}
+
+# The arrival that balancing aims at: SS, or for a scan_clk branch the mean of SS and FF. Shift is
+# timed for hold alone, at both corners, and the lane's own scan_clk path spreads more between them
+# than the top's tree, so a scan_clk branch lands midway between its errors at the two corners.
+proc balance_arrival {name} {
+  if {[dict get $::branches $name kind] eq "scan"} {
+    return [expr {([branch_arrival $name ss] + [branch_arrival $name ff]) / 2}]
+  }
+  return [branch_arrival $name ss]
 }
 
 # Feed counts by the measured delay of a stage on each branch, until no count changes
@@ -346,7 +413,7 @@ proc balance_feeds {targets} {
     set changed 0
     dict for {name target} $targets {
       set branch  [dict get $::branches $name]
-      set time    [branch_arrival $name ss]
+      set time    [balance_arrival $name]
       set count   [llength [dict get $branch feeds]]
       if {[dict exists $previous $name]} {
         lassign [dict get $previous $name] last_count last_time
@@ -375,7 +442,7 @@ proc balance_drivers {targets} {
     }
     update_arrivals
     dict for {name target} $targets {
-      set miss [expr {abs([branch_arrival $name ss] - $target)}]
+      set miss [expr {abs([balance_arrival $name] - $target)}]
       if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 1]} {
         dict set best $name [list $master $miss]
       }
@@ -437,6 +504,36 @@ dict for {lane iterm} $lane_pins {
   lassign [box_centre [[$iterm getInst] getBBox]] lane_x lane_y
   set escape [list $pin_x [expr {$pin_y + ($pin_y < $lane_y ? -2.0 : 2.0)}]]
   add_branch core_clock_lane$lane $tap_net [route $tap_point $escape] [list $iterm] lane
+}
+
+# ---------------------------------------------------------------------------
+# Branches to the lanes' scan_clk pins
+# ---------------------------------------------------------------------------
+
+# In shift every lane register runs on the lane's scan_clk pin, through the lane's own clock mux, so
+# each pin has a branch from the scan_clk port buffer routed like the lane's core_clk branch. The
+# branches are balanced in shift mode once the core_clk tree stands.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+if {[llength [$scan_port_net getITerms]] != 1} {
+  utl::error FLW 62 "scan_clk has no port buffer of its own"
+}
+set scan_buffer [[lindex [$scan_port_net getITerms] 0] getInst]
+set scan_net    [[$scan_buffer findITerm Y] getNet]
+set scan_start  [box_centre [$scan_buffer getBBox]]
+
+set old_scan_nets {}
+dict for {lane inst} $lanes {
+  set iterm [$inst findITerm scan_clk]
+  lappend old_scan_nets [[$iterm getNet] getName]
+  lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  lassign [box_centre [$inst getBBox]] lane_x lane_y
+  set escape [list $pin_x [expr {$pin_y + ($pin_y < $lane_y ? -2.0 : 2.0)}]]
+  add_branch scan_clock_lane$lane $scan_net [route $scan_start $escape] [list $iterm] scan
+}
+
+# Placement buffers left without loads
+foreach name [lsort -unique $old_scan_nets] {
+  remove_unloaded $name
 }
 
 # ---------------------------------------------------------------------------
@@ -611,6 +708,38 @@ detailed_placement
 balance_drivers $targets
 
 # ---------------------------------------------------------------------------
+# Balance in shift mode
+# ---------------------------------------------------------------------------
+
+# In shift the top's registers see scan_clk through the top's clock mux and the core_clk tree, and
+# every scan_clk branch lands its lane's registers on their mean arrival. The branches' first stages
+# load the port buffer's net, so the target is measured again after the first round.
+proc scan_clock_targets {} {
+  set target [expr {([mean [register_arrivals ss]] + [mean [register_arrivals ff]]) / 2}]
+  set targets {}
+  dict for {name branch} $::branches {
+    if {[dict get $branch kind] eq "scan"} {
+      puts [format "%-24s %2d feeds %8.1f ps at SS %8.1f ps at FF" $name [llength [dict get $branch feeds]] \
+        [branch_arrival $name ss] [branch_arrival $name ff]]
+      dict set targets $name $target
+    }
+  }
+  puts [format "scan_clk target arrival, mean of SS and FF, %.1f ps" $target]
+  return $targets
+}
+
+enter_shift
+update_arrivals
+balance_feeds [scan_clock_targets]
+detailed_placement
+update_arrivals
+set scan_targets [scan_clock_targets]
+balance_feeds $scan_targets
+detailed_placement
+balance_drivers $scan_targets
+leave_shift
+
+# ---------------------------------------------------------------------------
 # Legalization
 # ---------------------------------------------------------------------------
 
@@ -624,18 +753,42 @@ check_supplies
 # Reports
 # ---------------------------------------------------------------------------
 
+# scan_clk branches and the top's registers in shift, then the rest in functional mode
+enter_shift
+update_arrivals
+set shift_arrivals {}
+set shift_registers {}
+foreach corner {ss ff} {
+  dict for {name branch} $branches {
+    if {[dict get $branch kind] eq "scan"} {
+      dict set shift_arrivals $name $corner [branch_arrival $name $corner]
+    }
+  }
+  dict set shift_registers $corner [register_arrivals $corner]
+}
+leave_shift
 update_arrivals
 
 set handle [open $reports/clock_tree_branches.rpt w]
 puts $handle [format "%-24s %-9s %6s %6s %-20s %-20s %9s %9s %9s" \
   branch kind sinks "run um" feed driver "SS (ps)" target "FF (ps)"]
 dict for {name branch} $branches {
+  if {[dict get $branch kind] eq "scan"} {
+    set slow   [dict get $shift_arrivals $name ss]
+    set fast   [dict get $shift_arrivals $name ff]
+    set target [mean [dict get $shift_registers ss]]
+  } else {
+    set slow   [branch_arrival $name ss]
+    set fast   [branch_arrival $name ff]
+    set target [expr {[dict exists $targets $name] ? [dict get $targets $name] : $core_target}]
+  }
   puts $handle [format "%-24s %-9s %6d %6.1f %2d %-17s %-20s %9.1f %9.1f %9.1f" $name [dict get $branch kind] \
     [llength [dict get $branch sinks]] [dict get $branch length] [llength [dict get $branch feeds]] \
-    [dict get $branch master] [[[dict get $branch driver] getMaster] getName] \
-    [branch_arrival $name ss] [expr {[dict exists $targets $name] ? [dict get $targets $name] : $core_target}] \
-    [branch_arrival $name ff]]
+    [dict get $branch master] [[[dict get $branch driver] getMaster] getName] $slow $target $fast]
 }
+puts $handle ""
+puts $handle [format "scan branches in shift mode, where the top's registers arrive at %.1f ps at SS and %.1f ps at FF" \
+  [mean [dict get $shift_registers ss]] [mean [dict get $shift_registers ff]]]
 puts $handle ""
 puts $handle [format "%-6s %12s %12s %12s" lane "bus mean" "bus least" "bus most"]
 dict for {lane delays} $bus_delays {
@@ -674,6 +827,21 @@ foreach corner {ss ff} {
   group_line $handle "lane registers" $corner $times
   lappend all {*}$times
   group_line $handle "every core_clk sink" $corner $all
+  puts $handle ""
+}
+
+# The same in shift mode, where scan_clk reaches the lanes' registers through their scan_clk pins
+puts $handle "shift mode"
+foreach corner {ss ff} {
+  set times {}
+  dict for {name branch} $branches {
+    if {[dict get $branch kind] eq "scan"} {
+      lappend times [dict get $shift_arrivals $name $corner]
+    }
+  }
+  group_line $handle "top registers" $corner [dict get $shift_registers $corner]
+  group_line $handle "lane registers" $corner $times
+  group_line $handle "every scan_clk sink" $corner [concat [dict get $shift_registers $corner] $times]
   puts $handle ""
 }
 close $handle
