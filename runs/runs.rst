@@ -21,33 +21,34 @@ top's figures are estimates.
 
 The runs are listed below in the order they were made.
 
-===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
-Run  Level and step                       Commit   Stage         WNS (ps)  TNS  Hold (ps)  Overflow  DRC  Area um^2
-===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
-1    rx_lane, CHIEN_WIDTH 32              ec3e984  placement     +80.9     0    -          -         -    1,929
-2    rx_lane, CHIEN_WIDTH 64              0fd7094  synthesis     +58       0    -          -         -    2,380
-3    rx_codec, first placement            e9dacc2  placement     -33.8     -    -          -         -    -
-4    rx_codec, repair after legalization  e9dacc2  placement     +7.2      0    -          -         -    -
-5    rx_lane, CHIEN_WIDTH 64              957787d  placement     +33.1     0    -          -         -    2,324
-6    rx_codec                             957787d  placement     +4.8      0    -          -         -    2,900
-7    rx_lane, clock trees (trial)         cec7549  global route  +3.9      0    +11.3      0         -    2,456
-8    rx_lane, routed (trial)              cec7549  routed        +17.6     0    +10.2      0         0    2,458
-9    rx_lane, scan, build 1               428a375  signoff       +16.5     0    -50.0      0         0    2,827
-10   rx_lane, scan, build 2               2ba128a  signoff       +14.7     0    +4.2       0         0    2,841
-11   rx_codec, scan and trees (trial)     draft    global route  +4.6      0    +7.7       78,604    -    3,312
-12   rx_codec, scan and trees             draft    global route  -8.1      -15  +7.8       stopped   -    3,572
-13   rx_lane, rebuilt on a new machine    11eebe8  signoff       +14.7     0    +4.2       0         0    2,841
-14   rx_codec, new floorplan (scratch)    draft    global route  -         -    -          33        -    -
-15   rx_codec, new floorplan              3ea7aa0  global route  -67.0     -288 -17.0      0         -    3,595
-16   rx_codec, routed, first sign-off     bf0897a  signoff       -62.2     -264 -17.9      0         11   3,364
-17   rx_lane, decoder RTL of ba252d6      ba252d6  signoff       +23.2     0    +5.3       0         0    2,838
-18   rx_codec, grid, SRAM and clock fixes ea8e8e9  routed        -77.0     -369 -7.4       0         8    -
-19   rx_codec, pins, margins, slew 240    draft    global route  -         -    -          21        -    -
-20   rx_codec, SRAM grids, M8, bumps      draft    global route  -         -    -          26        -    -
-21   rx_codec, run 20 without M6 band     draft    global route  -         -    -          25        -    -
-22   rx_codec, run 21 without slew 240    4ebf4d6  global route  -         -    -          25        -    -
-23   rx_codec, deskew SRAM grids, 0.22    c5fda1d  signoff       -17.1     -17  -4.9       0         4    -
-===  ===================================  =======  ============  ========  ===  =========  ========  ===  =========
+===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
+Run  Level and step                        Commit   Stage         WNS (ps)  TNS   Hold (ps)  Overflow  DRC  Area um^2
+===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
+1    rx_lane, CHIEN_WIDTH 32               ec3e984  placement     +80.9     0     -          -         -    1,929
+2    rx_lane, CHIEN_WIDTH 64               0fd7094  synthesis     +58       0     -          -         -    2,380
+3    rx_codec, first placement             e9dacc2  placement     -33.8     -     -          -         -    -
+4    rx_codec, repair after legalization   e9dacc2  placement     +7.2      0     -          -         -    -
+5    rx_lane, CHIEN_WIDTH 64               957787d  placement     +33.1     0     -          -         -    2,324
+6    rx_codec                              957787d  placement     +4.8      0     -          -         -    2,900
+7    rx_lane, clock trees (trial)          cec7549  global route  +3.9      0     +11.3      0         -    2,456
+8    rx_lane, routed (trial)               cec7549  routed        +17.6     0     +10.2      0         0    2,458
+9    rx_lane, scan, build 1                428a375  signoff       +16.5     0     -50.0      0         0    2,827
+10   rx_lane, scan, build 2                2ba128a  signoff       +14.7     0     +4.2       0         0    2,841
+11   rx_codec, scan and trees (trial)      draft    global route  +4.6      0     +7.7       78,604    -    3,312
+12   rx_codec, scan and trees              draft    global route  -8.1      -15   +7.8       stopped   -    3,572
+13   rx_lane, rebuilt on a new machine     11eebe8  signoff       +14.7     0     +4.2       0         0    2,841
+14   rx_codec, new floorplan (scratch)     draft    global route  -         -     -          33        -    -
+15   rx_codec, new floorplan               3ea7aa0  global route  -67.0     -288  -17.0      0         -    3,595
+16   rx_codec, routed, first sign-off      bf0897a  signoff       -62.2     -264  -17.9      0         11   3,364
+17   rx_lane, decoder RTL of ba252d6       ba252d6  signoff       +23.2     0     +5.3       0         0    2,838
+18   rx_codec, grid, SRAM and clock fixes  ea8e8e9  routed        -77.0     -369  -7.4       0         8    -
+19   rx_codec, pins, margins, slew 240     draft    global route  -         -     -          21        -    -
+20   rx_codec, SRAM grids, M8, bumps       draft    global route  -         -     -          26        -    -
+21   rx_codec, run 20 without M6 band      draft    global route  -         -     -          25        -    -
+22   rx_codec, run 21 without slew 240     4ebf4d6  global route  -         -     -          25        -    -
+23   rx_codec, deskew SRAM grids, 0.22     c5fda1d  signoff       -17.1     -17   -4.9       0         4    -
+24   rx_codec, channel via arrays kept     36971d9  routing       +0.9      0     -12.1      0         30   -
+===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
 run 3 and the areas of runs 3 and 4 were not recorded. Run 2 is synthesis
@@ -89,7 +90,10 @@ run 22 with THREADS=7 from the scripts of the commit that records it
 route with THREADS=7 by the chain of the make recipes and routed by
 ``make top-views THREADS=13`` (rx_codec_closure.rst, section 6); its figures
 are from ``signoff run signoff/rx_codec.toml``, and its global route needed
-16 extra iterations.
+16 extra iterations. Run 24 was built by ``make top-grt THREADS=7`` and
+``make top-route THREADS=13``; its slack figures are the global route's after
+repair (hold is left to the routed database), and its detailed route was
+stopped in its 13th iteration with 30 violations (rx_codec_run24.rst).
 
 2 Records
 =========
@@ -115,3 +119,6 @@ are from ``signoff run signoff/rx_codec.toml``, and its global route needed
 - ``rx_codec_closure.rst``: the fixes for run 18's misses, the static drop
   study behind the new grid, runs 19 to 22 to global route, the cause of
   their overflow, and run 23, routed and signed off.
+- ``rx_codec_run24.rst``: run 24, the repair stage on routed wires as the
+  source of the final views, and the cause and fix of the flat shift-mode
+  hold miss (the lanes' scan_clk pins).

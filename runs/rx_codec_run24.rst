@@ -1,0 +1,144 @@
+.. ===========================================================================
+.. rx_codec_run24.rst  Top runs 24 and 25, routed repair, shift clocks
+.. ===========================================================================
+
+============================================================
+Run Record: Top Runs 24 and 25, the Shift Clock to the Lanes
+============================================================
+
+Run 24 rebuilt the top from the floorplan with the grid stage that keeps the
+channel pieces' via arrays (commit 36971d9). Its detailed route was stopped
+with 30 violations, once its late iterations proved slow and the flat
+shift-mode hold miss of run 23 had been traced to the lanes' scan_clk pins,
+whose fix needs a new clock tree. The final views now come from the repair
+stage on routed wires. Run 25 carries both changes.
+
+1 Run 24
+========
+
+Run 24 was built by ``make top-grt THREADS=7`` and ``make top-route
+THREADS=13``. The floorplan to the tree took 16 minutes. The global route
+matched run 23's closely, as given below.
+
+==========================================  ==============  ==============
+Global route                                Run 23          Run 24
+==========================================  ==============  ==============
+wire length                                 375,858 um      375,811 um
+extra iterations to overflow 0              16              16
+setup at SS after repair                    +12.1 ps        +0.9 ps
+hold at FF (left to the routed database)    -1.6 ps         -12.1 ps
+==========================================  ==============  ==============
+
+The detailed route's violations fell from 11,136 after the first iteration
+to 1,655, 1,209, 118 and 64, to 32 at the 7th iteration and 30 at the 11th.
+From the 5th iteration on, each one worked on a few tiles and took 4 to 10
+minutes, mostly on one thread. The route was stopped in its 13th iteration
+after 1 h 50 min, and no routed database was written. The detailed route now
+stops at 16 iterations, and the repair stage routes again with the same
+count.
+
+2 Repair on Routed Wires
+========================
+
+The final stage now reads the repair stage's database instead of the detailed
+route's. A round extracts the routed wires, repairs slew, setup and hold with
+the routing stages' margins, legalizes only new and resized cells, removes the
+wires of every net whose pins changed or moved, and routes again. The detailed
+router of the new session passes over the whole die in its first iterations,
+so the top takes one round.
+
+Two steps were added ahead of the timing repair and after it. A top register
+whose clock arrives more than 25 ps ahead of the mean of the top's registers
+gets buffers on its clock pin towards that mean. A register at the end of a
+setup miss that the repair leaves, whose own launch paths and hold have room,
+gets its clock delayed by as many stages as the miss needs. Each stage is one
+BUFx4 beside the register, about 22 ps at SS.
+
+The round was first tried on a copy of run 23's routed database (commit
+c5fda1d's scripts, 7 threads), before the two clock steps existed. The
+figures it reached are given below; the run was stopped in the second
+iteration of its detailed route to free memory for run 24.
+
+==========================================  ==========================
+Step                                        Result
+==========================================  ==========================
+slew repair                                 127 buffers on 22 nets
+setup repair (out_ready to out_first_reg)   -17.3 ps to -13.3 ps
+hold repair, margin 15 ps                   412 buffers, 310 endpoints
+nets routed again                           915, 424 of them new
+first detailed route iteration              about 28 minutes
+==========================================  ==========================
+
+The setup miss on out_ready is not a logic depth problem. The input is
+budgeted from the output registers' mean clock arrival (straddle[3]_reg,
+473.8 ps late at SS), and out_first_reg sits on a row branch that sign-off
+clocks at 408.1 ps early. The two clock steps were tried on run 23's
+extracted wires, with the new nets' own wires left out. The early-register
+step found one register, row_data[0]_reg, at 404.7 ps against a mean of
+439.6 ps (its leaf hangs one level up in the pocket tree), and gave it two
+stages; its hold stayed at +50.0 ps. The other step gave out_first_reg two
+stages, which left its setup at +26.7 ps.
+
+3 Shift Clock to the Lanes
+==========================
+
+The flat shift-mode hold miss of run 23 (-75.9 ps at FF, 239 endpoints) was
+read with full clock paths at FF. In shift every lane register runs on the
+lane's scan_clk pin through the lane's own clock mux, not on its core_clk
+pin. At the top, the scan_clk port buffer drove the pins of lanes 5 and 7
+directly and the other six through one placement buffer, with no designed
+branch. The lanes' views carry no scan_clk clock, so the shift-mode hold
+repair and sign-off time every lane from its core_clk pin and do not see the
+miss.
+
+=====================  ===========================  =======================
+Lanes                  scan_clk pin at FF (ps)      register clock at FF
+=====================  ===========================  =======================
+5 and 7                30 to 37                     189 to 192
+4 and 6                114 to 131                   287 to 290
+0 to 3                 151 to 173                   329 to 332
+top registers          -                            280 to 290 early
+=====================  ===========================  =======================
+
+The miss is real for a capture cycle in scan mode, where lanes 5 and 7 are
+clocked about 135 ps before the top's registers over a data path of about
+65 ps. Shift itself and functional mode are not affected. Of the 239
+endpoints, 98 are lane 5 and 7 outputs into the top, 132 are PHY inputs into
+the late lanes 0 to 3, and 9 are the SRAM write inputs of the functional
+hold miss.
+
+The fix gives each lane's scan_clk pin a branch from the scan_clk port
+buffer in the tree stage, routed like the lane's core_clk branch and
+balanced in shift mode to the top registers' arrival. The lane's own scan_clk
+path is its core_clk insertion plus a lag measured on the routed lane (89.8 ps
+at SS and 42.7 ps at FF, the same within 0.1 ps over its 2,403 core-domain
+registers). Run on run 24's placement, the tree stage put every lane's
+registers within 14 ps of the top's at SS and within 11 ps at FF, left the
+functional branches as they were (within 0.3 ps), and the shift hold at FF
+from lane outputs into the top's registers came to +19.3 ps or more after the
+stage's repairs, timed with a trial shift view of the lane. This was checked
+at the tree stage only, on placement estimates, and is not in run 24.
+
+4 Static Drop With the Via Arrays Kept
+======================================
+
+Run 24 has no routed database, so its grid was analysed on its global route
+database by a script outside the repository, with sign-off's layer
+resistances, the per-instance power of run 23's sign-off run (SRAM adders and
+the lane's figure included) and the 29 feed points a rail of the bump array.
+On run 23's routed database the same script gives sign-off's figure exactly
+(VSS 26.4 mV, 3.76%, at 86.4, 58.9 um), so the comparison below holds the
+power and the feed points fixed and changes only the grid.
+
+==========================================  ================  ================
+Static drop                                 Run 23            Run 24
+==========================================  ================  ================
+VSS, worst                                  26.4 mV, 3.76%    11.3 mV, 1.62%
+VSS, channel between lanes 0 and 1          26.4 mV           5.0 mV
+VDD, worst                                  1.65% (sign-off)  11.3 mV, 1.62%
+==========================================  ================  ================
+
+The worst point of both rails now lies at the SRAM clock buffers of the
+pocket, as in the study of the adopted grid. These figures are estimates:
+they are not a sign-off run, the global route database has no fill or decap
+cells, and the SRAM powers rest on the kit's typical-only models.

@@ -21,7 +21,14 @@ endpoint) and hold -4.9 ps at FF (8 endpoints at SRAM inputs), against
 the top's share, while slew (22 pins), routing and VSS's drop (3.76%, a
 channel whose grid pieces lost their vias to M8) stay open in
 `signoff/pending`. The overflow that stopped runs 19 to 22 at global route
-came from SRAM M6 straps across the bank parts.
+came from SRAM M6 straps across the bank parts. Run 24 rebuilt the top with
+the grid stage that keeps the channel's via arrays; the project's own drop
+analysis of its grid, at sign-off's resistances, powers and feed points,
+reads 1.62% on each rail (an estimate; its detailed route was stopped with 30
+violations, runs/rx_codec_run24.rst). The flat shift-mode hold miss came from
+the lanes' scan_clk pins, which had no designed clock branch; the branches
+are in the tree stage from commit 596d9be, and the final views now come from
+the repair stage on routed wires. No top has been routed with these yet.
 The table below gives each target of the specification
 against the latest measured figure. Figures that rest on the kit's
 typical-only SRAM models or on the lane's Liberty view are estimates.
@@ -39,18 +46,18 @@ from the bench's run time.
 | Top bench run time | <= 40 s for the eight runs (sign-off's bar) | 13.3 s in Verilator | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met since the constant powers of alpha became localparams (ba252d6); 52 s before |
 | Decoder latency | <= 30 core cycles | 17 to 19 cycles at the lane ports | signoff run rx_lane, ba252d6 (run 17) | met |
 | Lane setup and hold, func and shift, SS/TT/FF | met | setup +23.2 ps (func SS), hold +5.3 ps (FF) | signoff run rx_lane, ba252d6 (run 17, runs/rx_lane_signoff.rst) | met, SIGNOFF PASS |
-| Top setup and hold | met | setup -17.1 ps at SS (1 endpoint, out_ready to out_first_reg); the far-lane scan outputs met; hold -4.9 ps at FF in func and shift (8 endpoints at SRAM write inputs) | signoff run rx_codec, c5fda1d (run 23, runs/rx_codec_closure.rst) | open: the repair stage on routed wires is not run on run 23 |
-| Flat timing across the hierarchy | met | func: setup -77.0 ps at SS (14 endpoints, chain inputs such as scan_in[2] to lane 0, and out_ready), hold -4.9 ps at FF (9); shift: hold -83.4 ps at SS and -75.9 ps at FF on lane 5's status outputs into the top's counters | make measure-flat-timing on the views of run 23, c5fda1d | open |
+| Top setup and hold | met | setup -17.1 ps at SS (1 endpoint, out_ready to out_first_reg); the far-lane scan outputs met; hold -4.9 ps at FF in func and shift (8 endpoints at SRAM write inputs) | signoff run rx_codec, c5fda1d (run 23, runs/rx_codec_closure.rst) | open: the repair stage on routed wires feeds the final views from 7685c83 and delays early and setup-critical capture clocks; no top has been built through it |
+| Flat timing across the hierarchy | met | func: setup -77.0 ps at SS (14 endpoints, chain inputs such as scan_in[2] to lane 0, and out_ready), hold -4.9 ps at FF (9); shift: hold -83.4 ps at SS and -75.9 ps at FF on lane 5's status outputs into the top's counters | make measure-flat-timing on the views of run 23, c5fda1d | open: in shift every lane register runs on the lane's scan_clk pin, which had no designed branch (lanes 5 and 7 clocked about 135 ps early); branches from 596d9be, checked at the tree stage on run 24's placement only (runs/rx_codec_run24.rst) |
 | Top layout: routing, DRC, LVS | clean | router 4 violations (M6 beside lanes 0 and 4, M2 at the notch edge); DRC passes (the deck on 161 of 805 windows); LVS passes | signoff run rx_codec, c5fda1d (run 23) | open: routing |
 | Gate-level runs from random starts | pass | every top gate-level run passes (16 items) | signoff run rx_codec, c5fda1d (run 23) | met since the decoder's assertions are armed at the first reset (ba252d6) |
 | Lane utilization at freeze | 58% | 55.4% | signoff run rx_lane, 743ed54 | open: 2.6 points under; the outline was sized for 15% growth after synthesis and the lane grew 9.6% by scan and 9% by the tree and repair |
 | Top utilization at freeze | 52% | 51.3% on the routed top (project's definition) | make measure-utilization on run 23, c5fda1d | open: 0.7 points under; the north gap costs about one point |
 | Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization on run 23, c5fda1d | met |
-| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 512.3 ps and 127.6 ps at SS; FF within both | make measure-clock-insertion on run 23, c5fda1d | open: skew 27.6 ps over at SS (lane 1's decoder registers late, the top's row registers early) |
+| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 512.3 ps and 127.6 ps at SS; FF within both | make measure-clock-insertion on run 23, c5fda1d | open: skew 27.6 ps over at SS, between lane 1's registers (its branch about 20 ps after the other lanes') and row_data[0]_reg (35 ps ahead of the top's mean, which the repair stage on routed wires now delays; not yet built) |
 | rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 425.0 ps (lane 5) and 17.7 ps at SS | make measure-clock-insertion on run 23, c5fda1d | met |
 | Gray buses, delay and spread | <= 700 ps, <= 150 ps | flat, all 16 buses: write pointer 256.3 / 70.5 ps and read pointer 179.7 / 103.9 ps at SS (worst), FF within both | make measure-gray on run 23, c5fda1d | met |
 | SLVT share | <= 35% of cells | lane 2.9%, top 5.9%, whole 3.4% on the routed views | make measure-slvt on run 23, c5fda1d | met |
-| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.65%, sum 1.97%; VSS: lane 0.33%, top 3.76%, sum 4.09% | signoff run rx_codec on run 23, c5fda1d; make measure-ir | VDD met; VSS open: the VSS M7 pieces of the channel between lanes 0 and 1 lost their vias to M8 when the grid stage shortened them at the lane edges (runs/rx_codec_closure.rst, section 7). Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not |
+| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.65%, sum 1.97%; VSS: lane 0.33%, top 3.76%, sum 4.09% | signoff run rx_codec on run 23, c5fda1d; make measure-ir; own analysis of run 24's grid (36971d9), estimate: 1.62% on each rail | VDD met; VSS open: the VSS M7 pieces of the channel between lanes 0 and 1 lost their vias to M8 when the grid stage shortened them at the lane edges (runs/rx_codec_closure.rst, section 7), kept from 36971d9 (run 24 estimate, runs/rx_codec_run24.rst). Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not |
 | Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup; the shift simulation of the placed top netlist of 3ea7aa0 with the routed lane netlist passes through all 26 chains (2,260 cycles) | make lane-scan-check; tests/scan_shift/run_shift.tcl rx_codec on build/rx_codec/placed.v, 3ea7aa0 | met |
 | Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec, c5fda1d (run 23) | met at the bar: mutant 4 counts as caught only when its equivalence proof ends in time (a run under load once counted it as a survivor, 25 of 30); survivors listed in runs/rx_codec_mutants.rst |
 
@@ -99,8 +106,8 @@ with `-j2`. `.ci/run` installs the packages and calls it. `build/` should be a l
 Other targets: `make lane-views` builds the lane to GDS, LEF, Liberty for SS,
 TT and FF, netlist and SPEF, and `make lane-handoff` collects them with both
 modes' SDC; `make top-views` builds the top to GDS, LEF, Liberty,
-netlist and SPEF, and `make top-eco` runs the repair stage on the routed top
-(not yet part of the chain to the final views). `make lane-scan-check`
+netlist and SPEF, the top's final views coming from the repair stage on the
+routed wires (`make top-eco`). `make lane-scan-check`
 shifts through the lane's chains, and `make measure` runs the project's own
 measurements (flat timing, insertion and skew, the Gray report, SLVT share,
 utilization and the IR sum), each of which fails on a missing input.
