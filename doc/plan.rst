@@ -111,6 +111,9 @@ period. The SDC defines cfg_clk as a clock of its own port with the divided
 waveform, since a generated clock of core_clk has no path from its master
 inside the block once the clocks are propagated, and the sign-off
 configuration names the two clocks as related. A clock_mux wrapper at each clock root selects scan_clk in shift mode.
+Inside a lane that mux takes scan_clk from the lane's own scan_clk pin, so the top gives each lane's
+scan_clk pin a designed branch, balanced in shift mode to the arrival at the top's registers, as the
+core_clk branch to the lane's core_clk pin is in functional mode.
 The crossings between each rclk and core_clk are Gray pointers through
 two-stage synchronizers, a request and acknowledge handshake and toggle
 synchronizers. Each crossing path is bounded to 700 ps.

@@ -118,26 +118,30 @@ proc lock_cells {masters} {
 }
 
 # Detailed routing. A pin that has lost its access point stops the router (DRT-1231); its cell's nets
-# then lose their wires and the router runs again.
+# then lose their wires and the router runs again. The router's messages are taken from a string, since
+# the log file is not yet written out when the error returns.
 proc route_in_detail {round} {
-  global eco_log reports route_iterations
+  global reports route_iterations
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set mark [file size $eco_log]
-    if {![catch {detailed_route -droute_end_iter $route_iterations \
-                   -output_drc $reports/eco_${round}_drc.rpt -verbose 1} message]} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -droute_end_iter $route_iterations \
+                         -output_drc $reports/eco_${round}_drc.rpt -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    if {!$failed} {
       return
     }
-    set handle [open $eco_log]
-    seek $handle $mark
-    set text [read $handle]
-    close $handle
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$text\n$message"]
     if {[llength $pins] == 0} {
       error "detailed routing stopped: $message"
     }
     set block [ord::get_db_block]
     foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
       if {$inst eq "NULL"} {
         error "detailed routing stopped on $pin, which names no cell"
       }

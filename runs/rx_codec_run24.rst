@@ -79,6 +79,16 @@ step found one register, row_data[0]_reg, at 404.7 ps against a mean of
 stages; its hold stayed at +50.0 ps. The other step gave out_first_reg two
 stages, which left its setup at +26.7 ps.
 
+The whole round, with both clock steps and its detailed route left out, was
+then run on a copy of run 23's routed database (commit 53861cb's scripts,
+2 threads), and went through: 17 slew misses repaired on 16 nets,
+row_data[0]_reg given two stages, 411 hold buffers, out_first_reg given two
+stages after the setup repair had left it at -13.3 ps, 2 more hold buffers
+(out_first_reg/SI), and 923 nets to route again, 429 of them new. The repair
+of the round times its new and changed nets without wire estimates
+(EST-0027), so the round's figures are known only after its detailed route
+and extraction.
+
 3 Shift Clock to the Lanes
 ==========================
 
@@ -142,3 +152,35 @@ The worst point of both rails now lies at the SRAM clock buffers of the
 pocket, as in the study of the adopted grid. These figures are estimates:
 they are not a sign-off run, the global route database has no fill or decap
 cells, and the SRAM powers rest on the kit's typical-only models.
+
+5 Run 25
+========
+
+Run 25 was built from commit 596d9be by ``make top-route THREADS=13``, from
+the floorplan, since the tree stage and the routing settings had changed.
+The tree stage placed the eight scan_clk branches as given below (placement
+estimates, shift mode, against the top registers' 521.3 ps at SS and
+305.8 ps at FF).
+
+=================  ========  =====  =========  =========
+Branch             Run um    Feeds  SS (ps)    FF (ps)
+=================  ========  =====  =========  =========
+scan_clock_lane0   250.8     5      530.9      302.7
+scan_clock_lane1   247.5     5      530.2      302.2
+scan_clock_lane2   218.2     5      527.2      299.1
+scan_clock_lane3   274.9     4      527.0      302.4
+scan_clock_lane4   103.5     8      533.4      299.2
+scan_clock_lane5   39.1      6      534.5      294.7
+scan_clock_lane6   171.2     7      535.1      302.0
+scan_clock_lane7   95.9      8      530.7      297.3
+=================  ========  =====  =========  =========
+
+The global route reached overflow 0 after 13 extra iterations, with
+373,245 um of wire. After its repair, setup at SS read -29.2 ps on the chain
+input scan_in[2] into lane 0, which sign-off does not time with scan_en held,
+and hold at FF -3.9 ps, left to the routed database. The detailed route took
+59 minutes and ended its 16 iterations with 4 violations (11,208, 1,594,
+1,197, 88, 34 and 12 after the first six): M6 wires at the west edges of
+lanes 4 and 6 (x = 118.70 um, one short and one spacing), and two M4 wires at
+the west edge of the bank SRAM g_bank[0].g_part[1] (x = 159.55 um). Its later
+iterations took 1 to 4 minutes each, against 4 to 10 in run 24.
