@@ -48,7 +48,7 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 22   rx_codec, run 21 without slew 240     4ebf4d6  global route  -         -     -          25        -    -
 23   rx_codec, deskew SRAM grids, 0.22     c5fda1d  signoff       -17.1     -17   -4.9       0         4    -
 24   rx_codec, channel via arrays kept     36971d9  routing       +0.9      0     -12.1      0         30   -
-25   rx_codec, scan_clk branches           596d9be  routed        -29.2     -41   -3.9       0         4    -
+25   rx_codec, scan_clk branches           596d9be  signoff       -24.3     -24   -7.9       0         4    -
 ===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -95,9 +95,10 @@ are from ``signoff run signoff/rx_codec.toml``, and its global route needed
 ``make top-route THREADS=13``; its slack figures are the global route's after
 repair (hold is left to the routed database), and its detailed route was
 stopped in its 13th iteration with 30 violations (rx_codec_run24.rst). Run 25
-was built by ``make top-route THREADS=13``; its slack figures are the global
-route's after repair, where the worst setup endpoint is the chain input
-scan_in[2] into lane 0, which sign-off does not time with scan_en held.
+was built by ``make top-route THREADS=13``; its repair round on routed wires
+stopped with DRT-1231, so its views were written from the detailed route's
+database outside make, and its figures are from ``signoff run
+signoff/rx_codec.toml`` on them (rx_codec_run24.rst, sections 6 and 7).
 
 2 Records
 =========

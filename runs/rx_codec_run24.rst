@@ -177,10 +177,86 @@ scan_clock_lane7   95.9      8      530.7      297.3
 
 The global route reached overflow 0 after 13 extra iterations, with
 373,245 um of wire. After its repair, setup at SS read -29.2 ps on the chain
-input scan_in[2] into lane 0, which sign-off does not time with scan_en held,
+input scan_in[2] into lane 0 (a chain input, which sign-off also times),
 and hold at FF -3.9 ps, left to the routed database. The detailed route took
 59 minutes and ended its 16 iterations with 4 violations (11,208, 1,594,
 1,197, 88, 34 and 12 after the first six): M6 wires at the west edges of
 lanes 4 and 6 (x = 118.70 um, one short and one spacing), and two M4 wires at
 the west edge of the bank SRAM g_bank[0].g_part[1] (x = 159.55 um). Its later
 iterations took 1 to 4 minutes each, against 4 to 10 in run 24.
+
+6 Run 25, Repair Stage and Views
+================================
+
+The repair round on run 25's routed database began from the figures of its
+own extraction: setup -19.0 ps at SS (the chain input scan_in[2] into lane
+0, whose last net to the lane pin carries 318.9 ps of slew), hold -7.9 ps at
+FF (the chain input scan_in[21] into lane 7) and 17 pins over the slew or
+capacitance limits. It repaired 13 slew misses on 11 nets, gave
+row_data[0]_reg two stages (399.5 ps against a mean of 439.1 ps), resized 13
+cells on the setup paths (+21.1 ps on its estimates, short of the 30 ps
+margin), added 411 hold buffers and left 792 nets to route, 416 of them new.
+The capture-clock step found no register at the end of a setup miss. The
+detailed route of the round started from 821 violations and had 159 after its
+second iteration, when DRT-1231 (no access point on
+u_counters.low_near[0][14]_reg/D) stopped it 40 minutes in. The stage's
+recovery, which removes that cell's wires and routes again, did not run:
+it read the pin from the log file, which the logger had not yet written out.
+The stage now reads the router's messages from a redirected string (checked
+on a DRT-1231 message raised by hand); the round has not been run again.
+
+Run 25's views for sign-off were therefore written from the detailed
+route's database, by final.tcl with SOURCE_DB and the GDS recipe's
+command, outside make; make's stamps still mark the repair stage and the
+final views as out of date. The flow's final report of these views reads
+setup -19.0 ps at SS and hold -7.9 ps at FF.
+
+7 Run 25 Signed Off
+===================
+
+``signoff run signoff/rx_codec.toml`` (every check) on run 25's views
+compares with run 23 as given below. The verdict was FAIL only because the
+rx_codec:ir row had nothing left to cover; that row is removed.
+
+======================================  ===================  ===================
+Item                                    Run 23               Run 25
+======================================  ===================  ===================
+setup, func SS                          -17.1 ps, 1          -24.3 ps, 1
+hold, func FF                           -4.9 ps, 8           -7.9 ps, 9
+hold, shift FF                          -4.9 ps, 8           -4.8 ps, 8
+slew at SS                              0.410 ns, 22 pins    0.433 ns, 17 pins
+router violations                       4                    4
+LVS, DRC, equiv, gatesim                pass                 pass
+static drop, VDD                        1.65%                1.65%
+static drop, VSS                        3.76%                1.55%
+mutants, control                        26 of 30, 18 of 20   26 of 30, 18 of 20
+======================================  ===================  ===================
+
+The setup miss is now the chain input scan_in[2] into lane 0, and the hold
+misses are chain inputs, lane 0's decoder outputs into deskew slice 0 and a
+gearbox path, each one a path that the repair round had in hand before its
+detailed route stopped. The VSS drop meets the top's 2.0% with the channel's
+via arrays kept.
+
+The project's own measurements on run 25's views are given below.
+
+=========================================  ===================  ===================
+Measurement                                Run 23               Run 25
+=========================================  ===================  ===================
+flat func setup, SS                        -77.0 ps, 14         -109.8 ps, 5
+flat func hold, FF                         -4.9 ps, 9           -11.5 ps, 24
+flat shift hold, SS                        -83.4 ps             +20.6 ps
+flat shift hold, FF                        -75.9 ps, 239        -8.2 ps, 68
+core_clk and cfg_clk insertion, SS         512.3 ps             515.4 ps
+skew across the hierarchy, SS              127.6 ps             135.4 ps
+IR sum, VDD and VSS                        1.97%, 4.09%         1.97%, 1.88%
+SLVT share, whole                          3.4%                 3.2%
+top utilization                            51.3%                51.2%
+=========================================  ===================  ===================
+
+The flat func setup misses are chain inputs into lane scan flops' SI pins,
+whose nets from the notch-face ports cross the die. The skew is set by lane
+1's registers, whose branch arrives about 20 ps after the other lanes' (its
+feed stages in the channel between lanes 0 and 1 take up to 46 ps against
+about 26), and by row_data[0]_reg, about 40 ps ahead of the top's mean. The
+Gray report was not run on run 25.

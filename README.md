@@ -12,23 +12,18 @@ macros at the top.
 The lane partition `rx_lane` is signed off: `signoff run signoff/rx_lane.toml`
 gave SIGNOFF PASS on its routed GDS with scan chains, last on a rebuild from
 commit ba252d6 (runs/runs.rst, run 17, recorded in `runs/signoff.csv`). The
-top `rx_codec` is not signed off. Its latest build (run 23, commit c5fda1d,
-runs/rx_codec_closure.rst) is routed with 4 router violations left, streamed
-to GDS with the lanes' layout and written as views. The full sign-off run on
-it (`signoff run signoff/rx_codec.toml`) reads setup -17.1 ps at SS (one
-endpoint) and hold -4.9 ps at FF (8 endpoints at SRAM inputs), against
--36.9 ps and -7.4 ps in run 18; its LVS passes and VDD's static drop meets
-the top's share, while slew (22 pins), routing and VSS's drop (3.76%, a
-channel whose grid pieces lost their vias to M8) stay open in
-`signoff/pending`. The overflow that stopped runs 19 to 22 at global route
-came from SRAM M6 straps across the bank parts. Run 24 rebuilt the top with
-the grid stage that keeps the channel's via arrays; the project's own drop
-analysis of its grid, at sign-off's resistances, powers and feed points,
-reads 1.62% on each rail (an estimate; its detailed route was stopped with 30
-violations, runs/rx_codec_run24.rst). The flat shift-mode hold miss came from
-the lanes' scan_clk pins, which had no designed clock branch; the branches
-are in the tree stage from commit 596d9be, and the final views now come from
-the repair stage on routed wires. No top has been routed with these yet.
+top `rx_codec` is not signed off. Its latest build (run 25, commit 596d9be,
+runs/rx_codec_run24.rst) adds designed scan_clk branches to the lanes and keeps
+the grid's channel via arrays. It is routed with 4 router violations; its
+repair round on routed wires stopped with DRT-1231 (a pin without access
+point), so its views were written from the detailed route's database outside
+make. The full sign-off run on it (`signoff run signoff/rx_codec.toml`) passes
+LVS, DRC, the static drop of both rails (VDD 1.65%, VSS 1.55%), equivalence,
+the gate-level runs and the mutants, and reads setup -24.3 ps at SS (the chain
+input scan_in[2] into lane 0), hold -7.9 ps at FF (9 endpoints) and 17 pins
+over the slew limit, all of which stay open in `signoff/pending` with the
+router violations. The repair stage now reads the router's messages so that
+it can recover from DRT-1231; it has not yet been run again.
 The table below gives each target of the specification
 against the latest measured figure. Figures that rest on the kit's
 typical-only SRAM models or on the lane's Liberty view are estimates.
@@ -46,20 +41,20 @@ from the bench's run time.
 | Top bench run time | <= 40 s for the eight runs (sign-off's bar) | 13.3 s in Verilator | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met since the constant powers of alpha became localparams (ba252d6); 52 s before |
 | Decoder latency | <= 30 core cycles | 17 to 19 cycles at the lane ports | signoff run rx_lane, ba252d6 (run 17) | met |
 | Lane setup and hold, func and shift, SS/TT/FF | met | setup +23.2 ps (func SS), hold +5.3 ps (FF) | signoff run rx_lane, ba252d6 (run 17, runs/rx_lane_signoff.rst) | met, SIGNOFF PASS |
-| Top setup and hold | met | setup -17.1 ps at SS (1 endpoint, out_ready to out_first_reg); the far-lane scan outputs met; hold -4.9 ps at FF in func and shift (8 endpoints at SRAM write inputs) | signoff run rx_codec, c5fda1d (run 23, runs/rx_codec_closure.rst) | open: the repair stage on routed wires feeds the final views from 7685c83 and delays early and setup-critical capture clocks; no top has been built through it |
-| Flat timing across the hierarchy | met | func: setup -77.0 ps at SS (14 endpoints, chain inputs such as scan_in[2] to lane 0, and out_ready), hold -4.9 ps at FF (9); shift: hold -83.4 ps at SS and -75.9 ps at FF on lane 5's status outputs into the top's counters | make measure-flat-timing on the views of run 23, c5fda1d | open: in shift every lane register runs on the lane's scan_clk pin, which had no designed branch (lanes 5 and 7 clocked about 135 ps early); branches from 596d9be, checked at the tree stage on run 24's placement only (runs/rx_codec_run24.rst) |
-| Top layout: routing, DRC, LVS | clean | router 4 violations (M6 beside lanes 0 and 4, M2 at the notch edge); DRC passes (the deck on 161 of 805 windows); LVS passes | signoff run rx_codec, c5fda1d (run 23) | open: routing |
-| Gate-level runs from random starts | pass | every top gate-level run passes (16 items) | signoff run rx_codec, c5fda1d (run 23) | met since the decoder's assertions are armed at the first reset (ba252d6) |
+| Top setup and hold | met | setup -24.3 ps at SS (1 endpoint, the chain input scan_in[2] into lane 0); hold -7.9 ps at FF in func (9 endpoints) and -4.8 ps in shift (8) | signoff run rx_codec, 596d9be (run 25, runs/rx_codec_run24.rst) | open: run 25's repair round on routed wires, which had these in hand (+21.1 ps setup on its estimates, 411 hold buffers), stopped with DRT-1231 in its detailed route |
+| Flat timing across the hierarchy | met | func: setup -109.8 ps at SS (5 chain inputs into lane scan flops), hold -11.5 ps at FF (24); shift: hold -8.2 ps at FF (68, lane 0's decoder outputs into deskew slice 0), SS met | make measure-flat-timing on the views of run 25, 596d9be | open; the shift miss was -75.9 ps over 239 endpoints before the lanes' scan_clk pins got designed branches |
+| Top layout: routing, DRC, LVS | clean | router 4 violations (M6 at the west edges of lanes 4 and 6, M4 at a bank SRAM's west edge); DRC passes; LVS passes | signoff run rx_codec, 596d9be (run 25) | open: routing |
+| Gate-level runs from random starts | pass | every top gate-level run passes (16 items) | signoff run rx_codec, 596d9be (run 25) | met since the decoder's assertions are armed at the first reset (ba252d6) |
 | Lane utilization at freeze | 58% | 55.4% | signoff run rx_lane, 743ed54 | open: 2.6 points under; the outline was sized for 15% growth after synthesis and the lane grew 9.6% by scan and 9% by the tree and repair |
-| Top utilization at freeze | 52% | 51.3% on the routed top (project's definition) | make measure-utilization on run 23, c5fda1d | open: 0.7 points under; the north gap costs about one point |
-| Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization on run 23, c5fda1d | met |
-| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 512.3 ps and 127.6 ps at SS; FF within both | make measure-clock-insertion on run 23, c5fda1d | open: skew 27.6 ps over at SS, between lane 1's registers (its branch about 20 ps after the other lanes') and row_data[0]_reg (35 ps ahead of the top's mean, which the repair stage on routed wires now delays; not yet built) |
-| rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 425.0 ps (lane 5) and 17.7 ps at SS | make measure-clock-insertion on run 23, c5fda1d | met |
+| Top utilization at freeze | 52% | 51.2% on the routed top (project's definition) | make measure-utilization on run 25, 596d9be | open: 0.8 points under; the north gap costs about one point |
+| Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization on run 25, 596d9be | met |
+| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 515.4 ps and 135.4 ps at SS; FF within both (313.7 ps, 80.0 ps) | make measure-clock-insertion on run 25, 596d9be | open: skew 35.4 ps over at SS, between lane 1's registers (its branch about 20 ps after the other lanes') and row_data[0]_reg (about 40 ps ahead of the top's mean, which the repair round delays; not yet run to the end) |
+| rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 424.0 ps (lane 7) and 17.7 ps at SS | make measure-clock-insertion on run 25, 596d9be | met |
 | Gray buses, delay and spread | <= 700 ps, <= 150 ps | flat, all 16 buses: write pointer 256.3 / 70.5 ps and read pointer 179.7 / 103.9 ps at SS (worst), FF within both | make measure-gray on run 23, c5fda1d | met |
-| SLVT share | <= 35% of cells | lane 2.9%, top 5.9%, whole 3.4% on the routed views | make measure-slvt on run 23, c5fda1d | met |
-| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.65%, sum 1.97%; VSS: lane 0.33%, top 3.76%, sum 4.09% | signoff run rx_codec on run 23, c5fda1d; make measure-ir; own analysis of run 24's grid (36971d9), estimate: 1.62% on each rail | VDD met; VSS open: the VSS M7 pieces of the channel between lanes 0 and 1 lost their vias to M8 when the grid stage shortened them at the lane edges (runs/rx_codec_closure.rst, section 7), kept from 36971d9 (run 24 estimate, runs/rx_codec_run24.rst). Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not |
+| SLVT share | <= 35% of cells | lane 2.9%, top 5.1%, whole 3.2% on the routed views | make measure-slvt on run 25, 596d9be | met |
+| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.65%, sum 1.97%; VSS: lane 0.33%, top 1.55%, sum 1.88% | signoff run rx_codec on run 25, 596d9be; make measure-ir | met since the grid stage keeps the channel's via arrays (36971d9). Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not; the drop meets the limit even so |
 | Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup; the shift simulation of the placed top netlist of 3ea7aa0 with the routed lane netlist passes through all 26 chains (2,260 cycles) | make lane-scan-check; tests/scan_shift/run_shift.tcl rx_codec on build/rx_codec/placed.v, 3ea7aa0 | met |
-| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec, c5fda1d (run 23) | met at the bar: mutant 4 counts as caught only when its equivalence proof ends in time (a run under load once counted it as a survivor, 25 of 30); survivors listed in runs/rx_codec_mutants.rst |
+| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec, 596d9be (run 25) | met at the bar: mutant 4 counts as caught only when its equivalence proof ends in time (a run under load once counted it as a survivor, 25 of 30); survivors listed in runs/rx_codec_mutants.rst |
 
 ## Layout
 
