@@ -4,7 +4,9 @@
 
 include  = "signoff/rx_codec.limits.toml"
 design   = "designs/rx_codec.json"
-patience = 4
+# Time-outs at eight times the base. The equivalence proof of one lane mutant (a Chien search failure
+# flag held at 0) ended within four times the base when the machine was quiet, and not under CI's load.
+patience = 8
 
 # cfg_clk is core_clk divided by two at the chip, with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
