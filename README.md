@@ -54,7 +54,7 @@ from the bench's run time.
 | SLVT share | <= 35% of cells | lane 2.9%, top 5.1%, whole 3.2% on the routed views | make measure-slvt on run 25, 596d9be | met |
 | Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.65%, sum 1.97%; VSS: lane 0.33%, top 1.55%, sum 1.88% | signoff run rx_codec on run 25, 596d9be; make measure-ir | met since the grid stage keeps the channel's via arrays (36971d9). Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not; the drop meets the limit even so |
 | Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup; the shift simulation of the placed top netlist of 3ea7aa0 with the routed lane netlist passes through all 26 chains (2,260 cycles) | make lane-scan-check; tests/scan_shift/run_shift.tcl rx_codec on build/rx_codec/placed.v, 3ea7aa0 | met |
-| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec, 596d9be (run 25) | met at the bar: mutant 4 counts as caught only when its equivalence proof ends in time (a run under load once counted it as a survivor, 25 of 30); survivors listed in runs/rx_codec_mutants.rst |
+| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec, 596d9be (run 25) | met at the bar: mutant 4 (lane 6's Chien search failure flag held at 0) is proved equivalent and redrawn only when its proof ends in time, and otherwise survives; two CI runs of 6e50a3f at patience 4 counted it as a survivor (25 of 30), so the top's patience is 8 from 7662947; survivors listed in runs/rx_codec_mutants.rst |
 
 ## Layout
 
