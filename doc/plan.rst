@@ -114,6 +114,10 @@ configuration names the two clocks as related. A clock_mux wrapper at each clock
 Inside a lane that mux takes scan_clk from the lane's own scan_clk pin, so the top gives each lane's
 scan_clk pin a designed branch, balanced in shift mode to the arrival at the top's registers, as the
 core_clk branch to the lane's core_clk pin is in functional mode.
+The branches are balanced on placement estimates. Routed, the branches to lanes 0 and 1, which share
+the channel between those lanes, differed by about 24 ps, so the repair stage on routed wires compares
+the extracted arrivals at the lanes' core_clk pins and takes one feed stage (about 30 ps at SS) out of
+a branch for each stage that it lies behind the lanes' median.
 The crossings between each rclk and core_clk are Gray pointers through
 two-stage synchronizers, a request and acknowledge handshake and toggle
 synchronizers. Each crossing path is bounded to 700 ps.

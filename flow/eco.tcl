@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # The stage runs with the detailed route's corners and constraints (STAGE=detail_route), so that
-# scan_en is free and the chain links are timed. The detailed router of a new session goes over the
-# whole die again, so a round takes about as long as the first detailed route.
+# scan_en is free and the chain links are timed. A round routes the whole die again from the
+# global route's guides, so it takes about as long as the first detailed route.
 
 source $::env(FLOW_DIR)/session.tcl
 source $::env(FLOW_DIR)/stage_reports.tcl
@@ -32,6 +32,10 @@ set eco_rounds 1
 set useful_skew_stage       20.0
 set useful_skew_stages_max  3
 set early_register_limit    25.0
+
+# A lane's core_clk branch may come out of routing later than the others; one feed stage is about
+# 30 ps at SS, and a branch loses one for each stage that it lies behind the lanes' median arrival
+set lane_feed_stage         30.0
 
 set fill_masters {}
 foreach vt $vt_flavours {
@@ -203,6 +207,75 @@ proc delay_capture_clocks {} {
   return $count
 }
 
+# A lane branch that routing has slowed (two branches share the channel between lanes 0 and 1) loses
+# feed stages. The feed whose neighbours stand closest together goes, so that the merged run is the
+# shortest, and the branch's first feed and its driver stay.
+proc remove_feed {inst} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  destroy_wire $in_net
+  destroy_wire $out_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+proc stage_distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+proc advance_late_lanes {} {
+  global lane_feed_stage
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rx_lane"} continue
+    if {![regexp {^u_lane(\d+)$} [$inst getName] -> lane]} continue
+    set pin   [get_pins [$inst getName]/core_clk]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict set arrivals $lane [expr {[dict get $times core_clk ss] * 1e12}]
+  }
+  set sorted [lsort -real [dict values $arrivals]]
+  set count  [llength $sorted]
+  set median [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2}]
+  set removed 0
+  dict for {lane time} $arrivals {
+    set stages [expr {int(round(($time - $median) / $lane_feed_stage))}]
+    puts [format "ECO lane branch: core_clock_lane%d at %.1f ps against a median of %.1f ps, %d feeds off" \
+      $lane $time $median [expr {max($stages, 0)}]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set feeds {}
+      foreach inst [$block getInsts] {
+        if {[regexp "^core_clock_lane${lane}_feed(\\d+)\$" [$inst getName] -> index]} {
+          lappend feeds [list $index $inst]
+        }
+      }
+      set chain [lmap feed [lsort -integer -index 0 $feeds] {lindex $feed 1}]
+      lappend chain [$block findInst core_clock_lane${lane}_driver]
+      set best ""
+      for {set index 1} {$index < [llength $chain] - 1} {incr index} {
+        set span [stage_distance [lindex $chain [expr {$index - 1}]] [lindex $chain [expr {$index + 1}]]]
+        if {$best eq "" || $span < $best_span} {
+          set best      [lindex $chain $index]
+          set best_span $span
+        }
+      }
+      if {$best eq ""} break
+      puts "ECO lane branch: [$best getName] removed"
+      remove_feed $best
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # A top register that the tree clocks well ahead of the others (one sink hung a level up in a group's
 # tree) is delayed towards the mean arrival of the top's registers, since it sets the skew against the
 # lanes' late registers.
@@ -259,6 +332,7 @@ for {set round 1} {$round <= $eco_rounds && [llength $misses] > 0} {incr round} 
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design
   }
+  advance_late_lanes
   delay_early_registers
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
   if {[delay_capture_clocks] > 0} {
@@ -290,6 +364,17 @@ for {set round 1} {$round <= $eco_rounds && [llength $misses] > 0} {incr round} 
   global_connect
   check_placement -verbose
   check_supplies
+
+  # The router of a new session goes over the whole die in any case. Routed over the old wires, the
+  # round of run 26 stopped twice with DRT-1231 on untouched pins and then held 366 violations through
+  # 12 iterations, so every signal wire goes and the router starts from the updated guides.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      incr cleared [destroy_wire $net]
+    }
+  }
+  puts "ECO round $round: every signal wire removed ($cleared nets) ahead of the detailed route"
   route_in_detail $round
 
   extract_routed $out_dir/eco_extract.spef
