@@ -33,9 +33,11 @@ set useful_skew_stage       20.0
 set useful_skew_stages_max  3
 set early_register_limit    25.0
 
-# A lane's core_clk branch may come out of routing later than the others; one feed stage is about
-# 30 ps at SS, and a branch loses one for each stage that it lies behind the lanes' median arrival
-set lane_feed_stage         30.0
+# A lane's core_clk branch may come out of routing later than the others. A feed stage is about 30 ps
+# at SS, but a branch that loses one gains only about half of that once routed, since the merged wire
+# between its neighbours is long (lane 1 in run 26: 241.7 ps to 226.3 ps at its pin), so a branch
+# loses one feed for each 15 ps that it lies behind the lanes' median arrival
+set lane_feed_gain          15.0
 
 set fill_masters {}
 foreach vt $vt_flavours {
@@ -231,7 +233,7 @@ proc stage_distance {first second} {
 }
 
 proc advance_late_lanes {} {
-  global lane_feed_stage
+  global lane_feed_gain
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set arrivals {}
@@ -247,7 +249,7 @@ proc advance_late_lanes {} {
   set median [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2}]
   set removed 0
   dict for {lane time} $arrivals {
-    set stages [expr {int(round(($time - $median) / $lane_feed_stage))}]
+    set stages [expr {int(round(($time - $median) / $lane_feed_gain))}]
     puts [format "ECO lane branch: core_clock_lane%d at %.1f ps against a median of %.1f ps, %d feeds off" \
       $lane $time $median [expr {max($stages, 0)}]]
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -310,6 +312,80 @@ proc delay_early_registers {} {
   return $count
 }
 
+# repair_design judges nets by the resizer's own wire estimates, which the extracted wires of long
+# port and feed nets exceed (run 26: 21 pins over 0.32 ns at SS after its round, on BUFx2 and INVx1
+# drivers of 35 to 280 um), so the drivers of the pins that the extracted timing finds over the slew
+# or capacitance limit are sized up, one drive step a pass. Pins come from the limit report; a line
+# of it that does not parse stops the stage.
+proc limit_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match *VIOLATED* $line]} {
+      if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
+        error "unparsed limit report line: $line"
+      }
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc stronger_master {name} {
+  if {![regexp {^(.+x)(\d+)(f?)_(ASAP7_75t_\w+)$} $name -> base drive flavour suffix]} { return "" }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(.+x)(\d+)(f?)_(ASAP7_75t_\w+)$} [$candidate getName] -> cbase cdrive cflavour csuffix]} continue
+      if {$cbase ne $base || $csuffix ne $suffix || $cdrive <= $drive} continue
+      if {[llength [get_lib_cells -quiet [$candidate getName]]] == 0} continue
+      set barred 0
+      foreach pattern $::dont_use {
+        if {[string match $pattern [$candidate getName]]} { set barred 1 }
+      }
+      if {$barred} continue
+      if {$best eq "" || $cdrive < $best_drive} {
+        set best [$candidate getName]
+        set best_drive $cdrive
+      }
+    }
+  }
+  return $best
+}
+
+proc upsize_limit_drivers {} {
+  set count 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set drivers [dict create]
+    foreach name [limit_violators] {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} { error "the limit report names $name, which names no pin" }
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+      }
+    }
+    set changed 0
+    dict for {name cell} $drivers {
+      set master [get_property $cell ref_name]
+      set stronger [stronger_master $master]
+      if {$stronger eq ""} {
+        puts "ECO limits: $name ($master) has no stronger size"
+        continue
+      }
+      puts "ECO limits: $name $master to $stronger"
+      replace_cell $cell [lindex [get_lib_cells $stronger] 0]
+      incr changed
+    }
+    incr count $changed
+    if {$changed == 0} break
+  }
+  return $count
+}
+
 # ---------------------------------------------------------------------------
 # Rounds
 # ---------------------------------------------------------------------------
@@ -328,9 +404,13 @@ for {set round 1} {$round <= $eco_rounds && [llength $misses] > 0} {incr round} 
   }
 
   remove_fillers
+  if {[info exists route_ceiling_layer]} {
+    set_routing_layers -signal $bottom_layer-$route_ceiling_layer -clock $clock_bottom_layer-$route_ceiling_layer
+  }
   global_route -start_incremental
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design
+    puts "ECO limits: [upsize_limit_drivers] drivers sized up"
   }
   advance_late_lanes
   delay_early_registers
@@ -375,6 +455,9 @@ for {set round 1} {$round <= $eco_rounds && [llength $misses] > 0} {incr round} 
     }
   }
   puts "ECO round $round: every signal wire removed ($cleared nets) ahead of the detailed route"
+  # The ceiling layer served the global router only; detailed routing keeps to the top signal layer,
+  # as the first detailed route does (a whole-die route under the ceiling put 28 nets on M8 in run 26)
+  set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
   route_in_detail $round
 
   extract_routed $out_dir/eco_extract.spef
