@@ -12,6 +12,8 @@ source $::env(FLOW_DIR)/stage_reports.tcl
 set ::clock_tree_built 1
 open_stage $out_dir/routed.odb $::env(SDC)
 check_constraints
+# The core_clk reference of the port budgets, found as the constraints found it when they were read
+set core_outside [at_mean_arrival core_clk]
 
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjustment
@@ -386,6 +388,25 @@ proc upsize_limit_drivers {} {
   return $count
 }
 
+# The lane's Liberty view reads the setup of the chain inputs at a lane's scan_in pins 49 to 74 ps
+# better than flat timing through the lane's netlist does (run 26: scan_in[19] into lane 6 at
+# +54.5 ps in sign-off and -19.2 ps flat; the capturing register is one of the lane's earliest
+# core_clk sinks), so the repair takes the lanes' chain inputs 80 ps later than the constraints'
+# 400 ps. The constraints' figure comes back after the repair, and sign-off, the reports and the
+# views keep it.
+set chain_input_lag     80.0
+set chain_input_budget  400.0
+
+proc lane_chain_inputs {outside lag} {
+  global chain_input_budget
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set chain [expr {3 * $lane}]
+    set_input_delay -clock rclk$lane -max [expr {$chain_input_budget + $lag}] [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -max [expr {$chain_input_budget + $lag}] \
+      [get_ports [list "scan_in\[[expr {$chain + 1}]\]" "scan_in\[[expr {$chain + 2}]\]"]]
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Rounds
 # ---------------------------------------------------------------------------
@@ -414,7 +435,9 @@ for {set round 1} {$round <= $eco_rounds && [llength $misses] > 0} {incr round} 
   }
   advance_late_lanes
   delay_early_registers
+  lane_chain_inputs $core_outside $chain_input_lag
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+  lane_chain_inputs $core_outside 0.0
   if {[delay_capture_clocks] > 0} {
     repair_timing -hold -hold_margin $hold_margin
   }
