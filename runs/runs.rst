@@ -7,7 +7,7 @@ Implementation Runs
 =====================
 
 Every run below was made with ``make`` at the commit given, with THREADS of 4
-to 8. The commit of a run is the one whose scripts its stage stamps match. Timing is at SS (0.63 V, 100 C) with 5% derates and 3% setup
+to 14. The commit of a run is the one whose scripts its stage stamps match. Timing is at SS (0.63 V, 100 C) with 5% derates and 3% setup
 uncertainty. Runs 1 to 6 use ideal clocks and wire estimates from placement.
 Runs 7 and 8 have propagated clocks, global-route wires (7) or extracted
 parasitics (8), and their hold figure is the worst of SS and FF. DRC is the
@@ -49,6 +49,8 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 23   rx_codec, deskew SRAM grids, 0.22     c5fda1d  signoff       -17.1     -17   -4.9       0         4    -
 24   rx_codec, channel via arrays kept     36971d9  routing       +0.9      0     -12.1      0         30   -
 25   rx_codec, scan_clk branches           596d9be  signoff       -24.3     -24   -7.9       0         4    -
+26   rx_codec, rebuilt, whole-die repair   44cdde1  signoff       +30.9     0     +13.5      0         3    3,456
+27   rx_codec, repair under M7, limits     8150d37  signoff       +9.8      0     +13.4      0         21   3,461
 ===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -99,6 +101,13 @@ was built by ``make top-route THREADS=13``; its repair round on routed wires
 stopped with DRT-1231, so its views were written from the detailed route's
 database outside make, and its figures are from ``signoff run
 signoff/rx_codec.toml`` on them (rx_codec_run24.rst, sections 6 and 7).
+Run 26 rebuilt the lane (``make lane-views THREADS=8``, SIGNOFF PASS with run
+17's figures) and the top (``make top-views THREADS=13``) from commit 44cdde1
+on a new machine; its repair round routed the whole die again, and its
+figures are sign-off's, with 28 nets above M7 beside the 3 router
+violations. Run 27 is the repair stage of commit 8150d37 on run 26's routed
+database (``make top-views THREADS=13``). Their areas are sign-off's cell
+area (rx_codec_run26.rst).
 
 2 Records
 =========
@@ -127,3 +136,6 @@ signoff/rx_codec.toml`` on them (rx_codec_run24.rst, sections 6 and 7).
 - ``rx_codec_run24.rst``: run 24, the repair stage on routed wires as the
   source of the final views, and the cause and fix of the flat shift-mode
   hold miss (the lanes' scan_clk pins).
+- ``rx_codec_run26.rst``: runs 26 and 27, the repair round that routes the
+  whole die again, the rebuild on a new machine, the sized-up drivers of
+  slew misses, the chain inputs' repair margin and the lane branches.
