@@ -117,8 +117,9 @@ core_clk branch to the lane's core_clk pin is in functional mode.
 The branches are balanced on placement estimates. Routed, the branches to lanes 0 and 1, which share
 the channel between those lanes, differed by about 24 ps, so the repair stage on routed wires compares
 the extracted arrivals at the lanes' core_clk pins and takes one feed stage out of a branch for each
-15 ps that it lies behind the lanes' median: a feed is about 30 ps at SS, but the merged wire that
-replaces it gives back about half of that.
+15 ps that it lies behind the lanes' median. A feed is about 30 ps at SS, and the merged wire that
+replaces it gives back a share of that which varies from branch to branch: one branch came out 15 ps
+earlier and another 8 ps later once the whole die was routed again.
 The crossings between each rclk and core_clk are Gray pointers through
 two-stage synchronizers, a request and acknowledge handshake and toggle
 synchronizers. Each crossing path is bounded to 700 ps.
