@@ -217,10 +217,19 @@ by several ps from round to round.
 5 Open Work
 ===========
 
-- Routing at the lanes' edges: the lanes' obstructions reach their edges on
-  M1 to M6, and the channel between the lane columns is 5 um wide. A keep-out
-  for top wires beside the lanes' edges, or a lane abstract whose obstruction
-  stops short of the pins, needs a new global route of the top.
+- Routing at the lanes' edges: the lane's abstract obstructs the whole lane
+  on M1 to M6, up to its edges, and its pins sit on those edges (36 on M4 at
+  the west edge, 35 on M4 at the east edge, 73 on M5 at the south edge and 8
+  on M6 at the north edge). The vertical channel between the first and second
+  lane columns is 5.0 um wide (x = 113.70 to 118.70 um), so the M4 pins of two
+  lanes face each other across it, and the violations are M6 and M2 to M5
+  wire ends and via enclosures that reach up to 0.46 um into a lane as the
+  router drops to those pins. A lane abstract whose obstruction stops short
+  of its pins, or a wider channel, needs a new global route of the top.
+- The last router violations and slew misses as a stage of their own on the
+  repaired database: the drivers of the pins over the limit sized up, and
+  only the nets of the violations routed again (the trial above went from 21
+  to 15 in 9 iterations).
 - Skew across the hierarchy: the lanes' own spread (221.2 to 243.9 ps from
   pin to register at SS) under the 5% derates leaves little room. The top's
   target arrival, now balanced on the lane's Liberty insertion, could follow
