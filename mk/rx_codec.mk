@@ -76,12 +76,13 @@ $(TOP)/placed.odb: $(TOP)/stamps/placed.sum
 	$(TOP_ENV) STAGE=report MODE=func DATABASE=placed $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(TOP)/logs/placed_timing_func.log $(FLOW_DIR)/report_timing.tcl
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-abstract top-views
+.PHONY: top-cts top-grt top-route top-eco top-route-repair top-final top-gds top-abstract top-views
 
 top-cts:       $(TOP)/cts.odb
 top-grt:       $(TOP)/global_route.odb
 top-route:     $(TOP)/routed.odb
 top-eco:       $(TOP)/eco.odb
+top-route-repair: $(TOP)/route_repair.odb
 top-final:     $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
 top-abstract:  $(TOP)/rx_codec.lef $(TOP)/rx_codec_ss.lib $(TOP)/rx_codec_tt.lib $(TOP)/rx_codec_ff.lib
@@ -132,12 +133,22 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco.sum
 	$(TOP_ENV) STAGE=detail_route $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/logs/eco.log \
 	  $(FLOW_DIR)/eco.tcl
 
+# The last slew misses and router violations: drivers sized up on the extracted wires, and only their
+# nets and the nets of the router's violations routed again. It takes the repair stage's procedures.
+$(TOP)/stamps/route_repair.sum: $(TOP)/eco.odb $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl \
+                                $(FLOW_DIR)/stage_reports.tcl $(TOP_SESSION) $(TOP_SDC) FORCE
+	$(update_stamp)
+
+$(TOP)/route_repair.odb: $(TOP)/stamps/route_repair.sum
+	$(TOP_ENV) STAGE=detail_route $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(TOP)/logs/route_repair.log \
+	  $(FLOW_DIR)/route_repair.tcl
+
 # Final database, netlist, parasitics and timing, from the repaired routed database
-$(TOP)/stamps/final.sum: $(TOP)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stage_reports.tcl $(TOP_SESSION) $(TOP_SDC) FORCE
+$(TOP)/stamps/final.sum: $(TOP)/route_repair.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stage_reports.tcl $(TOP_SESSION) $(TOP_SDC) FORCE
 	$(update_stamp)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/stamps/final.sum
-	$(TOP_ENV) STAGE=final SOURCE_DB=$(TOP)/eco.odb $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	$(TOP_ENV) STAGE=final SOURCE_DB=$(TOP)/route_repair.odb $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(TOP)/logs/final.log $(FLOW_DIR)/final.tcl
 
 # GDS with the lane's layout; the kit ships no layout for the SRAMs, which stay empty cells
