@@ -51,6 +51,7 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 25   rx_codec, scan_clk branches           596d9be  signoff       -24.3     -24   -7.9       0         4    -
 26   rx_codec, rebuilt, whole-die repair   44cdde1  signoff       +30.9     0     +13.5      0         3    3,456
 27   rx_codec, repair under M7, limits     8150d37  signoff       +9.8      0     +13.4      0         21   3,461
+28   rx_codec, route repair stage          345aadd  signoff       +9.9      0     +13.4      0         13   3,462
 ===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -106,8 +107,9 @@ Run 26 rebuilt the lane (``make lane-views THREADS=8``, SIGNOFF PASS with run
 on a new machine; its repair round routed the whole die again, and its
 figures are sign-off's, with 28 nets above M7 beside the 3 router
 violations. Run 27 is the repair stage of commit 8150d37 on run 26's routed
-database (``make top-views THREADS=13``). Their areas are sign-off's cell
-area (rx_codec_run26.rst).
+database (``make top-views THREADS=13``), and run 28 the route repair stage
+of commit 345aadd on run 27's repaired database. Their areas are sign-off's
+cell area (rx_codec_run26.rst).
 
 2 Records
 =========
@@ -136,6 +138,7 @@ area (rx_codec_run26.rst).
 - ``rx_codec_run24.rst``: run 24, the repair stage on routed wires as the
   source of the final views, and the cause and fix of the flat shift-mode
   hold miss (the lanes' scan_clk pins).
-- ``rx_codec_run26.rst``: runs 26 and 27, the repair round that routes the
+- ``rx_codec_run26.rst``: runs 26 to 28, the repair round that routes the
   whole die again, the rebuild on a new machine, the sized-up drivers of
-  slew misses, the chain inputs' repair margin and the lane branches.
+  slew misses, the chain inputs' repair margin, the lane branches and the
+  route repair stage.

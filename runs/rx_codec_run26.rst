@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. rx_codec_run26.rst  Top runs 26 and 27, the repair round on routed wires
+.. rx_codec_run26.rst  Top runs 26 to 28, the repair round on routed wires
 .. ===========================================================================
 
-================================================================
-Run Record: Top Runs 26 and 27, the Repair Round on Routed Wires
-================================================================
+===============================================================
+Run Record: Top Runs 26 to 28, the Repair Round on Routed Wires
+===============================================================
 
 Run 26 is the repair stage with the recovery from DRT-1231 that run 25
 lacked, a step that takes feed stages out of a late lane core_clk branch,
@@ -13,7 +13,8 @@ database, routed the round over the old wires and held 366 router
 violations, so the stage now routes the whole die again from the updated
 guides. The machine was then replaced, and run 26 is the rebuild of lane and
 top from commit 44cdde1 with that stage. Run 27 is the repair stage of commit
-8150d37 on run 26's routed database.
+8150d37 on run 26's routed database, and run 28 a route repair stage on
+run 27's repaired database.
 
 1 First Attempt, Routed over the Old Wires
 ==========================================
@@ -214,7 +215,47 @@ in run 26, 6.6 ps later: the merged wire of a removed feed does not give back
 a fixed share of the stage, and the whole-die route moves a branch's arrival
 by several ps from round to round.
 
-5 Open Work
+5 Run 28, Route Repair Stage
+============================
+
+Run 28 is a stage of its own after the repair round (flow/route_repair.tcl,
+``make top-views THREADS=13`` from commit 345aadd), on run 27's
+repaired database. It takes the repair stage's procedures, extracts the
+routed wires, sizes up the drivers of the pins over the slew or capacitance
+limit and routes again, over the wires of all other nets, only the nets of
+those cells and the 12 nets of the repair round's router violations. The
+stage took 25 minutes.
+
+It sized place6461 up from BUFx2 to BUFx3 (the driver of run 27's two slew
+misses), which moved the pins of 2 nets. The router went from 219 violations
+after its first iteration to 13 after its fourteenth (219, 111, 109, 22, 19,
+then 18 to 13). Its extracted timing read setup +11.5 ps at SS and hold
++13.4 ps at FF, with 2 pins still over the slew limit.
+
+``signoff run signoff/rx_codec.toml -j 8`` on its views gave SIGNOFF OPEN:
+27 checks passed, among them setup (+9.9 ps at SS) and hold (+13.4 ps at FF),
+DRC, LVS, IR drop (VDD 1.65%, VSS 1.56% at the top) and the mutants (26 of
+30, control 18 of 20), and every item that does not pass is under a pending
+row. Still open:
+
+- routing: 13 violations, 9 of them where top wires meet the lanes' edges
+  (M6 at x = 113.7 um at lanes 1 and 2 and at x = 118.7 um at lanes 4 and 6,
+  one M4 spacing of the lane 3 branch at lane 4), the three M4 spacings at the
+  bank SRAMs' west edges and the M2 spacing of scan_out[4].
+- electrical: 2 pins at 0.3204 ns and 0.3201 ns against 0.32 ns
+  (place6428/A and _21992_/A, on the net of place6429, which run 27's repair
+  had sized up to BUFx5). The sizing reads the wires before the stage's own
+  route, which lays the nets of the sized cells anew.
+
+The project's measurements on run 28's views read as run 27's within 1 ps,
+apart from the routing: flat func setup at SS -44.6 ps (scan_in[7] into lane
+2), flat func hold at FF +5.3 ps, flat shift hold at FF +2.1 ps, core_clk
+insertion 512.2 ps and skew 118.0 ps at SS (321.5 ps and 85.7 ps at FF), rclk
+at most 431.0 ps with 17.7 ps of skew in a lane, the Gray buses 256.3 ps and
+103.9 ps at SS at worst, SLVT 5.1% of the top's cells and 3.2% of the whole,
+and top utilization 51.4%.
+
+6 Open Work
 ===========
 
 - Routing at the lanes' edges: the lane's abstract obstructs the whole lane
@@ -226,10 +267,8 @@ by several ps from round to round.
   wire ends and via enclosures that reach up to 0.46 um into a lane as the
   router drops to those pins. A lane abstract whose obstruction stops short
   of its pins, or a wider channel, needs a new global route of the top.
-- The last router violations and slew misses as a stage of their own on the
-  repaired database: the drivers of the pins over the limit sized up, and
-  only the nets of the violations routed again (the trial above went from 21
-  to 15 in 9 iterations).
+- The route repair stage can run more than once, and its sizing can leave a
+  margin under the slew limit for the wires that its own route lays anew.
 - Skew across the hierarchy: the lanes' own spread (221.2 to 243.9 ps from
   pin to register at SS) under the 5% derates leaves little room. The top's
   target arrival, now balanced on the lane's Liberty insertion, could follow
