@@ -52,6 +52,7 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 26   rx_codec, rebuilt, whole-die repair   44cdde1  signoff       +30.9     0     +13.5      0         3    3,456
 27   rx_codec, repair under M7, limits     8150d37  signoff       +9.8      0     +13.4      0         21   3,461
 28   rx_codec, route repair stage          345aadd  signoff       +9.9      0     +13.4      0         13   3,462
+29   rx_codec, M6 trim, route repair       d0124f6  signoff       +11.1     0     +6.4       0         15   3,473
 ===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -109,7 +110,13 @@ figures are sign-off's, with 28 nets above M7 beside the 3 router
 violations. Run 27 is the repair stage of commit 8150d37 on run 26's routed
 database (``make top-views THREADS=13``), and run 28 the route repair stage
 of commit 345aadd on run 27's repaired database. Their areas are sign-off's
-cell area (rx_codec_run26.rst).
+cell area (rx_codec_run26.rst). Run 29 rebuilt the top from the floorplan
+(``make lane-abstract THREADS=8``, ``make top-views THREADS=13``) on a lane
+abstract whose M6 obstruction ended inside the lane's side edges, with the
+route repair stage of commit d0124f6; its figures are sign-off's, whose
+routing check counted 15 markers and whose LVS found two supply shorts, and
+its area is sign-off's cell area (rx_codec_run29.rst). Commit 2e24ca5 undid
+the trimmed obstruction.
 
 2 Records
 =========
@@ -142,3 +149,6 @@ cell area (rx_codec_run26.rst).
   whole die again, the rebuild on a new machine, the sized-up drivers of
   slew misses, the chain inputs' repair margin, the lane branches and the
   route repair stage.
+- ``rx_codec_run29.rst``: run 29, the lane's M6 obstruction trimmed and
+  undone, the route repair stage's trials (splits, fences, sizing the clock
+  branches) and the clock skew set by the top's own trees.

@@ -13,18 +13,21 @@ The lane partition `rx_lane` is signed off: `signoff run signoff/rx_lane.toml`
 gave SIGNOFF PASS on its routed GDS with scan chains, first from commit ba252d6
 (runs/runs.rst, run 17, recorded in `runs/signoff.csv`) and again with the same
 figures on a rebuild from commit 44cdde1 on a new machine (run 26). The top
-`rx_codec` is not signed off. Its latest build (run 28, commit 345aadd,
-runs/rx_codec_run26.rst) is run 26's routed top after a repair round on the
-extracted wires that routes the whole die again (run 27) and a route repair
-stage that routes again only the nets of the remaining violations. The full
-sign-off run on it (`signoff run signoff/rx_codec.toml`) passes setup and hold
-in both modes, LVS, DRC, the static drop of both rails, equivalence, the
-gate-level runs and the mutants; it leaves open 13 router violations, 9 of
-them where top wires meet the lanes' edges in the channel between the lane
-columns, and 2 pins at up to 0.3204 ns against the 0.32 ns slew limit, which
-stay in `signoff/pending`. The project's flat timing misses setup by 44.6 ps
-on one chain input into lane 2 in functional mode, and the core_clk skew
-across the hierarchy is 118.0 ps against 100 ps.
+`rx_codec` is not signed off. Its latest build (run 29, commit d0124f6,
+runs/rx_codec_run29.rst) was rebuilt from the floorplan on a lane abstract
+whose M6 obstruction ended inside the lane's side edges; its first detailed
+route held 11 router violations (24 in run 26), but the router then dropped
+vias from M7 wires over two lanes' east margins onto the lanes' M6 supply
+straps, and the full sign-off run on it (`signoff run signoff/rx_codec.toml`)
+failed LVS with two supply shorts and counted 15 routing markers, 11 of them
+at those edges. Commit 2e24ca5 blocks the lane's whole outline again, as in
+run 28, whose LVS passed with 13 router violations; the top has not been
+built on it since. Run 29's sign-off run passes setup and hold in both
+modes, DRC, the static drop, equivalence and the gate-level runs; 2 pins at
+up to 0.3436 ns against the 0.32 ns slew limit stay open. The project's flat
+timing misses setup by 32.6 ps on one chain input into lane 3, and the
+core_clk skew across the hierarchy is 104.0 ps against 100 ps (118.0 ps in
+run 28), now set by the top's own register tree.
 The table below gives each target of the specification
 against the latest measured figure. Figures that rest on the kit's
 typical-only SRAM models or on the lane's Liberty view are estimates.
@@ -38,24 +41,24 @@ from the bench's run time.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, top bench workload | >= 193.6 Gb/s | 193.64 Gb/s | signoff run rx_codec, 345aadd (run 28) | met |
+| Throughput, top bench workload | >= 193.6 Gb/s | 193.64 Gb/s | signoff run rx_codec, d0124f6 (run 29) | met |
 | Top bench run time | <= 40 s for the eight runs (sign-off's bar) | 13.3 s in Verilator | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met since the constant powers of alpha became localparams (ba252d6); 52 s before |
 | Decoder latency | <= 30 core cycles | 17 to 19 cycles at the lane ports | signoff run rx_lane, ba252d6 (run 17) | met |
 | Lane setup and hold, func and shift, SS/TT/FF | met | setup +23.2 ps (func SS), hold +5.3 ps (FF) | signoff run rx_lane, ba252d6 (run 17, runs/rx_lane_signoff.rst); the same figures on the rebuild from 44cdde1 (run 26) | met, SIGNOFF PASS |
-| Top setup and hold | met | setup +9.9 ps at SS (the chain input scan_in[7] into lane 2), hold +13.4 ps at FF, both modes | signoff run rx_codec, 345aadd (run 28, runs/rx_codec_run26.rst) | met at sign-off, on the lane's Liberty view; runs 26 and 27 read +30.9 / +13.5 ps and +9.8 / +13.4 ps |
-| Flat timing across the hierarchy | met | func: setup -44.6 ps at SS (1 endpoint, the chain input scan_in[7] into lane 2's u_locked_sync.meta_reg/SI), hold +5.3 ps at FF; shift: hold +2.1 ps at FF, SS met | make measure-flat-timing on run 28, 345aadd | open: the lane's Liberty view reads the lanes' chain inputs 49 to 74 ps better than flat timing; run 26 (44cdde1) missed by -19.2 ps on two chain inputs |
-| Top layout: routing, DRC, LVS | clean | router 13 violations (9 where top wires meet the lanes' edges in the channel between the lane columns, 3 M4 spacings at bank SRAMs' west edges, 1 M2 spacing of scan_out[4]); DRC passes; LVS passes | signoff run rx_codec, 345aadd (run 28) | open: routing; 21 after run 27's repair round, and run 26's round had only the 3 SRAM-edge spacings but 28 nets on M8, above the top signal layer |
-| Gate-level runs from random starts | pass | every top gate-level run passes (16 items) | signoff run rx_codec, 345aadd (run 28) | met since the decoder's assertions are armed at the first reset (ba252d6) |
+| Top setup and hold | met | setup +11.1 ps at SS, hold +6.4 ps at FF, both modes | signoff run rx_codec, d0124f6 (run 29, runs/rx_codec_run29.rst) | met at sign-off, on the lane's Liberty view; run 28 (345aadd) read +9.9 / +13.4 ps |
+| Flat timing across the hierarchy | met | func: setup -32.6 ps at SS (1 endpoint, the chain input scan_in[11] into lane 3's codeword_data[0]_reg/SI), hold +21.4 ps at FF; shift: met at SS and FF | make measure-flat-timing on run 29, d0124f6 | open: the lane's Liberty view reads the lanes' chain inputs better than flat timing; run 28 (345aadd) missed by -44.6 ps on scan_in[7] into lane 2 |
+| Top layout: routing, DRC, LVS | clean | 15 routing markers (11 at the east edges of lanes 0 and 1, 4 at bank SRAMs' west edges); DRC 8 markers (M6.AUX.3 6, M6.S.1 2); LVS 2 supply shorts | signoff run rx_codec, d0124f6 (run 29) | open: run 29's lane abstract blocked M6 only inside the lane's side edges, and the router dropped vias onto the lanes' M6 supply straps; commit 2e24ca5 blocks the whole outline again, with which run 28 (345aadd) had 13 router violations, DRC and LVS passing; the top is to be built again on it |
+| Gate-level runs from random starts | pass | every top gate-level run passes (16 items) | signoff run rx_codec, d0124f6 (run 29) | met since the decoder's assertions are armed at the first reset (ba252d6) |
 | Lane utilization at freeze | 58% | 55.4% | make measure-utilization on run 27's lane (rebuilt from 44cdde1) | open: 2.6 points under; the outline was sized for 15% growth after synthesis and the lane grew 9.6% by scan and 9% by the tree and repair |
-| Top utilization at freeze | 52% | 51.4% on the routed top (project's definition) | make measure-utilization on run 28, 345aadd | open: 0.6 points under; the north gap costs about one point |
-| Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization on run 28, 345aadd | met |
-| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 512.2 ps and 118.0 ps at SS; FF within both (321.5 ps, 85.7 ps) | make measure-clock-insertion on run 28, 345aadd | open: skew 18.0 ps over at SS, between a lane 3 register (its branch, which lost a feed stage in run 27's round, came out later) and the top's s_axi_rdata[10]_reg; run 26 (44cdde1) read 109.3 ps; the top's registers lie within 11.4 ps of their mean, and the lanes' own spread with the 5% derates makes up the rest |
-| rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 431.0 ps (lane 7) and 17.7 ps at SS | make measure-clock-insertion on run 28, 345aadd | met |
-| Gray buses, delay and spread | <= 700 ps, <= 150 ps | flat, all 16 buses: write pointer 256.3 / 70.5 ps and read pointer 179.7 / 103.9 ps at SS (worst), FF 125.4 / 53.9 ps at most | make measure-gray on run 28, 345aadd | met |
-| SLVT share | <= 35% of cells | lane 2.9%, top 5.1%, whole 3.2% on the routed views | make measure-slvt on run 28, 345aadd | met |
-| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.65%, sum 1.97%; VSS: lane 0.33%, top 1.56%, sum 1.89% | signoff run rx_codec on run 28, 345aadd, and rx_lane on run 26; make measure-ir | met since the grid stage keeps the channel's via arrays (36971d9). Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not; the drop meets the limit even so |
+| Top utilization at freeze | 52% | 51.5% on the routed top (project's definition) | make measure-utilization on run 29, d0124f6 | open: 0.5 points under; the north gap costs about one point |
+| Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization on run 29, d0124f6 | met |
+| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 502.5 ps and 104.0 ps at SS; FF within both (314.5 ps, 76.9 ps) | make measure-clock-insertion on run 29, d0124f6 | open: skew 4.0 ps over at SS, between the top's own u_gearbox.g_slice[0].u_slice.buffer[66]_reg (late) and the cfg_clk register u_axi_regs.write_data[14]_reg (early); the lanes' register means lie within 439.6 to 449.3 ps against the top's 438.9 ps; run 28 (345aadd) read 118.0 ps, with lane 3 late |
+| rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 431.3 ps (lane 7) and 17.7 ps at SS | make measure-clock-insertion on run 29, d0124f6 | met |
+| Gray buses, delay and spread | <= 700 ps, <= 150 ps | flat, all 16 buses: write pointer 256.3 / 70.5 ps and read pointer 179.7 / 103.9 ps at SS (worst), FF 125.4 / 53.9 ps at most | make measure-gray on run 29, d0124f6 | met |
+| SLVT share | <= 35% of cells | lane 2.9%, top 4.7%, whole 3.2% on the routed views | make measure-slvt on run 29, d0124f6 | met |
+| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.76%, sum 2.07%; VSS: lane 0.33%, top 1.62%, sum 1.95% | signoff run rx_codec on run 29, d0124f6, and rx_lane on run 26; make measure-ir | met since the grid stage keeps the channel's via arrays (36971d9). Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not; the drop meets the limit even so |
 | Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup; the shift simulation of the placed top netlist of 3ea7aa0 with the routed lane netlist passes through all 26 chains (2,260 cycles) | make lane-scan-check; tests/scan_shift/run_shift.tcl rx_codec on build/rx_codec/placed.v, 3ea7aa0 | met |
-| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec, 345aadd (run 28) | met at the bar: mutant 4 (lane 6's Chien search failure flag held at 0) is proved equivalent and redrawn only when its proof ends in time, and otherwise survives; two CI runs of 6e50a3f at patience 4 counted it as a survivor (25 of 30), so the top's patience is 8 from 7662947; survivors listed in runs/rx_codec_mutants.rst |
+| Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec, d0124f6 (run 29) | met at the bar: mutant 4 (lane 6's Chien search failure flag held at 0) is proved equivalent and redrawn only when its proof ends in time, and otherwise survives; two CI runs of 6e50a3f at patience 4 counted it as a survivor (25 of 30), so the top's patience is 8 from 7662947; survivors listed in runs/rx_codec_mutants.rst |
 
 ## Layout
 
@@ -102,8 +105,9 @@ with `-j2`. `.ci/run` installs the packages and calls it. `build/` should be a l
 Other targets: `make lane-views` builds the lane to GDS, LEF, Liberty for SS,
 TT and FF, netlist and SPEF, and `make lane-handoff` collects them with both
 modes' SDC; `make top-views` builds the top to GDS, LEF, Liberty,
-netlist and SPEF, the top's final views coming from the repair stage on the
-routed wires (`make top-eco`). `make lane-scan-check`
+netlist and SPEF, the top's final views coming from the route repair stage
+(`make top-route-repair`) after the repair stage on the routed wires (`make
+top-eco`). `make lane-scan-check`
 shifts through the lane's chains, and `make measure` runs the project's own
 measurements (flat timing, insertion and skew, the Gray report, SLVT share,
 utilization and the IR sum), each of which fails on a missing input.
