@@ -19,12 +19,13 @@ whose M6 obstruction ended inside the lane's side edges; its first detailed
 route held 11 router violations (24 in run 26), but the router then dropped
 vias from M7 wires over two lanes' east margins onto the lanes' M6 supply
 straps, and the full sign-off run on it (`signoff run signoff/rx_codec.toml`)
-failed LVS with two supply shorts and counted 15 routing markers, 11 of them
-at those edges. Commit 2e24ca5 blocks the lane's whole outline again, as in
-run 28, whose LVS passed with 13 router violations; the top has not been
+failed LVS with two supply shorts and DRC with 8 markers (6 of them M6
+bends at those edges), and counted 15 routing markers, 11 of them at those
+edges. Commit 2e24ca5 blocks the lane's whole outline again, as in run 28,
+whose DRC and LVS passed with 13 router violations; the top has not been
 built on it since. Run 29's sign-off run passes setup and hold in both
-modes, DRC, the static drop, equivalence and the gate-level runs; 2 pins at
-up to 0.3436 ns against the 0.32 ns slew limit stay open. The project's flat
+modes, the static drop, equivalence, the gate-level runs and the mutants; 2
+pins at up to 0.3436 ns against the 0.32 ns slew limit stay open. The project's flat
 timing misses setup by 32.6 ps on one chain input into lane 3, and the
 core_clk skew across the hierarchy is 104.0 ps against 100 ps (118.0 ps in
 run 28), now set by the top's own register tree.
