@@ -355,6 +355,21 @@ proc stronger_master {name} {
       }
     }
   }
+  # A cell at its largest size takes the faster threshold flavour of the same size, whose layout and
+  # pins are the same, so its wires stay. Run 29 ended with two pins at 0.344 and 0.338 ns against the
+  # 0.32 ns limit behind OA21x2_ASAP7_75t_R drivers, which have no larger size.
+  if {$best eq ""} {
+    set faster [dict create ASAP7_75t_R ASAP7_75t_L ASAP7_75t_L ASAP7_75t_SL]
+    if {[dict exists $faster $suffix]} {
+      set twin ${base}${drive}${flavour}_[dict get $faster $suffix]
+      if {[llength [get_lib_cells -quiet $twin]] > 0} {
+        set best $twin
+        foreach pattern $::dont_use {
+          if {[string match $pattern $twin]} { set best "" }
+        }
+      }
+    }
+  }
   return $best
 }
 
@@ -375,7 +390,7 @@ proc upsize_limit_drivers {} {
       set master [get_property $cell ref_name]
       set stronger [stronger_master $master]
       if {$stronger eq ""} {
-        puts "ECO limits: $name ($master) has no stronger size"
+        puts "ECO limits: $name ($master) has no stronger size or faster flavour"
         continue
       }
       puts "ECO limits: $name $master to $stronger"

@@ -697,7 +697,16 @@ dict for {name branch} $branches {
     dict set targets $name $core_target
   }
 }
-puts [format "core_clk target arrival at SS %.1f ps" $core_target]
+# cfg_clk has no path in common with core_clk, so the constraints' derates apply to its whole
+# insertion, and the skew across the two clocks pairs cfg_clk's earliest register with core_clk's
+# latest sink and the reverse. Routed, core_clk's sinks spread from 16 ps before to 28 ps after the
+# top's mean register arrival (run 29: an SRAM at 423 ps, a gearbox register at 467 ps nominal),
+# while cfg_clk landed 6 ps before it, which gave 104.0 ps of skew against the 100 ps limit. cfg_clk
+# aims later by this much, towards the middle of that spread, so that both pairs stay under the limit.
+set cfg_clock_lag 10.0
+dict set targets cfg_clock_registers [expr {$core_target + $cfg_clock_lag}]
+puts [format "core_clk target arrival at SS %.1f ps, cfg_clk %.1f ps" $core_target \
+  [dict get $targets cfg_clock_registers]]
 
 # The trunk first, until its latest group arrives on target, then every branch on its own
 balance_feeds [dict create core_clock_trunk $core_target]

@@ -260,6 +260,77 @@ tapcell \
   -halo_width_x    $macro_halo \
   -halo_width_y    $macro_halo
 
+# A second tap cell stands beside each end cap that faces a lane's or an SRAM's west or east edge,
+# so that no logic cell comes within two tap widths (0.216 um) of those edges. The blocks obstruct
+# M1 to M4 (SRAMs) or M1 to M6 (lanes) up to their edges, and a cell beside the end cap puts the via
+# stack down to its pin inside the 0.072 um wide-metal spacing of the obstruction, which the router
+# cannot mend: run 29's sign-off found M4 spacings of 0.071 um and an M2 spacing at the bank SRAMs'
+# west edges, each at the pin of a cell next to the end cap (a BUFx2 at x = 115.83 to 116.10 um,
+# its pin 0.135 um from the SRAM's edge at 116.208 um). Tap cells rather than placement blockages
+# hold the strip, since a blockage also keeps the fill out of it and fails the placement check on
+# the end caps that it covers.
+set tap_master [$db findMaster $tap_cell]
+set tap_width  [$tap_master getWidth]
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend block_boxes [$inst getBBox]
+  }
+}
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tap_master} continue
+  set box [$inst getBBox]
+  dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  dict lappend rows_by_y [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+}
+set reach [expr {int(round(0.3 * $dbu))}]
+set side_taps 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tap_master} continue
+  set box [$inst getBBox]
+  set x ""
+  foreach macro $block_boxes {
+    if {[$box yMin] < [$macro yMin] || [$box yMax] > [$macro yMax]} continue
+    set gap [expr {[$macro xMin] - [$box xMax]}]
+    if {$gap >= 0 && $gap <= $reach} {
+      set x [expr {[$box xMin] - $tap_width}]
+      break
+    }
+    set gap [expr {[$box xMin] - [$macro xMax]}]
+    if {$gap >= 0 && $gap <= $reach} {
+      set x [expr {[$box xMax]}]
+      break
+    }
+  }
+  if {$x eq ""} continue
+  # The new tap must lie in a row and clear every other tap of that row
+  set free 1
+  foreach span [dict get $taps_by_row [$box yMin]] {
+    if {$x < [lindex $span 1] && $x + $tap_width > [lindex $span 0]} {
+      set free 0
+    }
+  }
+  set row_found 0
+  foreach span [dict get $rows_by_y [$box yMin]] {
+    if {$x >= [lindex $span 0] && $x + $tap_width <= [lindex $span 1]} {
+      set row_found 1
+    }
+  }
+  if {!$free || !$row_found} continue
+  set side [odb::dbInst_create $block $tap_master PHY_SIDE_TAP_$side_taps]
+  $side setOrient [$inst getOrient]
+  $side setLocation $x [$box yMin]
+  $side setPlacementStatus [$inst getPlacementStatus]
+  dict lappend taps_by_row [$box yMin] [list $x [expr {$x + $tap_width}]]
+  incr side_taps
+}
+puts "floorplan: $side_taps tap cells beside the end caps at the blocks' west and east edges"
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
