@@ -275,3 +275,113 @@ set route_iterations  16
 
 # Each threshold flavour has its own implant, so every row gap takes fill of its neighbours' flavour
 set fill_cells        {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# ---------------------------------------------------------------------------
+# Via keep-outs at the lanes' side edges during detailed routing
+# ---------------------------------------------------------------------------
+
+# The lane's abstract obstructs M1 to M6 over its whole outline. Where top wires meet a lane's west
+# or east edge, the router dropped vias so close to the edge, or just inside it, that their metal
+# reached into the obstruction (run 30's first detailed route: 15 of 17 violations, M6 shorts of up
+# to 0.24 um into lanes 0, 1, 2, 4 and 5, a via stack from M2 to M6 0.15 um inside lane 1's east edge,
+# and an M4 spacing at lane 4's pins). The lane's pins on its west edge take their wires on M4 from
+# the side. During each detailed route, every cut layer from V1 to V6 is therefore obstructed from
+# lane_via_keepout_outside um outside a lane's west and east edges to lane_via_keepout_inside um
+# inside them, along the lane's height, except around the supply vias of the grid. The obstructions
+# exist only while the router runs: the database never holds them.
+set lane_via_keepout_outside  0.13
+set lane_via_keepout_inside   0.30
+set lane_via_keepout_layers   {V1 V2 V3 V4 V5 V6}
+
+proc lane_via_keepouts {} {
+  global lane_master lane_via_keepout_outside lane_via_keepout_inside lane_via_keepout_layers
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set dbu   [$block getDbUnitsPerMicron]
+  set outside [expr {int(round($lane_via_keepout_outside * $dbu))}]
+  set inside  [expr {int(round($lane_via_keepout_inside * $dbu))}]
+  set margin  [expr {int(round(0.1 * $dbu))}]
+
+  # Strips beside each lane edge
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} continue
+    set box [$inst getBBox]
+    lappend strips [list [expr {[$box xMin] - $outside}] [$box yMin] [expr {[$box xMin] + $inside}] [$box yMax]]
+    lappend strips [list [expr {[$box xMax] - $inside}] [$box yMin] [expr {[$box xMax] + $outside}] [$box yMax]]
+  }
+
+  # Supply vias inside a strip, by cut layer: the cut layer lies above the via's bottom layer
+  set supply_vias [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set bottom [$via getBottomLayer]
+        set cut_name "V[string range [$bottom getName] 1 end]"
+        foreach strip $strips {
+          lassign $strip x1 y1 x2 y2
+          if {[$sbox xMax] + $margin > $x1 && [$sbox xMin] - $margin < $x2 && [$sbox yMax] + $margin > $y1 && [$sbox yMin] - $margin < $y2} {
+            dict lappend supply_vias $cut_name [list [expr {[$sbox yMin] - $margin}] [expr {[$sbox yMax] + $margin}] $strip]
+          }
+        }
+      }
+    }
+  }
+
+  set created {}
+  set skipped 0
+  foreach layer_name $lane_via_keepout_layers {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+      error "lane via keep-outs: $layer_name is no cut layer"
+    }
+    foreach strip $strips {
+      lassign $strip x1 y1 x2 y2
+      # The strip's height less the spans of the supply vias in it
+      set cuts {}
+      if {[dict exists $supply_vias $layer_name]} {
+        foreach entry [dict get $supply_vias $layer_name] {
+          if {[lindex $entry 2] eq $strip} {
+            lappend cuts [lrange $entry 0 1]
+          }
+        }
+      }
+      set start $y1
+      foreach span [lsort -integer -index 0 $cuts] {
+        lassign $span low high
+        if {$low > $start} {
+          lappend created [odb::dbObstruction_create $block $layer $x1 $start $x2 $low]
+        }
+        set start [expr {max($start, $high)}]
+        incr skipped
+      }
+      if {$start < $y2} {
+        lappend created [odb::dbObstruction_create $block $layer $x1 $start $x2 $y2]
+      }
+    }
+  }
+  puts "lane via keep-outs: [llength $created] obstructions on [join $lane_via_keepout_layers {, }] at\
+    [llength $strips] lane edges, $skipped supply vias left clear"
+  return $created
+}
+
+# Every detailed route of the top (the routing, repair and route repair stages) runs with the
+# keep-outs, and they go again when the router ends or stops
+if {$::env(STAGE) eq "detail_route" && [info commands detailed_route_unguarded] eq ""} {
+  rename detailed_route detailed_route_unguarded
+  proc detailed_route {args} {
+    set keepouts [lane_via_keepouts]
+    set failed [catch {uplevel 1 [list detailed_route_unguarded {*}$args]} message options]
+    foreach obstruction $keepouts {
+      odb::dbObstruction_destroy $obstruction
+    }
+    puts "lane via keep-outs: [llength $keepouts] obstructions removed"
+    return -options $options $message
+  }
+}
