@@ -53,6 +53,9 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 27   rx_codec, repair under M7, limits     8150d37  signoff       +9.8      0     +13.4      0         21   3,461
 28   rx_codec, route repair stage          345aadd  signoff       +9.9      0     +13.4      0         13   3,462
 29   rx_codec, M6 trim, route repair       d0124f6  signoff       +11.1     0     +6.4       0         15   3,473
+30   rx_codec, side taps (stopped)         8f31580  routing       +14.0     0     -3.7       0         17   -
+31   rx_codec, via keep-outs (stopped)     9972ae7  routing       -2.2      0     -6.9       0         100  -
+32   rx_codec, side taps, cfg_clk aim      cf2871b  signoff       +4.4      0     +6.6       0         16   3,500
 ===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -116,7 +119,14 @@ abstract whose M6 obstruction ended inside the lane's side edges, with the
 route repair stage of commit d0124f6; its figures are sign-off's, whose
 routing check counted 15 markers and whose LVS found two supply shorts, and
 its area is sign-off's cell area (rx_codec_run29.rst). Commit 2e24ca5 undid
-the trimmed obstruction.
+the trimmed obstruction. Runs 30 to 32 rebuilt the top from the floorplan
+on the full-outline lane abstract (``make lane-abstract THREADS=8`` before
+run 30, then ``make top-views THREADS=13``). Runs 30 and 31 were stopped
+after their first detailed route, so their slack figures are the global
+route's after repair and their DRC column counts the router's violations;
+run 31 carried the via keep-outs of commit 9972ae7. Run 32's figures are
+sign-off's, whose routing check counted 16 markers, with DRC and LVS clean
+(rx_codec_run30.rst).
 
 2 Records
 =========
@@ -152,3 +162,6 @@ the trimmed obstruction.
 - ``rx_codec_run29.rst``: run 29, the lane's M6 obstruction trimmed and
   undone, the route repair stage's trials (splits, fences, sizing the clock
   branches) and the clock skew set by the top's own trees.
+- ``rx_codec_run30.rst``: runs 30 to 32, the tap column beside the macros'
+  side edges, the via keep-outs beside the lanes' edges that were taken out
+  again, cfg_clk's aim, and run 32 signed off up to the routing markers.
