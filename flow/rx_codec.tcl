@@ -275,3 +275,78 @@ set route_iterations  16
 
 # Each threshold flavour has its own implant, so every row gap takes fill of its neighbours' flavour
 set fill_cells        {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# ---------------------------------------------------------------------------
+# M7 kept off the lanes' side margins during detailed routing
+# ---------------------------------------------------------------------------
+
+# The lane's abstract obstructs M1 to M6 over its whole outline, while M7 stays open over it. Run 32's
+# router markers were M6 wire ends up to 0.24 um inside the side margins of lanes 0, 1, 2 and 4, at
+# steps of the M7 pitch: vias from M7 wires that ran over a margin down into the channel beside it.
+# During each detailed route, M7 is obstructed from each lane's west and east edge to
+# lane_m7_keepout um inside it, along the lane's height, so that those wires run over the channel and
+# drop there. A trial on run 32's global route ended its first detailed route with 1 violation (the
+# notch spacing) where run 32 had 24. The grid has no M7 shape in those strips; one there stops the
+# stage. The obstructions exist only while the router runs: the database never holds them.
+set lane_m7_keepout  0.30
+
+proc lane_m7_keepouts {} {
+  global lane_master lane_m7_keepout
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M7]
+  set inside [expr {int(round($lane_m7_keepout * [$block getDbUnitsPerMicron]))}]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} continue
+    set box [$inst getBBox]
+    lappend strips [list [$box xMin] [$box yMin] [expr {[$box xMin] + $inside}] [$box yMax]]
+    lappend strips [list [expr {[$box xMax] - $inside}] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $strips] != 16} {
+    error "lane M7 keep-outs: [llength $strips] lane edges found, 16 expected"
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {[[$via getTopLayer] getName] ne "M7" && [[$via getBottomLayer] getName] ne "M7"} continue
+        } elseif {[[$sbox getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        foreach strip $strips {
+          lassign $strip x1 y1 x2 y2
+          if {[$sbox xMax] > $x1 && [$sbox xMin] < $x2 && [$sbox yMax] > $y1 && [$sbox yMin] < $y2} {
+            error "lane M7 keep-outs: a supply shape of [$net getName] on M7 lies in a lane's side margin"
+          }
+        }
+      }
+    }
+  }
+  set created {}
+  foreach strip $strips {
+    lappend created [odb::dbObstruction_create $block $layer {*}$strip]
+  }
+  puts "lane M7 keep-outs: [llength $created] obstructions of $lane_m7_keepout um inside the lanes' side edges"
+  return $created
+}
+
+# Every detailed route of the top (the routing, repair and route repair stages) runs with the
+# keep-outs, and they go again when the router ends or stops
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "detail_route" && [info commands detailed_route] ne ""
+    && [info commands detailed_route_unguarded] eq ""} {
+  rename detailed_route detailed_route_unguarded
+  proc detailed_route {args} {
+    set keepouts [lane_m7_keepouts]
+    set failed [catch {uplevel 1 [list detailed_route_unguarded {*}$args]} message options]
+    foreach obstruction $keepouts {
+      odb::dbObstruction_destroy $obstruction
+    }
+    puts "lane M7 keep-outs: [llength $keepouts] obstructions removed"
+    return -options $options $message
+  }
+}
