@@ -56,6 +56,7 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 30   rx_codec, side taps (stopped)         8f31580  routing       +14.0     0     -3.7       0         17   -
 31   rx_codec, via keep-outs (stopped)     9972ae7  routing       -2.2      0     -6.9       0         100  -
 32   rx_codec, side taps, cfg_clk aim      cf2871b  signoff       +4.4      0     +6.6       0         16   3,500
+33   rx_codec, M7 off margins (trial)      draft    routing       -         -     -          0         1    -
 ===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -126,7 +127,10 @@ after their first detailed route, so their slack figures are the global
 route's after repair and their DRC column counts the router's violations;
 run 31 carried the via keep-outs of commit 9972ae7. Run 32's figures are
 sign-off's, whose routing check counted 16 markers, with DRC and LVS clean
-(rx_codec_run30.rst).
+(rx_codec_run30.rst). Run 33 is a trial script outside the repository that
+routed run 32's global route database in detail with M7 obstructed over the
+lanes' side margins; its DRC column counts the router's violations, and
+commit 30eb572 puts the same obstruction into the flow.
 
 2 Records
 =========
@@ -162,6 +166,7 @@ sign-off's, whose routing check counted 16 markers, with DRC and LVS clean
 - ``rx_codec_run29.rst``: run 29, the lane's M6 obstruction trimmed and
   undone, the route repair stage's trials (splits, fences, sizing the clock
   branches) and the clock skew set by the top's own trees.
-- ``rx_codec_run30.rst``: runs 30 to 32, the tap column beside the macros'
+- ``rx_codec_run30.rst``: runs 30 to 33, the tap column beside the macros'
   side edges, the via keep-outs beside the lanes' edges that were taken out
-  again, cfg_clk's aim, and run 32 signed off up to the routing markers.
+  again, cfg_clk's aim, run 32 signed off up to the routing markers, and
+  the trial that keeps M7 off the lanes' margins.

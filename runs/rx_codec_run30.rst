@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. rx_codec_run30.rst  Top runs 30 to 32, the macros' side edges
+.. rx_codec_run30.rst  Top runs 30 to 33, the macros' side edges
 .. ===========================================================================
 
 =======================================================================
-Run Record: Top Runs 30 to 32, Cells and Vias at the Macros' Side Edges
+Run Record: Top Runs 30 to 33, Cells and Vias at the Macros' Side Edges
 =======================================================================
 
 Run 29 ended with 15 router markers, two slew pins over the limit and 104.0
@@ -155,18 +155,35 @@ MEASURE_THREADS=3`` on run 32, and ``make measure-ir`` after sign-off:
 - IR with the lane added: VDD 0.32% + 1.79% = 2.11%, VSS 0.33% + 1.61% =
   1.94%, against 2.5%.
 
-4 Open
+4 Trial: M7 Kept off the Lanes' Side Margins (Run 33)
+=====================================================
+
+Run 32's lane-edge markers are M6 wire ends at steps of the M7 pitch inside
+the lanes' margins, which points to vias from M7 wires over the margins
+(the lane's abstract leaves M7 open over the lane). A trial script outside
+the repository read run 32's global route database, placed the fill as the
+routing stage does, obstructed M7 (and M7 only) from each lane's west and
+east edge to 0.30 um inside it over the lane's height (16 obstructions; the
+grid has no M7 shape there), and ran the routing stage's detailed route (16
+iterations, 12 threads, 26 minutes). It ended with 1 violation, the M2
+spacing of _03573_ to the notch obstruction at (205.19, 59.28) um, where
+run 32's first detailed route had 24 (the trial's counts: 12,169 after the
+initial pass, 40 after the 4th, 8 after the 8th, 6 after the 11th). No
+marker was left at a lane's edge.
+
+Commit 30eb572 puts the same obstruction into every detailed route of the
+top (flow/rx_codec.tcl, around the router, removed when it ends). The full
+flow, with the repair and route repair stages, has not yet run with it, so
+sign-off has not judged it.
+
+5 Open
 ======
 
-- The lanes' east-edge markers: their M6 wire ends lie at steps of the M7
-  pitch inside the lanes' margins (x = 113.46 to 113.70 um), which points to
-  vias from M7 wires over the margins into the gap beside them, as traced
-  for run 29's net5014; run 32's wires were not traced. An obstruction of M7 over the lanes' side margins
-  during routing, or the gap between lanes 0 and 1 and the bank SRAMs (2.5
-  um) and the channel between the lane columns (5.0 um) made wider in the
-  floorplan, are the next trials; obstructing the cut layers there (run 31)
-  did not help. The markers touch no real shape, since the lane's own shapes
-  stand 1.08 um inside its edges, but sign-off counts them.
+- The lanes' edge markers: the top is to be built again with commit
+  30eb572 and signed off; the trial of section 4 cleared them in the first
+  detailed route only. Obstructing the cut layers there (run 31) did not
+  help. The markers touch no real shape, since the lane's own shapes stand
+  1.08 um inside its edges, but sign-off counts them.
 - The M2 spacing at the notch obstruction (scan_out[4] or a neighbouring
   net, at x = 205.19 um) recurs from run 26.
 - Flat timing of the chain inputs: the port-to-lane nets cross the die over

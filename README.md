@@ -29,6 +29,9 @@ follows a pass. The core_clk skew across the hierarchy now meets its limit
 (95.3 ps against 100 ps). The project's flat timing misses setup by up to
 75.6 ps on two chain inputs into the lanes and shift-mode hold at FF by 4.5
 ps on lane 3's PHY inputs; sign-off passes both on the lane's Liberty view.
+A trial detailed route of run 32's global route with M7 kept off the lanes'
+side margins left 1 router violation in place of 24 (run 33); commit 30eb572
+puts that into the flow, and the top has not yet been built with it.
 The table below gives each target of the specification
 against the latest measured figure. Figures that rest on the kit's
 typical-only SRAM models or on the lane's Liberty view are estimates.
@@ -48,7 +51,7 @@ from the bench's run time.
 | Lane setup and hold, func and shift, SS/TT/FF | met | setup +23.2 ps (func SS), hold +5.3 ps (FF) | signoff run rx_lane, ba252d6 (run 17, runs/rx_lane_signoff.rst); the same figures on the rebuild from 44cdde1 (run 26) | met, SIGNOFF PASS |
 | Top setup and hold | met | setup +4.4 ps at SS, hold +6.6 ps at FF, both modes | signoff run rx_codec, cf2871b (run 32, runs/rx_codec_run30.rst) | met at sign-off, on the lane's Liberty view; run 29 (d0124f6) read +11.1 / +6.4 ps |
 | Flat timing across the hierarchy | met | func: setup -75.6 ps at SS (2 endpoints, the chain inputs scan_in[5] into lane 1 and scan_in[10] into lane 3), hold +21.4 ps at FF; shift: setup met, hold -4.5 ps at FF on 31 endpoints (phy3_data into lane 3's capture registers) | make measure-flat-timing on run 32, cf2871b | open: the lane's Liberty view reads the chain inputs and lane 3's PHY inputs better than flat timing, and sign-off passes them; run 29 (d0124f6) missed by -32.6 ps on one chain input and met shift |
-| Top layout: routing, DRC, LVS | clean | DRC 0 markers, LVS clean; 16 routing markers (14 M6 wire ends up to 0.24 um inside the side margins of lanes 0, 1, 2 and 4, an M4 spacing at lane 6's pins, an M2 spacing at the die's notch) | signoff run rx_codec, cf2871b (run 32) | open (routing): the markers touch no shape of the lane, which stands 1.08 um inside its edges; via keep-outs beside the lanes' edges (run 31) gave 100; an M7 obstruction over the margins or wider channels are the next trials. The SRAM-edge spacings of every run up to 29 are gone with the tap column beside the macros' side edges (8f31580) |
+| Top layout: routing, DRC, LVS | clean | DRC 0 markers, LVS clean; 16 routing markers (14 M6 wire ends up to 0.24 um inside the side margins of lanes 0, 1, 2 and 4, an M4 spacing at lane 6's pins, an M2 spacing at the die's notch) | signoff run rx_codec, cf2871b (run 32) | open (routing): the markers touch no shape of the lane, which stands 1.08 um inside its edges; via keep-outs beside the lanes' edges (run 31) gave 100; M7 kept off the lanes' side margins during routing left 1 violation (the notch spacing) in a trial detailed route of run 32's global route (run 33), and commit 30eb572 puts it into the flow, which has not yet run with it. The SRAM-edge spacings of every run up to 29 are gone with the tap column beside the macros' side edges (8f31580) |
 | Gate-level runs from random starts | pass | every top gate-level run passes (16 items) | signoff run rx_codec, cf2871b (run 32) | met since the decoder's assertions are armed at the first reset (ba252d6) |
 | Lane utilization at freeze | 58% | 55.4% | make measure-utilization on run 27's lane (rebuilt from 44cdde1) | open: 2.6 points under; the outline was sized for 15% growth after synthesis and the lane grew 9.6% by scan and 9% by the tree and repair |
 | Top utilization at freeze | 52% | 52.5% on the routed top (project's definition) | make measure-utilization on run 32, cf2871b | met within the script's window: the 6,046 taps beside the macros' side edges added 176 um^2 (run 29: 51.5%) |
