@@ -40,3 +40,37 @@ close $handle
 set view_corner [string tolower $corners]
 set view_lib    $out_dir/${design}_${view_corner}.lib
 write_timing_model -library_name ${design}_${view_corner} -cell_name $design $view_lib
+
+# The model's arcs are scalar: they were taken with a sharp edge at every input pin, and the lane's first
+# cells behind a pin were sized for the BUFx2 drive of the lane's constraints. A slow edge from a long wire
+# at the top would make the first cell slower than the model says, and could break the kit's slew limit
+# inside the lane, where the top sees nothing. So every input pin but the supplies carries a slew limit,
+# which the top's repair and its electrical check then hold.
+set input_slew_limit 60.0
+set handle [open $view_lib]
+set lines [split [read $handle] "\n"]
+close $handle
+set limited {}
+set pin_name ""
+set view_text {}
+foreach line $lines {
+  lappend view_text $line
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin_name]} {
+    continue
+  }
+  if {$pin_name ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    if {$pin_name ni {VDD VSS}} {
+      lappend view_text "${indent}max_transition : $input_slew_limit;"
+      lappend limited $pin_name
+    }
+  }
+  set pin_name ""
+}
+set pins_in_design [llength [get_ports -filter "direction == input"]]
+if {[llength $limited] != $pins_in_design} {
+  utl::error FLW 30 "slew limit set on [llength $limited] input pins of the view, the lane has $pins_in_design"
+}
+set handle [open $view_lib w]
+puts -nonewline $handle [join $view_text "\n"]
+close $handle
+puts "Slew limit of $input_slew_limit ps on [llength $limited] input pins of $view_lib"
