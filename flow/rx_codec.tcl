@@ -277,7 +277,7 @@ set route_iterations  16
 set fill_cells        {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # ---------------------------------------------------------------------------
-# M7 kept off the lanes' side margins during detailed routing
+# Routing keep-outs during detailed routing
 # ---------------------------------------------------------------------------
 
 # The lane's abstract obstructs M1 to M6 over its whole outline, while M7 stays open over it. Run 32's
@@ -286,9 +286,45 @@ set fill_cells        {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 # During each detailed route, M7 is obstructed from each lane's west and east edge to
 # lane_m7_keepout um inside it, along the lane's height, so that those wires run over the channel and
 # drop there. A trial on run 32's global route ended its first detailed route with 1 violation (the
-# notch spacing) where run 32 had 24. The grid has no M7 shape in those strips; one there stops the
-# stage. The obstructions exist only while the router runs: the database never holds them.
+# notch spacing) where run 32 had 24.
 set lane_m7_keepout  0.30
+
+# The die's notch is obstructed on every layer. Runs 26 to 32 each ended with an M2 spacing marker
+# at its west face: in run 32, net _03573_ ran on M2 to x = 205.173 um, 0.027 um short of the face at
+# 205.2 um, and up a VIA23 onto the M3 track next to the face, whose M2 enclosure stands inside the
+# spacing to the obstruction. The vertical layers M3, M5 and M7 are kept off a strip of
+# notch_keepout um west of that face, along its height, so that no via lands beside it. Rows end at
+# the face behind an end cap, so no cell pin lies in the strip.
+set notch_keepout    0.30
+set notch_keepout_layers {M3 M5 M7}
+
+# The grid has no shape on a kept-out layer in these strips; one there stops the stage. The
+# obstructions exist only while the router runs: the database never holds them.
+proc supply_shapes_clear {layer_name strips what} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} continue
+        } elseif {[[$sbox getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        foreach strip $strips {
+          lassign $strip x1 y1 x2 y2
+          if {[$sbox xMax] > $x1 && [$sbox xMin] < $x2 && [$sbox yMax] > $y1 && [$sbox yMin] < $y2} {
+            error "$what: a supply shape of [$net getName] on $layer_name lies in a kept-out strip"
+          }
+        }
+      }
+    }
+  }
+}
 
 proc lane_m7_keepouts {} {
   global lane_master lane_m7_keepout
@@ -305,33 +341,41 @@ proc lane_m7_keepouts {} {
   if {[llength $strips] != 16} {
     error "lane M7 keep-outs: [llength $strips] lane edges found, 16 expected"
   }
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-          set via [$sbox getTechVia]
-          if {$via eq "NULL"} {
-            set via [$sbox getBlockVia]
-          }
-          if {[[$via getTopLayer] getName] ne "M7" && [[$via getBottomLayer] getName] ne "M7"} continue
-        } elseif {[[$sbox getTechLayer] getName] ne "M7"} {
-          continue
-        }
-        foreach strip $strips {
-          lassign $strip x1 y1 x2 y2
-          if {[$sbox xMax] > $x1 && [$sbox xMin] < $x2 && [$sbox yMax] > $y1 && [$sbox yMin] < $y2} {
-            error "lane M7 keep-outs: a supply shape of [$net getName] on M7 lies in a lane's side margin"
-          }
-        }
-      }
-    }
-  }
+  supply_shapes_clear M7 $strips "lane M7 keep-outs"
   set created {}
   foreach strip $strips {
     lappend created [odb::dbObstruction_create $block $layer {*}$strip]
   }
   puts "lane M7 keep-outs: [llength $created] obstructions of $lane_m7_keepout um inside the lanes' side edges"
+  return $created
+}
+
+# The notch is the one obstruction on M3 that reaches the die's east edge from its south edge
+proc notch_keepouts {} {
+  global notch_keepout notch_keepout_layers
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set die   [$block getDieArea]
+  set notch {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M3"} continue
+    if {[$box yMin] == [$die yMin] && [$box xMax] == [$die xMax] && [$box xMin] > [$die xMin]} {
+      lappend notch [list [$box xMin] [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $notch] != 1} {
+    error "notch keep-outs: [llength $notch] notch obstructions on M3 found, 1 expected"
+  }
+  lassign [lindex $notch 0] face y1 y2
+  set width [expr {int(round($notch_keepout * [$block getDbUnitsPerMicron]))}]
+  set strip [list [expr {$face - $width}] $y1 $face $y2]
+  set created {}
+  foreach name $notch_keepout_layers {
+    supply_shapes_clear $name [list $strip] "notch keep-outs"
+    lappend created [odb::dbObstruction_create $block [$tech findLayer $name] {*}$strip]
+  }
+  puts "notch keep-outs: $notch_keepout um west of the notch's west face on [join $notch_keepout_layers {, }]"
   return $created
 }
 
@@ -341,12 +385,12 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) eq "detail_route" && [info comma
     && [info commands detailed_route_unguarded] eq ""} {
   rename detailed_route detailed_route_unguarded
   proc detailed_route {args} {
-    set keepouts [lane_m7_keepouts]
+    set keepouts [concat [lane_m7_keepouts] [notch_keepouts]]
     set failed [catch {uplevel 1 [list detailed_route_unguarded {*}$args]} message options]
     foreach obstruction $keepouts {
       odb::dbObstruction_destroy $obstruction
     }
-    puts "lane M7 keep-outs: [llength $keepouts] obstructions removed"
+    puts "routing keep-outs: [llength $keepouts] obstructions removed"
     return -options $options $message
   }
 }
