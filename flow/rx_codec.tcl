@@ -394,3 +394,25 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) eq "detail_route" && [info comma
     return -options $options $message
   }
 }
+
+# ---------------------------------------------------------------------------
+# Legalization reach
+# ---------------------------------------------------------------------------
+
+# repair_design buffers long nets along their global route, which at the top crosses the lanes on
+# M7, so a buffer can land over a lane, where there are no rows. The legalizer looks 500 sites
+# and 100 rows away by default: run 34's global route stage stopped (DPL-0036) on a BUFx16f put
+# at (149.1, 226.0) um over lane 6's north edge, 57 um above the nearest row below and 35 um from
+# the channel beside it. A lane is 109.6 um wide and 50.2 um tall, and the band above the north
+# lanes has no rows, so every legalization of the top looks up to 1,100 sites (59 um) and 250 rows
+# (68 um) away. Cells with a free site nearer move no further than before.
+set legalize_reach {1100 250}
+if {[info commands detailed_placement] ne "" && [info commands detailed_placement_near] eq ""} {
+  rename detailed_placement detailed_placement_near
+  proc detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement $::legalize_reach
+    }
+    uplevel 1 [list detailed_placement_near {*}$args]
+  }
+}
