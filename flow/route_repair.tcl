@@ -236,6 +236,13 @@ proc repair_round {round violations} {
 
   remove_fillers
   set_routing_layers -signal $bottom_layer-$route_ceiling_layer -clock $clock_bottom_layer-$route_ceiling_layer
+  # The guides in the database stand for the global routes once the incremental mode starts, and
+  # they miss pins of nets whose cells the repair stage sized after its global route: run 34 read
+  # over 1,000 pins without a route (EST-0026), and the timing repair stopped (RSZ-0074) on the
+  # net of a driver on its worst path, whose route reached 1 of its 13 pins. A whole global route
+  # first gives every net a route to each of its pins; the detailed route below still lays only the
+  # nets that lose their wires.
+  global_route -congestion_iterations 30 -congestion_report_file $reports/route_repair_${round}_global.rpt
   global_route -start_incremental
 
   # The chain inputs are repaired against flat timing's view of them, as in the repair stage
