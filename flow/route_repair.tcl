@@ -247,7 +247,20 @@ proc repair_round {round violations} {
 
   # The chain inputs are repaired against flat timing's view of them, as in the repair stage
   lane_chain_inputs $core_outside $chain_input_lag
-  repair_timing -setup -hold -setup_margin $route_repair_setup_margin -hold_margin $route_repair_hold_margin
+  # Run 34's repair stopped (RSZ-0074) at its first move even after a whole global route: the
+  # resizer could not build the tree of a net on the worst path (net6069, 13 loads) from its route,
+  # while the router had written guides over each of its pins. Buffering and cloning need that tree;
+  # sizing and threshold swaps do not. When the tree fails, the round goes on with those alone and
+  # says so.
+  if {[catch {repair_timing -setup -hold -setup_margin $route_repair_setup_margin \
+                -hold_margin $route_repair_hold_margin} message]} {
+    if {![string match *RSZ-0074* $message] && ![string match "*Failed to build tree*" $message]} {
+      error $message
+    }
+    puts "ROUTE REPAIR $round: timing repair stopped ($message); repaired again by sizing and threshold swaps only"
+    repair_timing -setup -hold -setup_margin $route_repair_setup_margin -hold_margin $route_repair_hold_margin \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
   lane_chain_inputs $core_outside 0.0
 
   # Drivers are sized on the wires before this stage's route, which lays their nets anew (run 28: two
