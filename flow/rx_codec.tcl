@@ -404,8 +404,10 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) eq "detail_route" && [info comma
 # and 100 rows away by default: run 34's global route stage stopped (DPL-0036) on a BUFx16f put
 # at (149.1, 226.0) um over lane 6's north edge, 57 um above the nearest row below and 35 um from
 # the channel beside it. A lane is 109.6 um wide and 50.2 um tall, and the band above the north
-# lanes has no rows, so every legalization of the top looks up to 1,100 sites (59 um) and 250 rows
-# (68 um) away. Cells with a free site nearer move no further than before.
+# lanes has no rows. The reach is given in um (1,100 by 250, which the tool reports as 20,370 sites
+# and 925 rows), more than the die in both directions, so no cell is left unplaced for want of a
+# nearer site; a cell still takes the nearest free site. In run 34 the largest move of a stage's
+# legalization was 39.0 um (detailed placement) and that buffer moved 32.0 um.
 set legalize_reach {1100 250}
 if {[info commands detailed_placement] ne "" && [info commands detailed_placement_near] eq ""} {
   rename detailed_placement detailed_placement_near
