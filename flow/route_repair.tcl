@@ -237,8 +237,8 @@ proc repair_round {round violations} {
   remove_fillers
   set_routing_layers -signal $bottom_layer-$route_ceiling_layer -clock $clock_bottom_layer-$route_ceiling_layer
   # The guides in the database stand for the global routes once the incremental mode starts, and
-  # they miss pins of nets whose cells the repair stage sized after its global route: run 34 read
-  # over 1,000 pins without a route (EST-0026), and the timing repair stopped (RSZ-0074) on the
+  # they can miss pins: on run 34's repair-stage database the warning of a pin without a route
+  # (EST-0026) reached its limit of 1,000 messages, and the timing repair stopped (RSZ-0074) on the
   # net of a driver on its worst path, whose route reached 1 of its 13 pins. A whole global route
   # first gives every net a route to each of its pins; the detailed route below still lays only the
   # nets that lose their wires.
@@ -249,7 +249,7 @@ proc repair_round {round violations} {
   lane_chain_inputs $core_outside $chain_input_lag
   # Run 34's repair stopped (RSZ-0074) at its first move even after a whole global route: the
   # resizer could not build the tree of a net on the worst path (net6069, 13 loads) from its route,
-  # while the router had written guides over each of its pins. Buffering and cloning need that tree;
+  # though the router's guides covered the driver's cell. Buffering and cloning need that tree;
   # sizing and threshold swaps do not. When the tree fails, the round goes on with those alone and
   # says so.
   if {[catch {repair_timing -setup -hold -setup_margin $route_repair_setup_margin \
