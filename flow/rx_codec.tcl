@@ -286,8 +286,13 @@ set fill_cells        {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 # During each detailed route, M7 is obstructed from each lane's west and east edge to
 # lane_m7_keepout um inside it, along the lane's height, so that those wires run over the channel and
 # drop there. A trial on run 32's global route ended its first detailed route with 1 violation (the
-# notch spacing) where run 32 had 24.
-set lane_m7_keepout  0.30
+# notch spacing) where run 32 had 24. In run 34 the routes of three nets still turned from M7 to M2
+# just inside the 0.3 um strips (13 sign-off markers), since the global router, which did not see
+# them, still counted M7 tracks in its 0.57 um cells that straddle a lane's edge. The strips are
+# therefore 0.6 um, more than one such cell, and stand during every whole global route of the top as
+# well. A trial on run 34's global route database with both (a whole global route, then the detailed
+# route) reached zero overflow and ended its detailed route with 0 violations.
+set lane_m7_keepout  0.60
 
 # The die's notch is obstructed on every layer. Runs 26 to 32 each ended with an M2 spacing marker
 # at its west face: in run 32, net _03573_ ran on M2 to x = 205.173 um, 0.027 um short of the face at
@@ -377,6 +382,24 @@ proc notch_keepouts {} {
   }
   puts "notch keep-outs: $notch_keepout um west of the notch's west face on [join $notch_keepout_layers {, }]"
   return $created
+}
+
+# Every whole global route of the top (the global route and route repair stages) runs with the same
+# keep-outs; an incremental one keeps to the guides of the nets that it does not touch
+if {[info commands global_route] ne "" && [info commands global_route_unguarded] eq ""} {
+  rename global_route global_route_unguarded
+  proc global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      return [uplevel 1 [list global_route_unguarded {*}$args]]
+    }
+    set keepouts [concat [lane_m7_keepouts] [notch_keepouts]]
+    set failed [catch {uplevel 1 [list global_route_unguarded {*}$args]} message options]
+    foreach obstruction $keepouts {
+      odb::dbObstruction_destroy $obstruction
+    }
+    puts "routing keep-outs: [llength $keepouts] obstructions removed after the global route"
+    return -options $options $message
+  }
 }
 
 # Every detailed route of the top (the routing, repair and route repair stages) runs with the

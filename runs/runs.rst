@@ -58,6 +58,7 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 32   rx_codec, side taps, cfg_clk aim      cf2871b  signoff       +4.4      0     +6.6       0         16   3,500
 33   rx_codec, M7 off margins (trial)      draft    routing       -         -     -          0         1    -
 34   rx_codec, pin slews, notch keep-out   e120ce1  signoff       +0.1      0     +12.8      0         13   3,563
+35   rx_codec, keep-outs in GRT (trial)    draft    routing       -         -     -          0         0    -
 ===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -173,4 +174,5 @@ commit 30eb572 puts the same obstruction into the flow.
   the trial that keeps M7 off the lanes' margins.
 - ``rx_codec_run34.rst``: run 34, the slew limit at the lanes' input pins,
   the notch keep-out, the legalization reach, the route repair's fallback
-  to sizing, and run 34 signed off up to 13 routing markers.
+  to sizing, run 34 signed off up to 13 routing markers, and the trial
+  with the lanes' keep-outs in global routing (run 35).

@@ -119,7 +119,7 @@ cells are 0.57 um wide, and the cell that straddles a lane's edge holds
 M7 tracks on both sides of it; the keep-out (0.3 um) exists only during
 detailed routing, so the global route still counts those tracks. The
 next step is to keep the strips during global routing too and make them at
-least one global-routing cell wide (0.6 um), which was not run.
+least one global-routing cell wide (0.6 um); section 6 tries it.
 
 5 Measured by the Project's Scripts
 ===================================
@@ -146,3 +146,23 @@ after it:
 
 The SRAM figures rest on the kit's typical-only SRAM models and are
 estimates.
+
+6 Keep-outs in Global Routing (Run 35, Trial)
+=============================================
+
+Run 35 is a script outside the repository on run 34's global route
+database, at 7 threads: the lanes' M7 strips widened to 0.6 um and, with
+the notch strips, present during a whole global route (30 congestion
+iterations) and removed after it, then fill and the detailed route with the
+same strips, as the flow's detailed route makes them. The global route
+reached zero overflow; the detailed route went from 11,204 violations in its
+first iteration to 0 in its seventh, and ended there (run 34's first detailed
+route: 16). The run has no repair stages, extraction or sign-off.
+
+The commit after this record puts that into the flow (flow/rx_codec.tcl):
+the lanes' strips are 0.6 um, and every whole global route of the top (the
+global route stage, the route repair stage) runs with the strips, which an
+OpenROAD session on run 34's global route database created and removed
+around a global route (the notch's own 30 obstructions stayed); incremental
+global routes run without them. The top has not yet been built with it.
+

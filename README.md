@@ -30,7 +30,10 @@ pass. The project's own measurements miss two limits on run 34: flat timing
 misses setup at SS by 12.3 ps on one chain input into lane 3 (run 32: 75.6
 ps) and by up to 0.7 ps on three paths from out_ready, and the core_clk skew
 across the hierarchy reads 100.1 ps against 100 ps (run 32: 95.3 ps). The
-flat shift-mode hold miss of run 32 is gone (+0.9 ps).
+flat shift-mode hold miss of run 32 is gone (+0.9 ps). A trial on run 34's
+global route with the lanes' M7 keep-outs widened to 0.6 um and present in
+global routing as well ended its detailed route with 0 violations (run 35);
+the flow now carries that, and the top has not yet been built with it.
 The table below gives each target of the specification
 against the latest measured figure. Figures that rest on the kit's
 typical-only SRAM models or on the lane's Liberty view are estimates.
@@ -50,7 +53,7 @@ from the bench's run time.
 | Lane setup and hold, func and shift, SS/TT/FF | met | setup +23.2 ps (func SS), hold +5.3 ps (FF) | signoff run rx_lane, ba252d6 (run 17, runs/rx_lane_signoff.rst); the same figures on the rebuild from 44cdde1 (run 26) | met, SIGNOFF PASS |
 | Top setup and hold | met | setup +0.1 ps at SS, hold +12.8 ps at FF, both modes | signoff run rx_codec, e120ce1 (run 34, runs/rx_codec_run34.rst) | met at sign-off, on the lane's Liberty view, with no margin left at SS; run 32 (cf2871b) read +4.4 / +6.6 ps |
 | Flat timing across the hierarchy | met | func: setup -12.3 ps at SS (4 endpoints: the chain input scan_in[10] into lane 3, and -0.7 to -0.0 ps on three out_ready paths), hold +5.3 ps at FF; shift: setup met, hold +0.9 ps at FF | make measure-flat-timing on run 34, e120ce1 | open: run 32 (cf2871b) read -75.6 ps in func and -4.5 ps of shift hold; the slew limit at the lanes' pins took most of the gap between the lane's Liberty view and flat timing |
-| Top layout: routing, DRC, LVS | clean | DRC 0 markers, LVS clean; 13 routing markers, the via stacks from M7 to M2 of three nets 0.2 to 0.4 um inside the east edges of lanes 1, 2 and 4 | signoff run rx_codec, e120ce1 (run 34) | open (routing): the markers touch no shape of the lane, which stands 1.08 um inside its edges; the notch spacing of runs 26 to 32 is gone with the notch keep-out (e3187e1); each remaining net turns from M7 just inside the detailed router's M7 keep-out, which the global router does not see (next step: the keep-outs in global routing as well, at least one global-routing cell wide; not run) |
+| Top layout: routing, DRC, LVS | clean | DRC 0 markers, LVS clean; 13 routing markers, the via stacks from M7 to M2 of three nets 0.2 to 0.4 um inside the east edges of lanes 1, 2 and 4 | signoff run rx_codec, e120ce1 (run 34) | open (routing): the markers touch no shape of the lane, which stands 1.08 um inside its edges; the notch spacing of runs 26 to 32 is gone with the notch keep-out (e3187e1); each remaining net turns from M7 just inside the detailed router's M7 keep-out, which the global router did not see; a trial detailed route with 0.6 um strips present in global routing as well ended with 0 violations (run 35), and the flow now carries that, not yet built |
 | Gate-level runs from random starts | pass | every top gate-level run passes | signoff run rx_codec, e120ce1 (run 34) | met since the decoder's assertions are armed at the first reset (ba252d6) |
 | Lane utilization at freeze | 58% | 55.4% | make measure-utilization on run 27's lane (rebuilt from 44cdde1) | open: 2.6 points under; the outline was sized for 15% growth after synthesis and the lane grew 9.6% by scan and 9% by the tree and repair |
 | Top utilization at freeze | 52% | 52.8% on the routed top (project's definition) | make measure-utilization on run 34, e120ce1 | met within the script's window (run 32: 52.5%) |
