@@ -29,12 +29,15 @@ set stage_corners {
 set utilization         0.58
 set utilization_window  0.03
 
-# Expected growth from the synthesized netlist to freeze (repair, tree, hold buffers)
-set area_growth   1.15
+# Growth from the synthesized netlist with scan flops to the routed lane (taps, tree, repair and hold
+# buffers): run 26 went from 2,607.4 to 2,858.7 um^2. The floorplan stage reports the projection.
+set area_growth   1.10
 
-# Core outline of 1990 sites by 178 rows, sized for the top's floorplan at 58%
-set core_width    107.460
-set core_height   48.060
+# Core outline of 1944 sites by 174 rows (4,931.8 um^2): the routed lane of run 26 held 2,858.7 um^2
+# of cells with taps, which is 57.96% of it (plan, section 5.1). The die with the pin band is
+# 107.136 x 49.140 um (5,264.7 um^2).
+set core_width    104.976
+set core_height   46.980
 
 # Band between core and die edge that holds the pins and no cells
 set core_margin   1.08

@@ -433,14 +433,63 @@ set axi_pins [concat [port_names s_axi_aw*] [port_names s_axi_w*] [port_names s_
                      [port_names s_axi_ar*] [port_names s_axi_r*] cfg_irq]
 place_edge_pins $axi_pins east $die_width [expr {$notch_y + 0.5}] [expr {[lindex $row_y 2] - 0.5}] $east_pin_layer
 
-# Clock and reset roots at the west end of the notch's north face, scan beyond them. A lane's chain
-# outputs are timed in func mode against the 400 ps outside share, and the far lanes' wires to the
-# face took all that the budget left (-72 ps at lane 0 with the outputs at the face's east end). The
-# outputs therefore come first, the farthest lane's nearest the inner corner, and the inputs last.
+# Lane that a chain port feeds or is fed by, or "" for the top's own chains
+proc chain_lane {name} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {u_lane(\d+)$} [$inst getName] -> lane]} {
+      return [list $lane $inst]
+    }
+  }
+  return ""
+}
+
+# Chains of the west column's lanes are timed in func mode against the ports' 400 ps outside share, and
+# from the notch's north face they ran up to 318 um to a lane's pins (run 45: -5.0 ps on scan_in[10]
+# into lane 3 in flat timing). Their ports stand on the west edge instead, beside the lane's core-side
+# corner, between that edge of the lane and its nearest PHY pin: a lane's chain pins lead its core side
+# at the west end. A lane of R0 faces its core side south and one of MX north.
+set west_chain_ports {}
+foreach inst $lanes {
+  regexp {u_lane(\d+)$} [$inst getName] -> lane
+  if {[dict exists $phy_channels $lane]} continue
+  set ports {}
+  foreach name [concat [port_names scan_in*] [port_names scan_out*]] {
+    set found [chain_lane $name]
+    if {$found ne "" && [lindex $found 0] == $lane} {
+      lappend ports $name
+    }
+  }
+  if {[llength $ports] == 0} {
+    utl::error FLW 34 "no chain port reaches [$inst getName]"
+  }
+  set box    [$inst getBBox]
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set top    [expr {[$box yMax] / double($dbu)}]
+  set phy_y  {}
+  foreach pin [list phy_data[0] phy_data[31]] {
+    lappend phy_y [lindex [lane_pin_center $inst $pin] 1]
+  }
+  set phy_low  [tcl::mathfunc::min {*}$phy_y]
+  set phy_high [tcl::mathfunc::max {*}$phy_y]
+  if {[$inst getOrient] eq "MX"} {
+    place_edge_pins $ports west 0 [expr {$phy_high + 1.0}] [expr {$top - 0.5}] $west_pin_layer
+  } else {
+    place_edge_pins $ports west 0 [expr {$bottom + 0.5}] [expr {$phy_low - 1.0}] $west_pin_layer
+  }
+  set west_chain_ports [concat $west_chain_ports $ports]
+}
+
+# Clock and reset roots at the west end of the notch's north face, the other chains beyond them. A
+# lane's chain outputs are timed in func mode against the 400 ps outside share, and the far lanes'
+# wires to the face took all that the budget left (-72 ps at lane 0 with the outputs at the face's east
+# end). The outputs therefore come first, the farthest lane's nearest the inner corner, and the inputs
+# last.
 set root_pins {core_clk cfg_clk scan_clk core_rst_n cfg_rst_n scan_mode scan_en}
 set face      [expr {$die_width - $notch_x}]
 set distances {}
 foreach name [port_names scan_out*] {
+  if {$name in $west_chain_ports} continue
   set distance 0.0
   foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
     set inst [$iterm getInst]
@@ -454,7 +503,13 @@ set scan_out_pins {}
 foreach entry [lsort -real -decreasing -index 1 $distances] {
   lappend scan_out_pins [lindex $entry 0]
 }
-set scan_pins [concat $scan_out_pins [port_names scan_in*]]
+set scan_in_pins {}
+foreach name [port_names scan_in*] {
+  if {$name ni $west_chain_ports} {
+    lappend scan_in_pins $name
+  }
+}
+set scan_pins [concat $scan_out_pins $scan_in_pins]
 place_edge_pins $root_pins notch $notch_y [expr {$notch_x + 1.0}] [expr {$notch_x + 0.1 * $face}] $notch_pin_layer
 place_edge_pins $scan_pins notch $notch_y [expr {$notch_x + 0.1 * $face}] [expr {$die_width - 1.0}] $notch_pin_layer
 

@@ -114,6 +114,8 @@ measure-bad-inputs: | $(KIT_LIBS)
 	sed 's/u_write_pointer_sync\.meta\[2\]_reg/u_write_pointer_sync.spare_reg/' $(LANE_NETLIST) > $(BAD_DIR)/missing_bit.v
 	SOURCE_DB=$(LANE_DB) BAD_DB=$(BAD_DIR)/slvt_heavy.odb $(OPENROAD) -exit -no_init -threads $(MEASURE_THREADS) \
 	  -log $(BAD_DIR)/slvt_heavy_db.log $(BAD_CASES)/slvt_heavy.tcl
+	SOURCE_DB=$(LANE_DB) BAD_DB=$(BAD_DIR)/dense_lane.odb $(OPENROAD) -exit -no_init -threads $(MEASURE_THREADS) \
+	  -log $(BAD_DIR)/dense_lane_db.log $(BAD_CASES)/dense_lane.tcl
 	SOURCE_DB=$(TOP_DB) BAD_DB=$(BAD_DIR)/wide_channel.odb $(OPENROAD) -exit -no_init -threads $(MEASURE_THREADS) \
 	  -log $(BAD_DIR)/wide_channel_db.log $(BAD_CASES)/wide_channel.tcl
 	$(call expect_failure,flat_timing_unknown_cell,\
@@ -137,6 +139,9 @@ measure-bad-inputs: | $(KIT_LIBS)
 	$(call expect_failure,utilization_channel,\
 	  LANE_DB=$(LANE_DB) TOP_DB=$(BAD_DIR)/wide_channel.odb REPORT_DIR=$(BAD_DIR) \
 	  $(OPENROAD) -exit -no_init -threads $(MEASURE_THREADS) $(MEASURE_SCRIPTS)/utilization.tcl,FAULT channel .* above 12.0 um)
+	$(call expect_failure,utilization_lane,\
+	  LANE_DB=$(BAD_DIR)/dense_lane.odb TOP_DB=$(TOP_DB) REPORT_DIR=$(BAD_DIR) \
+	  $(OPENROAD) -exit -no_init -threads $(MEASURE_THREADS) $(MEASURE_SCRIPTS)/utilization.tcl,FAULT rx_lane utilization)
 	$(call expect_failure,ir_sum_missing_rail,\
 	  $(PYTHON) $(MEASURE_SCRIPTS)/ir_sum.py --lane $(BAD_CASES)/ir_lane_no_vss.json \
 	  --top $(BAD_CASES)/ir_top.json --out $(BAD_DIR),FAULT .* has no drop for VSS)

@@ -8,10 +8,11 @@ source [file dirname [info script]]/floorplan_figures.tcl
 # Targets of the specification
 # ---------------------------------------------------------------------------
 
-# A figure further than the window from its target means the outline no longer fits its netlist
+# Each level is held to its target within the step of one row across its core: the outline is
+# drawn in whole rows and sites, so the nearest outline to a netlist's area lies within that step
+# (about 0.33 points in the lane and 0.24 at the top; the plan, section 5.1, derives them)
 set lane_target   0.58
 set top_target    0.52
-set window        0.03
 set max_channel   12.0
 set lane_master   rx_lane
 set lane_count    8
@@ -67,11 +68,30 @@ puts $handle [format "%-6s %11.1f %9.1f %9.1f %9.1f %12.1f %12.1f %7.1f%% %7.1f%
 puts $handle ""
 puts $handle "The top's own area is its L-shaped core less [dict get $top lanes] lane partitions of [format %.1f [dict get $top lane_area]] um^2, and holds [dict get $top srams] SRAMs."
 
-foreach {level areas target} [list rx_lane $lane $lane_target rx_codec $top $top_target] {
-  set used [dict get $areas utilization]
-  if {abs($used - $target) > $window} {
-    lappend faults [format "%s utilization %.1f%% is more than %.0f points from %.0f%%" \
-      $level [expr {100 * $used}] [expr {100 * $window}] [expr {100 * $target}]]
+# Height of a row and width of the core's bounding box, in um
+proc row_step {block} {
+  set rows [$block getRows]
+  if {[llength $rows] == 0} {
+    error "[$block getName] has no rows"
+  }
+  set height [figures::microns $block [[[lindex $rows 0] getSite] getHeight]]
+  set core   [$block getCoreArea]
+  return [list $height [figures::microns $block [$core dx]]]
+}
+
+puts $handle ""
+puts $handle [format "%-9s %9s %10s %12s %10s %10s" level "row (um)" "core (um)" "own (um^2)" tolerance used]
+foreach {level block areas target own} [list rx_lane $lane_block $lane $lane_target core_area \
+                                           rx_codec $top_block $top $top_target top_area] {
+  lassign [row_step $block] row_height core_width
+  set own_area  [dict get $areas $own]
+  set tolerance [expr {$target * $row_height * $core_width / $own_area}]
+  set used      [dict get $areas utilization]
+  puts $handle [format "%-9s %9.3f %10.3f %12.1f %9.2f%% %9.2f%%" $level $row_height $core_width $own_area \
+    [expr {100 * $tolerance}] [expr {100 * $used}]]
+  if {abs($used - $target) > $tolerance} {
+    lappend faults [format "%s utilization %.2f%% is more than %.2f points (one row) from %.0f%%" \
+      $level [expr {100 * $used}] [expr {100 * $tolerance}] [expr {100 * $target}]]
   }
 }
 if {[dict get $top lanes] != $lane_count} {

@@ -66,3 +66,9 @@ macro_mw = { fakeram_256x64 = 4.0, fakeregfile_32x46 = 2.0 }
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 193.6
+
+# Outline at RTL freeze: bounding box of the notched die with lanes at 58% and the top's
+# own cells and SRAMs at 52% of the core outside the lanes
+[[goal]]
+figure = "die_area_um2"
+max = 75750

@@ -30,3 +30,8 @@ ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
+
+# Outline at RTL freeze: the lane's standard cells at 58% of its core, with the pin band
+[[goal]]
+figure = "die_area_um2"
+max = 5270

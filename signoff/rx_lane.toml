@@ -143,12 +143,3 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
-
-# ---------------------------------------------------------------------------
-# Goals
-# ---------------------------------------------------------------------------
-
-# The lane outline that the top's floorplan reserves, fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max    = 5505.2
