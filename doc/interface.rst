@@ -274,8 +274,10 @@ cfg_rst_n                in     async      register port reset, active low
 scan_clk                 in     -          scan shift clock
 scan_mode                in     static     1 in scan shift
 scan_en                  in     scan_clk   scan enable
-scan_in[25:0]            in     scan_clk   chains 3L to 3L+2 in lane L, 24 and 25 at the top
-scan_out[25:0]           out    scan_clk   chain outputs
+scan_in[25:0]            in     scan_clk   chains 3L to 3L+2 in lane L, 24 and 25 at the top;
+                                           0 to 11 on the west edge beside lanes 0 to 3, the
+                                           rest on the north face of the notch
+scan_out[25:0]           out    scan_clk   chain outputs, placed as the inputs
 =======================  =====  =========  ==========================================
 
 3.2 Output Bus

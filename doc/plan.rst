@@ -260,48 +260,77 @@ rx_codec    area of the top's own standard cells and its 16 SRAMs over the
             L-shaped core area less the eight lane partitions
 ==========  ==================================================================
 
-The lane area is derived from the synthesis at CHIEN_WIDTH 64, as given below.
-Every flop becomes an SDFHx1 scan flop of 0.3645 um^2 in place of a DFFHQNx1
-of 0.2916 um^2, and the cell area grows by 15% after synthesis.
+The first outline was derived from the synthesis at CHIEN_WIDTH 64, with every
+flop an SDFHx1 scan flop of 0.3645 um^2 in place of a DFFHQNx1 of 0.2916 um^2
+and an assumed 15% growth after synthesis. It gave a core of 107.46 x 48.06 um.
+The routed lane of run 26 on that core held 2,858.7 um^2 of cells with taps,
+55.4% of the core, so the growth after synthesis with scan flops was 9.6% and
+not 15%. The outline is therefore derived again from the routed lane, as given
+below.
 
 ============================================  ==============
 Item                                          Value
 ============================================  ==============
-cells after synthesis                         15,843
-cell area after synthesis                     2,385.6 um^2
-flops                                         3,142
-scan flop growth                              229.1 um^2
-cell area at freeze, with 15% growth          3,006.9 um^2
-lane core at 58%                              107.46 x 48.06 um
-lane outline with a 1.08 um pin band          109.62 x 50.22 um
+cell area after synthesis                     2,378.1 um^2
+flops                                         3,145
+scan flop growth                              229.3 um^2
+cell area of the routed lane, with taps       2,858.7 um^2
+(run 26: scan, clock tree, repair and hold    (growth 1.096)
+buffers)
+lane core needed at 58%                       4,928.8 um^2
+lane core, 1944 sites by 174 rows             104.976 x 46.980 um
+                                              (4,931.8 um^2)
+lane outline with a 1.08 um pin band          107.136 x 49.140 um
+                                              (5,264.7 um^2)
 ============================================  ==============
 
-Three lane columns over four lane rows in a die of 3:2 give a lane of about
-2:1. The top's area follows in the same way, as listed below.
+The row count is even, so that a mirrored lane keeps its rails, and 174 rows
+keep a lane of about 2.2:1 for three lane columns over four lane rows in a die
+of 3:2.
+
+Utilization is held to its target within the step of one row across the
+core, since an outline is drawn in whole rows and sites and the outline nearest
+a netlist's area lies within that step. In the lane one row is 0.270 x 104.976
+um, 0.57% of the core, or 0.33 points at 58%. At the top a channel or the die
+grows by a row across the die's width, 0.270 x 339.552 um, 0.46% of the top's
+core, or 0.24 points at 52%. The utilization measurement fails a level further
+than its step from the target.
+
+The top's own area follows from the routed top of run 45, as listed below.
 
 ============================================  ==============
 Item                                          Value
 ============================================  ==============
-top cell area after synthesis                 2,821.7 um^2
-top flops                                     4,243
-scan flop growth                              309.3 um^2
-top cell area at freeze (x 1.15)              3,600.6 um^2
+top cell area after synthesis                 2,646.5 um^2
+top flops                                     3,920
+scan flop growth                              285.8 um^2
+top cells of the routed top, with taps        3,962.4 um^2
+(run 45)                                      (growth 1.351)
 SRAMs, 8 x 702.2 + 8 x 102.1                  6,435.1 um^2
-top core needed at 52%                        19,299 um^2
+top's own area                                10,397.5 um^2
+top core needed at 52%                        19,995 um^2
 ============================================  ==============
 
-The die follows from the lane outline and the channels. Its width is 4.05 um
-of west gap, three lanes and channels of 4.968 and 4.05 um, 342.04 um in all.
-Its height is 3.24 um of south gap, four lanes and channels of 7.02, 8.10 and
-6.48 um, and a north gap of 1.08 um, 227.07 um in all. The aspect is 1.506 and
-the notch, sized on the lane rows without the north gap, is 136.84 x 101.79 um.
-The L-shaped core is 63,738 um^2, and less the eight lanes (44,041 um^2) it
-leaves 19,697 um^2 for the top. The north gap adds 369 um^2 of core without
-rows, about one point of the top's utilization.
+The die follows from the lane outline and the channels. The channels of run 45
+(rows 7.02, 8.10 and 6.48 um, columns 4.968 and 4.05 um) around the new lanes
+leave 19,080 um^2 for the top, 54.5%, so the die is widened. Its height stays
+as it is with 80 rows of row channels: the three horizontal faces of the die
+(the south edge, the notch's north face and the north edge) must fall into the
+1 um gaps between the 2 um M8 straps of the mesh, and between 223 and 227 um
+of height a strap is cut at a face (with 88 rows of row channels the grid
+stopped, PDN-0179). The column channels take the rest. The die's width is 4.05
+um of west gap, three lanes and channels of 8.10 and 5.886 um, 339.55 um in
+all. Its height is 3.24 um of south gap, four lanes and channels of 7.02, 8.10
+and 6.48 um, and a north gap of 1.08 um, 222.75 um in all. The aspect is 1.524
+and the notch, sized on the lane rows without the north gap, is 135.81 x 99.63
+um (40.0% of the width and 44.7% of the height). The L-shaped core is 62,104
+um^2, and less the eight lanes (42,117 um^2) it leaves 19,987 um^2 for the top,
+52.0% at run 45's own area. The bounding box is 75,635 um^2. The north gap adds
+367 um^2 of core without rows, about one point of the top's utilization.
 
 The north gap holds no rows. It gives the global router free gcell rows beside
 the output pins, which stand on M7 over the upper lanes (R17). The strip
-between the notch and the upper rows is 17.06 um high. The deskew SRAMs first
+between the notch and the upper rows is 17.11 um high. The deskew SRAMs first
 stood in it, where they left only M6 for about 800 crossing nets (R14), and now
 stand in the pocket.
 
@@ -321,20 +350,26 @@ The deskew SRAMs stand in a row between the lower and upper pairs, abutting
 them, each beside the pair channel of the SRAM part that its lanes write, with
 its pins toward that channel.
 
-The output bus leaves on M7 over the upper lanes to the north edge. The out_
+The output bus leaves on M7 over the upper lanes to the north edge. The ``out_``
 pins are ordered by SRAM part column (parts 0 and 2 west, parts 1 and 3 east,
 then the four control pins) and spread over the free M7 tracks between the
-supply straps. Each out_ port has a fixed BUFx4 in the middle rows of the
+supply straps. Each ``out_`` port has a fixed BUFx4 in the middle rows of the
 channel between the upper lane rows, right below its pin. The placer puts
 the output register beside these buffers (292 of the out_stage's 778 flops)
 and leaves the skid buffer in the pocket, so the bus crosses lane 4 once, from
 the skid buffer to the output register.
 
 On the notch's north face, the clock and reset roots stand at the west end,
-nearest the inner corner. The chain outputs follow, the farthest lane's first,
-and the chain inputs take the east end. A lane's chain output is timed in
-functional mode against the ports' 400 ps outside share, and the wire from the
-west column of lanes to the face leaves little of it.
+nearest the inner corner. The chain outputs of lanes 4 to 7 and the top follow,
+the farthest lane's first, and their chain inputs take the east end. A chain
+port is timed in functional mode against the ports' 400 ps outside share. From
+the face, the wire to a west-column lane's chain pins ran up to 318 um, and run
+45 missed flat setup by 5.0 ps on scan_in[10] into lane 3. The chain ports of
+lanes 0 to 3 therefore stand on the west edge, beside the lane's core-side
+corner, between that edge of the lane and its lowest (or, for lane 0, highest)
+PHY pin: a lane's chain pins lead its core side at the west end, so these
+wires are under 30 um long. This departs from the port table of the
+architecture, which puts every scan port on the notch's north face.
 
 5.3 Channels
 ------------
@@ -350,15 +385,18 @@ given below.
 =======================  ========  ========================================  ===========
 Channel                  Width     Crossing nets                             Track use
 =======================  ========  ========================================  ===========
-rows 0 and 1             7.02 um   cores of lanes 0 and 1, 131               51%
-rows 1 and 2             8.10 um   core of lane 2 and PHY of lanes 4, 5,     48%
-                                   143
-rows 2 and 3, west       6.48 um   core of lane 3 and PHY of lanes 6, 7,     61%
-                                   143
+rows 0 and 1             7.02 um   cores of lanes 0 and 1, 119               46%
+rows 1 and 2             8.10 um   core of lane 2 and PHY of lanes 4, 5,     46%
+                                   137
+rows 2 and 3, west       6.48 um   core of lane 3 and PHY of lanes 6, 7,     58%
+                                   137
 rows 2 and 3, east       6.48 um   PHY of lane 7, 35                         15%
-columns 0 and 1          4.97 um   core of lane 3 and PHY of lane 4, 108     60%
-columns 1 and 2          4.05 um   PHY of lane 5 or lane 7, 35               24%
+columns 0 and 1          8.10 um   core of lane 3 and PHY of lane 4, 102     35%
+columns 1 and 2          5.89 um   PHY of lane 5 or lane 7, 35               16%
 =======================  ========  ========================================  ===========
+
+The chain nets of lanes 0 to 3 (6 a lane) leave each channel at its west mouth
+and are no longer counted as crossing it.
 
 Over lane 4, M7 carries the output bus (260 nets) and the core side of lane 6,
 about 20% of its tracks. The core side of lane 7 runs over lane 5.

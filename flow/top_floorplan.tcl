@@ -184,14 +184,16 @@ set mouth_low     [expr {[lindex $row_y 0] + $lane_height}]
 
 # A macro edge on a row boundary puts the rail of the row beyond it into the macro's M1 and M2
 # obstruction, which is a short. The stack is therefore raised in steps of 0.048 um from the mouth
-# until each of its horizontal edges clears the row boundaries by a rail's half width and spacing.
+# until each of its horizontal edges clears the row boundaries by a rail's half width and spacing. The
+# search spans a whole cycle of the two pitches (45 steps, 2.16 um): with run 46's lanes none of the
+# first 6 steps cleared all four edges.
 set rail_clearance 0.036
 proc boundary_distance {y pitch} {
   set phase [expr {fmod(round($y * 1000), round($pitch * 1000)) / 1000.0}]
   return [expr {min($phase, $pitch - $phase)}]
 }
 set deskew_y ""
-for {set step 0} {$step < 6} {incr step} {
+for {set step 0} {$step < 45} {incr step} {
   set candidate [expr {[snap $mouth_low 0.048] + $step * 0.048}]
   set clear 1
   foreach edge [list [expr {$candidate - $bank_height}] $candidate [expr {$candidate + $deskew_height}] \
