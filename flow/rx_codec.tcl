@@ -65,16 +65,17 @@ set lane_slots {
 }
 
 # Channels in um, each a whole number of rows or sites, sized by the nets that cross them and widened
-# until the top's own area is 52% of the core outside the lanes (plan, section 5.1). The row channels
-# keep their 80 rows: the die's height then puts its three horizontal faces in the gaps of the M8
-# pairs (0.12 um clear), where 88 rows cut an M8 strap at the north face (PDN-0179). The north
+# until the top's own area is 52% of the core outside the lanes (plan, section 5.1). The die's height
+# puts its three horizontal faces in the gaps of the M8 pairs (0.12 um clear); with 88 rows of row
+# channels a strap was cut at the north face (PDN-0179). The south gap holds an M8 strap of each net:
+# at 3.24 um it held only a VDD strap, and the grid stopped there (PDN-0179). The north
 # gap gives the global router free rows beside the out_ pins: with the pins in a row over the lanes,
 # it left hundreds of jogs over them.
 set west_gap       4.050
-set south_gap      3.240
+set south_gap      4.050
 set north_gap      1.080
-set row_channels   {7.020 8.100 6.480}
-set column_channels {8.100 5.886}
+set row_channels   {6.750 7.560 6.480}
+set column_channels {8.208 5.886}
 
 # Deinterleaver pairs: bank 0 and bank 1 of one bit slice face each other across a channel
 set pair_channel   8.000
