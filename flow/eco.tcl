@@ -195,9 +195,16 @@ proc delay_capture_clocks {} {
   foreach path [find_timing_paths -path_delay max -corner ss -slack_max 0.0 -group_path_count 20 -endpoint_path_count 1] {
     set slack    [get_property $path slack]
     set endpoint [get_full_name [get_property $path endpoint]]
+    if {[string last / $endpoint] < 0} continue
     set name     [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+    # The timer prints bus brackets plain, while the database keeps them escaped (run 48: every
+    # out_data register was passed over here, since the plain name found no instance)
+    set name     [string map {[ \\[ ] \\]} $name]
     set inst     [$block findInst $name]
-    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+    if {$inst eq "NULL"} {
+      error "the setup endpoint $endpoint has no instance $name"
+    }
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
     set hold   [get_property [get_pins $endpoint] slack_min]
     set stages [expr {int(ceil((15.0 - $slack) / $useful_skew_stage))}]
     set hold_room [expr {int(floor(($hold - 10.0) / $useful_skew_stage))}]

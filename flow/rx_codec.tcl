@@ -68,13 +68,16 @@ set lane_slots {
 # until the top's own area is 52% of the core outside the lanes (plan, section 5.1). The die's height
 # puts its three horizontal faces in the gaps of the M8 pairs (0.12 um clear); with 88 rows of row
 # channels a strap was cut at the north face (PDN-0179). The south gap holds an M8 strap of each net:
-# at 3.24 um it held only a VDD strap, and the grid stopped there (PDN-0179). The north
+# at 3.24 um it held only a VDD strap, and the grid stopped there (PDN-0179). The row channels put each
+# lane edge with pins 0.04 to 0.06 um above a row boundary, where the rail gets no vias (run 48: with
+# 0.108 um the rail's via pads below lanes 3, 6 and 7 crowded 40 pin wires), and no M6 pair within
+# 0.6 um below it (run 48: a pair under lanes 2, 4 and 5, 45 markers). The north
 # gap gives the global router free rows beside the out_ pins: with the pins in a row over the lanes,
 # it left hundreds of jogs over them.
 set west_gap       4.050
 set south_gap      4.050
 set north_gap      1.080
-set row_channels   {6.750 7.560 6.480}
+set row_channels   {6.480 7.020 7.290}
 set column_channels {8.208 5.886}
 
 # Deinterleaver pairs: bank 0 and bank 1 of one bit slice face each other across a channel
@@ -145,6 +148,10 @@ set rail_width      0.018
 set m5_strap_width  0.12
 set m5_strap_space  0.072
 set m5_strap_pitch  4.32
+# The pairs stand 4.3 um inside the east edge and 2.3 um inside the west edge. At half a pitch (2.16 um)
+# the last pair stood 0.3 um inside the east edge of run 48's die, and the rail vias' M4 pads beside it
+# shorted or crowded 12 of the AXI pins' wires on M4.
+set m5_strap_offset 2.52
 set m6_strap_width  0.288
 set m6_strap_space  0.096
 set m6_strap_pitch  5.4

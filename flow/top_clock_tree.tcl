@@ -711,6 +711,31 @@ dict set targets cfg_clock_registers [expr {$core_target + $cfg_clock_lag}]
 puts [format "core_clk target arrival at SS %.1f ps, cfg_clk %.1f ps" $core_target \
   [dict get $targets cfg_clock_registers]]
 
+# The output register (out_data, out_first, out_error and out_valid) captures out_ready, whose 400 ps
+# outside share counts from the registers' mean arrival at the slow derate while the capture takes the
+# fast one. Its registers stand in the channel below the north pins and their select logic in the strip
+# below lane 4, so the path crosses the lane. Run 48 missed setup on 271 of them by up to 52 ps after
+# the global route stage's repair and by 73 ps after the repair stage; run 45, where the same paths
+# passed by 13 ps, clocked them 69 ps before the outside share's reference. A branch whose sinks are
+# mostly output registers aims this much later. They stay among the lanes' late registers, so the
+# skew across the hierarchy keeps its extremes. In run 48 at the global route their launch paths had
+# 200 ps to spare (at the out_ ports) and their capture paths 42 ps of hold at FF.
+set out_register_lag 25.0
+dict for {name branch} $branches {
+  if {[dict get $branch kind] ne "registers"} continue
+  set outputs 0
+  foreach pin [dict get $branch sinks] {
+    if {[regexp {^(out_data\[\d+\]|out_first|out_error|out_valid)_reg/CLK$} [string map {\\ {}} $pin]]} {
+      incr outputs
+    }
+  }
+  if {2 * $outputs > [llength [dict get $branch sinks]]} {
+    dict set targets $name [expr {$core_target + $out_register_lag}]
+    puts [format "%-24s %d of %d sinks in the output register, target %.1f ps" $name $outputs \
+      [llength [dict get $branch sinks]] [dict get $targets $name]]
+  }
+}
+
 # The trunk first, until its latest group arrives on target, then every branch on its own
 balance_feeds [dict create core_clock_trunk $core_target]
 balance_feeds $targets

@@ -133,7 +133,7 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_space -pitch $m5_strap_pitch \
-  -offset [expr {$m5_strap_pitch / 2}]
+  -offset $m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing $m6_strap_space -pitch $m6_strap_pitch \
   -offset [expr {$m6_strap_pitch / 2}]
 
@@ -422,12 +422,25 @@ foreach net {VDD VSS} {
   }
 }
 
+# Routing keeps M7 off strips inside the lanes' side edges (lane_m7_keepout), so a pin above a strip
+# has no way down over the lane and its net turns over the lane, where no horizontal layer is free
+# (runs 49 and two trials: 13 to 23 global route overflows, all on out_ nets at lane 6's west edge).
+# Tracks over a strip, and a track beyond each, are not free.
+set strip_width [expr {round($lane_m7_keepout * $dbu)}]
+set lane_sides {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set box [$inst getBBox]
+  lappend lane_sides [list [$box xMin] [expr {[$box xMin] + $strip_width}]]
+  lappend lane_sides [list [expr {[$box xMax] - $strip_width}] [$box xMax]]
+}
+
 set free_tracks {}
 for {set track 0} {$track < $track_count} {incr track} {
   set x [expr {$track_origin + $track * $track_pitch}]
   if {$x < $stretch_low || $x > $stretch_high} continue
   set free 1
-  foreach strap $straps {
+  foreach strap [concat $straps $lane_sides] {
     lassign $strap low high
     if {$x > $low - $track_pitch && $x < $high + $track_pitch} {
       set free 0
