@@ -73,12 +73,15 @@ set lane_slots {
 # 0.108 um the rail's via pads below lanes 3, 6 and 7 crowded 40 pin wires), and no M6 pair within
 # 0.6 um below it (run 48: a pair under lanes 2, 4 and 5, 45 markers). The north
 # gap gives the global router free rows beside the out_ pins: with the pins in a row over the lanes,
-# it left hundreds of jogs over them.
+# it left hundreds of jogs over them. The router takes M7 over a lane at less than half its tracks, so
+# out_ nets near lane 6's west edge turn along the gap to the column channel; with 1.24 um of gap above
+# the lanes, runs 49 and 50 and three trials ended their global routes with 13 to 95 overflows there
+# (run 48, with the same gap, with none). It is 7 rows, 2.1 um above the lanes.
 set west_gap       4.050
 set south_gap      4.050
-set north_gap      1.080
-set row_channels   {6.480 7.020 7.290}
-set column_channels {8.208 5.886}
+set north_gap      1.890
+set row_channels   {6.480 7.020 6.480}
+set column_channels {7.992 5.886}
 
 # Deinterleaver pairs: bank 0 and bank 1 of one bit slice face each other across a channel
 set pair_channel   8.000
@@ -148,7 +151,7 @@ set rail_width      0.018
 set m5_strap_width  0.12
 set m5_strap_space  0.072
 set m5_strap_pitch  4.32
-# The pairs stand 4.3 um inside the east edge and 2.3 um inside the west edge. At half a pitch (2.16 um)
+# The pairs stand 4.1 um inside the east edge and 2.3 um inside the west edge. At half a pitch (2.16 um)
 # the last pair stood 0.3 um inside the east edge of run 48's die, and the rail vias' M4 pads beside it
 # shorted or crowded 12 of the AXI pins' wires on M4.
 set m5_strap_offset 2.52

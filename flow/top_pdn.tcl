@@ -422,25 +422,12 @@ foreach net {VDD VSS} {
   }
 }
 
-# Routing keeps M7 off strips inside the lanes' side edges (lane_m7_keepout), so a pin above a strip
-# has no way down over the lane and its net turns over the lane, where no horizontal layer is free
-# (runs 49 and two trials: 13 to 23 global route overflows, all on out_ nets at lane 6's west edge).
-# Tracks over a strip, and a track beyond each, are not free.
-set strip_width [expr {round($lane_m7_keepout * $dbu)}]
-set lane_sides {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $lane_master} continue
-  set box [$inst getBBox]
-  lappend lane_sides [list [$box xMin] [expr {[$box xMin] + $strip_width}]]
-  lappend lane_sides [list [expr {[$box xMax] - $strip_width}] [$box xMax]]
-}
-
 set free_tracks {}
 for {set track 0} {$track < $track_count} {incr track} {
   set x [expr {$track_origin + $track * $track_pitch}]
   if {$x < $stretch_low || $x > $stretch_high} continue
   set free 1
-  foreach strap [concat $straps $lane_sides] {
+  foreach strap $straps {
     lassign $strap low high
     if {$x > $low - $track_pitch && $x < $high + $track_pitch} {
       set free 0
