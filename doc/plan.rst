@@ -292,7 +292,7 @@ Utilization is held to its target within the step of one row across the
 core, since an outline is drawn in whole rows and sites and the outline nearest
 a netlist's area lies within that step. In the lane one row is 0.270 x 104.976
 um, 0.57% of the core, or 0.33 points at 58%. At the top a channel or the die
-grows by a row across the die's width, 0.270 x 339.606 um, 0.46% of the top's
+grows by a row across the die's width, 0.270 x 339.444 um, 0.46% of the top's
 core, or 0.24 points at 52%. The utilization measurement fails a level further
 than its step from the target.
 
@@ -321,22 +321,32 @@ sliver; between 223 and 227 um of height no strap offset clears all three (with
 88 rows of row channels the grid stopped, PDN-0179). And the south gap, below
 lane 0, must hold an M8 strap of each net: at 3.24 um it held only a VDD strap,
 and the grid stopped there (PDN-0179) for every offset that kept the faces
-clear. The south gap is therefore 4.05 um, the row channels take 77 rows, and
-the column channels take the rest of the width.
+clear. The south gap is therefore 4.05 um.
 
-The die's width is 4.05 um of west gap, three lanes and channels of 8.208 and
-5.886 um, 339.61 um in all. Its height is 4.05 um of south gap, four lanes and
-channels of 6.75, 7.56 and 6.48 um, and a north gap of 1.08 um, 222.75 um in
-all. The aspect is 1.525 and the notch, sized on the lane rows without the north
-gap, is 135.86 x 99.63 um (40.0% of the width and 44.7% of the height). The
-L-shaped core is 62,111 um^2, and less the eight lanes (42,117 um^2) it leaves
-19,994 um^2 for the top, 52.0% at run 45's own area. The bounding box is 75,647
-um^2. The north gap adds 367 um^2 of core without rows, about one point of the
-top's utilization.
+The row channels are shared so that each lane edge with pins stands 0.04 to
+0.06 um above a row boundary, where the rail gets no via stack, with no M6
+pair of the grid within 0.6 um below it. Run 48 (rows of 6.75, 7.56 and 6.48
+um) had the rail's via pads 0.108 um below lanes 3, 6 and 7 and an M6 pair
+right under lanes 2, 4 and 5, and its first detailed route left 85 markers on
+the pin wires there. The north gap is 7 rows (1.89 um, 2.1 um above the
+lanes): with 1.24 um above the lanes, runs 49 and 50 and three trials ended
+their global routes with 13 to 95 overflows where ``out_`` nets turn along the
+gap near lane 6's west edge, since the router counts M7 over a lane at less
+than half of its tracks. The column channels take the rest of the width.
+
+The die's width is 4.05 um of west gap, three lanes and channels of 7.992 and
+5.886 um, 339.44 um in all. Its height is 4.05 um of south gap, four lanes and
+channels of 6.48, 7.02 and 6.48 um, and a north gap of 1.89 um, 222.75 um in
+all. The aspect is 1.524 and the notch, sized on the lane rows without the
+north gap, is 135.76 x 99.36 um (40.0% of the width and 44.6% of the height).
+The L-shaped core is 62,122 um^2, and less the eight lanes (42,117 um^2) it
+leaves 20,005 um^2 for the top, 52.0% at run 45's own area. The bounding box
+is 75,611 um^2. The north gap adds 642 um^2 of core without rows, about three
+points of the top's utilization.
 
 The north gap holds no rows. It gives the global router free gcell rows beside
 the output pins, which stand on M7 over the upper lanes (R17). The strip
-between the notch and the upper rows is 17.11 um high. The deskew SRAMs first
+between the notch and the upper rows is 16.51 um high. The deskew SRAMs first
 stood in it, where they left only M6 for about 800 crossing nets (R14), and now
 stand in the pocket.
 
@@ -391,13 +401,13 @@ given below.
 =======================  ========  ========================================  ===========
 Channel                  Width     Crossing nets                             Track use
 =======================  ========  ========================================  ===========
-rows 0 and 1             6.75 um   cores of lanes 0 and 1, 119               48%
-rows 1 and 2             7.56 um   core of lane 2 and PHY of lanes 4, 5,     50%
+rows 0 and 1             6.48 um   cores of lanes 0 and 1, 119               50%
+rows 1 and 2             7.02 um   core of lane 2 and PHY of lanes 4, 5,     54%
                                    137
 rows 2 and 3, west       6.48 um   core of lane 3 and PHY of lanes 6, 7,     58%
                                    137
 rows 2 and 3, east       6.48 um   PHY of lane 7, 35                         15%
-columns 0 and 1          8.21 um   core of lane 3 and PHY of lane 4, 102     34%
+columns 0 and 1          7.99 um   core of lane 3 and PHY of lane 4, 102     35%
 columns 1 and 2          5.89 um   PHY of lane 5 or lane 7, 35               16%
 =======================  ========  ========================================  ===========
 
