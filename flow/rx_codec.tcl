@@ -134,8 +134,10 @@ set layer_adjustment     0.25
 
 # The routing stages derate less than placement. At 0.25 the global route left single nets over
 # gcells that the lanes' west edges block, where vertical channel nets stepped off M7 over a lane.
+# At 0.22, run 51 left 3 overflows on one net (net6823) that the crowded strip above the SRAMs sent
+# round by lane 0's east edge.
 if {$::env(STAGE) in {global_route detail_route}} {
-  set layer_adjustment   0.22
+  set layer_adjustment   0.20
 }
 
 # No signal routes on M8. It is listed in global routing with no capacity, since the router otherwise
