@@ -69,6 +69,13 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 43   rx_codec, faster flavour after route  97c98e7  signoff       +4.2      0     +12.9      0         2    3,555
 44   rx_codec, SRAM face strips (trial)    draft    route repair  +2.6      0     +13.2      0         0    -
 45   rx_codec, SRAM face strips            0244b6d  signoff       +3.8      0     +13.2      0         0    3,555
+46   rx_lane, outline at 58%               a52209c  signoff       +30.8     0     +8.4       0         0    2,856
+47   rx_codec, new die (trial)             720b710  grid          -         -     -          -         -    -
+48   rx_codec, new die                     4f8cff1  repair stage  -72.8     -     -          0         104  -
+49   rx_codec, rows, M5 offset (draft)     draft    global route  -         -     -          20        -    -
+50   rx_codec, pins off lane edge strips   f3ae593  global route  -         -     -          46        -    -
+51   rx_codec, north gap of 7 rows         dbf5994  global route  -         -     -          3         -    -
+52   rx_codec, layer adjustment 0.20       2ede99a  repair stage  -616.8    -7k   -64.5      0         0    -
 ===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -190,3 +197,7 @@ commit 30eb572 puts the same obstruction into the flow.
   built, cfg_clk's aim, the route repair's own route over the whole die,
   the split of a net behind the largest buffer, and buffers on long scan
   nets.
+- ``rx_codec_run46.rst``: runs 46 to 52, the outline at the specification's
+  utilization: the lane at 58% signed off (run 46), the utilization check
+  held to one row, the top's die on the new lanes (grid, channels, north
+  gap, global route) and its first full run, which is not signed off.

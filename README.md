@@ -9,25 +9,25 @@ reads counters. It is built on ASAP7 at a 1.125 GHz core clock as eight copies
 of the hardened lane partition `rx_lane` inside the top `rx_codec`, with 16 SRAM
 macros at the top.
 
-The lane partition `rx_lane` is signed off: `signoff run signoff/rx_lane.toml`
-gave SIGNOFF PASS on its routed GDS with scan chains, first from commit ba252d6
-(runs/runs.rst, run 17, recorded in `runs/signoff.csv`) and again with the same
-figures on a rebuild from commit 44cdde1 on a new machine (run 26). The top
-`rx_codec` is signed off: `signoff run signoff/rx_codec.toml` gave SIGNOFF
-PASS with 29 checks passed on run 45 (commit 0244b6d, runs/rx_codec_run37.rst),
-recorded in `runs/signoff.csv`: DRC (0 markers), routing (0 router markers),
-LVS, the slew and capacitance limits, setup (+3.8 ps at SS) and hold (+13.2 ps
-at FF) in both modes, the static drop, equivalence, the gate-level runs and the
-mutants. The build keeps 0.6 um M7 strips inside the lanes' side edges in
-global and detailed routing, aims cfg_clk 22 ps after the core_clk target,
-and its route repair routes the whole die again with M3 kept off strips
-beside the SRAMs' side faces, splits a net behind the largest buffer,
-buffers the one scan net whose wire took over 60 ps, and swaps the drivers
-of the last slew misses to a faster flavour of the same layout. The
-project's own measurements miss one limit: flat timing misses setup at SS
-by 5.0 ps on the chain input scan_in[10] into lane 3 (run 34: 12.3 ps),
-which sign-off passes on the lane's Liberty view; the core_clk skew across
-the hierarchy meets its limit (98.9 ps against 100 ps).
+The outline follows the specification's utilization at both levels (the
+locked goals on die_area_um2, plan section 5.1). The lane partition `rx_lane`
+is signed off on it: `signoff run signoff/rx_lane.toml` gave SIGNOFF PASS with
+27 checks passed on run 46 (commit a52209c, runs/rx_codec_run46.rst), recorded
+in `runs/signoff.csv`: die 107.136 x 49.140 um (5,264.7 um^2 against 5,270),
+58.33% utilization, setup +30.8 ps at SS and hold +8.4 ps at FF, 0 router and
+DRC markers, LVS clean, IR drop 0.39%. It was signed off before on the old
+outline of 5,505.1 um^2 (runs 17 and 26). The top `rx_codec` on the new lanes
+has a die of 339.444 x 222.750 um (bounding box 75,611 um^2 against 75,750,
+commit 78c6411); it is not yet signed off on it. Run 52 (commit 2ede99a)
+routed it with zero global-route overflow and 0 detailed-route violations, but
+the repair stage's round (815 hold buffers, hold -52.1 ps at FF before it)
+left setup at -616.8 ps at SS on a net that legalization stretched
+(runs/rx_codec_run46.rst). The top's SIGNOFF PASS of run 45 (commit 0244b6d,
+29 checks, recorded in `runs/signoff.csv`) is on the old die of 77,666 um^2,
+which the locked goal now fails; its figures stay in the table, marked so.
+The chain ports of lanes 0 to 3 stand on the west edge beside their lanes,
+where run 45 put them on the notch's north face up to 318 um away (flat setup
+-5.0 ps on scan_in[10]); no routed top has measured them yet.
 The table below gives each target of the specification
 against the latest measured figure. Figures that rest on the kit's
 typical-only SRAM models or on the lane's Liberty view are estimates.
@@ -44,19 +44,21 @@ from the bench's run time.
 | Throughput, top bench workload | >= 193.6 Gb/s | 193.64 Gb/s | signoff run rx_codec, 0244b6d (run 45) | met |
 | Top bench run time | <= 40 s for the eight runs (sign-off's bar) | 13.3 s in Verilator | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met since the constant powers of alpha became localparams (ba252d6); 52 s before |
 | Decoder latency | <= 30 core cycles | 17 to 19 cycles at the lane ports | signoff run rx_lane, ba252d6 (run 17) | met |
-| Lane setup and hold, func and shift, SS/TT/FF | met | setup +23.2 ps (func SS), hold +5.3 ps (FF) | signoff run rx_lane, ba252d6 (run 17, runs/rx_lane_signoff.rst); the same figures on the rebuild from 44cdde1 (run 26) | met, SIGNOFF PASS |
-| Top setup and hold | met | setup +3.8 ps at SS, hold +13.2 ps at FF, both modes | signoff run rx_codec, 0244b6d (run 45, runs/rx_codec_run37.rst) | met, SIGNOFF PASS, on the lane's Liberty view; run 34 (e120ce1) read +0.1 / +12.8 ps |
-| Flat timing across the hierarchy | met | func: setup -5.0 ps at SS (1 endpoint: the chain input scan_in[10] into lane 3), hold +5.3 ps at FF; shift: setup met, hold +1.3 ps at FF | make measure-flat-timing on run 45, 0244b6d | open: run 34 (e120ce1) read -12.3 ps over 4 endpoints; the chains' ports stand on the notch's north face, up to 318 um from a west-column lane's pins |
-| Top layout: routing, DRC, LVS | clean | DRC 0 markers, 0 routing markers, LVS clean | signoff run rx_codec, 0244b6d (run 45) | met, SIGNOFF PASS: the lanes' edge markers of run 34 went with the M7 strips in global routing (run 39), and the markers at one SRAM's west face (runs 37 to 43) with the route repair's M3 strips beside the SRAMs' faces (runs 44, 45) |
+| Lane setup and hold, func and shift, SS/TT/FF | met | setup +30.8 ps (func SS), hold +8.4 ps (FF) | signoff run rx_lane, a52209c (run 46, runs/rx_codec_run46.rst) | met, SIGNOFF PASS on the outline at 58%; runs 17 and 26 (old outline): +23.2 / +5.3 ps |
+| Lane outline (die area goal) | <= 5,270 um^2 | 5,264.7 um^2 (107.136 x 49.140 um) | signoff run rx_lane, a52209c (run 46) | met, SIGNOFF PASS; run 26: 5,505.1 um^2 |
+| Top bounding box (die area goal) | <= 75,750 um^2 | 75,611 um^2 drawn (339.444 x 222.750 um) | floorplan of run 52, 2ede99a | open: the drawn die meets the goal; signoff has not judged a routed top on it (run 45: 77,666.1 um^2) |
+| Top setup and hold | met | setup +3.8 ps at SS, hold +13.2 ps at FF, both modes | signoff run rx_codec, 0244b6d (run 45, runs/rx_codec_run37.rst) | met, SIGNOFF PASS, on the lane's Liberty view; run 34 (e120ce1) read +0.1 / +12.8 ps; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
+| Flat timing across the hierarchy | met | func: setup -5.0 ps at SS (1 endpoint: the chain input scan_in[10] into lane 3), hold +5.3 ps at FF; shift: setup met, hold +1.3 ps at FF | make measure-flat-timing on run 45, 0244b6d | open: the chain ports of lanes 0 to 3 now stand on the west edge beside their lanes (a52209c), which no routed top has measured yet; run 45 put them on the notch's north face, up to 318 um from a west-column lane's pins |
+| Top layout: routing, DRC, LVS | clean | DRC 0 markers, 0 routing markers, LVS clean | signoff run rx_codec, 0244b6d (run 45) | met, SIGNOFF PASS: the lanes' edge markers of run 34 went with the M7 strips in global routing (run 39), and the markers at one SRAM's west face (runs 37 to 43) with the route repair's M3 strips beside the SRAMs' faces (runs 44, 45); on the old die of run 45 (77,666 um^2), not yet measured on the new one |
 | Gate-level runs from random starts | pass | every top gate-level run passes | signoff run rx_codec, 0244b6d (run 45) | met since the decoder's assertions are armed at the first reset (ba252d6) |
-| Lane utilization at freeze | 58% | 55.4% | make measure-utilization on run 27's lane (rebuilt from 44cdde1) | open: 2.6 points under; the outline was sized for 15% growth after synthesis and the lane grew 9.6% by scan and 9% by the tree and repair |
-| Top utilization at freeze | 52% | 52.8% on the routed top (project's definition) | make measure-utilization on run 45, 0244b6d | met within the script's window |
-| Channels between partitions | <= 12 um | 4.09 to 8.10 um | make measure-utilization on run 45, 0244b6d | met |
-| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 505.4 ps and 98.9 ps at SS; FF 316.6 ps and 78.8 ps | make measure-clock-insertion on run 45, 0244b6d | met since cfg_clk aims 22 ps after the core_clk target (0f09f35); run 34 (e120ce1) read 100.1 ps |
-| rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 487.7 ps (lane 7) and 17.7 ps at SS | make measure-clock-insertion on run 45, 0244b6d | met |
-| Gray buses, delay and spread | <= 700 ps, <= 150 ps | flat, all 16 buses: write pointer 256.3 / 70.5 ps and read pointer 179.7 / 103.9 ps at SS (worst), FF 125.4 ps at most | make measure-gray on run 45, 0244b6d | met |
-| SLVT share | <= 35% of cells | lane 2.9%, top 4.6%, whole 3.2% on the routed views | make measure-slvt on run 45, 0244b6d | met |
-| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.76%, sum 2.08%; VSS: lane 0.33%, top 1.73%, sum 2.06% | signoff run rx_codec on run 45, 0244b6d, and rx_lane on run 26; make measure-ir | met since the grid stage keeps the channel's via arrays (36971d9). Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not; the drop meets the limit even so |
+| Lane utilization at freeze | 58%, within one row's step (0.33 points) | 58.33% (2,876.5 um^2 of cells with taps over 4,931.8 um^2) | scripts/utilization.tcl on run 46's lane (a52209c) with run 45's top | met, 0.007 points inside the step; the goal of 5,270 um^2 bounds the core, so no outline within it puts these cells nearer 58% than 58.27% |
+| Top utilization at freeze | 52%, within one row's step (0.24 points) | 52.51% after the repair stage of run 52 (4,069.1 um^2 of cells with taps and 6,435.1 um^2 of SRAMs over 20,005.1 um^2); drawn for 52.0% at run 45's cells | scripts/utilization.tcl on run 52's eco.odb, 2ede99a | open: the repair stage's round added 815 hold buffers (hold -52.1 ps at FF before it); run 45: 52.79% on the old die |
+| Channels between partitions | <= 12 um | 5.90 to 8.02 um | scripts/utilization.tcl on run 52's eco.odb, 2ede99a | met |
+| core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 505.4 ps and 98.9 ps at SS; FF 316.6 ps and 78.8 ps | make measure-clock-insertion on run 45, 0244b6d | met since cfg_clk aims 22 ps after the core_clk target (0f09f35); run 34 (e120ce1) read 100.1 ps; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
+| rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 487.7 ps (lane 7) and 17.7 ps at SS | make measure-clock-insertion on run 45, 0244b6d | met; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
+| Gray buses, delay and spread | <= 700 ps, <= 150 ps | flat, all 16 buses: write pointer 256.3 / 70.5 ps and read pointer 179.7 / 103.9 ps at SS (worst), FF 125.4 ps at most | make measure-gray on run 45, 0244b6d | met; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
+| SLVT share | <= 35% of cells | lane 2.9%, top 4.6%, whole 3.2% on the routed views | make measure-slvt on run 45, 0244b6d | met; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
+| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.76%, sum 2.08%; VSS: lane 0.33%, top 1.73%, sum 2.06% | signoff run rx_codec on run 45, 0244b6d, and rx_lane on run 26; make measure-ir | met since the grid stage keeps the channel's via arrays (36971d9). Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not; the drop meets the limit even so; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
 | Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup; the shift simulation of the placed top netlist of 3ea7aa0 with the routed lane netlist passes through all 26 chains (2,260 cycles) | make lane-scan-check; tests/scan_shift/run_shift.tcl rx_codec on build/rx_codec/placed.v, 3ea7aa0 | met |
 | Top mutants | >= 85% | 26 of 30 (86.7%), control 18 of 20 | signoff run rx_codec, 0244b6d (run 45) | met at the bar: mutant 4 (lane 6's Chien search failure flag held at 0) is proved equivalent and redrawn only when its proof ends in time, and otherwise survives; two CI runs of 6e50a3f at patience 4 counted it as a survivor (25 of 30), so the top's patience is 8 from 7662947; survivors listed in runs/rx_codec_mutants.rst |
 
