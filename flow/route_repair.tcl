@@ -301,15 +301,21 @@ proc along_l {from to fraction first} {
   if {$run <= $dy} { return [list $x0 [expr {$y0 + $sy * $run}]] }
   return [list [expr {$x0 + $sx * ($run - $dy)}] $y1]
 }
-# Wire delay of a net at SS (ps, the constraints' unit), from the arrival at its driver to that at its sole sink on the
-# worst path through both, on the parasitics in effect; 0 when no timed path runs through them
+# The database keeps an instance's bus brackets escaped and a port's plain, so a name is first made
+# plain and then escaped once (run 52 stopped here on u_deskew.g_slice\[0\]...read_pointer\[0\]_reg/SI,
+# whose brackets came out escaped twice)
+proc sta_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
 proc sta_pin_of {end} {
   lassign $end kind object
   if {$kind eq "bterm"} {
-    return [get_ports [string map {[ \\[ ] \\]} [$object getName]]]
+    return [get_ports [sta_name [$object getName]]]
   }
-  return [get_pins [string map {[ \\[ ] \\]} "[[$object getInst] getName]/[[$object getMTerm] getName]"]]
+  return [get_pins [sta_name "[[$object getInst] getName]/[[$object getMTerm] getName]"]]
 }
+# Wire delay of a net at SS (ps, the constraints' unit), from the arrival at its driver to that at its sole sink on the
+# worst path through both, on the parasitics in effect; 0 when no timed path runs through them
 proc wire_delay {driver sink} {
   set from [sta_pin_of $driver]
   set to   [sta_pin_of $sink]

@@ -137,9 +137,12 @@ the layers by 0.20 (was 0.22).
 ======
 
 - The top is not signed off on the new die. The next run has to find why
-  the repair stage's hold repair took 815 buffers where run 45's took far
-  fewer (the SRAM write data registers' clock against the gearbox's), and
-  keep legalization from stretching nets across the die.
+  the repair stage's hold repair took 815 buffers, and keep legalization
+  from stretching nets across the die. Its worst hold path before the round
+  is a scan link in functional mode, u_gearbox.g_slice[2].u_slice.buffer[7]_reg
+  QN to u_deinterleaver.g_bank[0].g_part[0].u_memory.wd_in[48]_reg SI, with
+  the capture clock at 355.7 ps and the launch at 253.2 ps at FF: 102 ps of
+  skew between two groups of the top's own registers.
 - The top's utilization on the new die depends on that repair: at run 45's
   cell area the die gives 52.0%.
 - Flat timing with the chain ports of lanes 0 to 3 on the west edge has not
