@@ -126,9 +126,17 @@ the layers by 0.20 (was 0.22).
   ps at FF) and legalized 880 cells, and its route ended with setup at
   -616.8 ps at SS: wire10976 (BUFx2) drove 87.5 fF, a net from deskew slice
   3's data registers in the channel between lanes 1 and 2 to the strip, and
-  its OR4x1 load took 869 ps. Hold was -64.5 ps at FF after the round. The
-  route repair stage started from there; its result had not come in when
-  this record was written.
+  its OR4x1 load took 869 ps. Hold was -64.5 ps at FF after the round.
+- The route repair stage stopped with STA-0511 before its round: the check
+  of long single-load scan nets looked up
+  u_deskew.g_slice[0].u_slice.read_pointer[0]_reg/SI with its bus brackets
+  escaped twice, since the database keeps them escaped and the stage escaped
+  them again. Commit 08e78d6 makes a name plain before escaping it once, and
+  the stage was started again from the repair stage's database. Its repair
+  (before its route, on the resizer's own wire estimates) reached -272.7 ps
+  of setup at deskew slice 3's read pointer, split one net and sized up 13
+  drivers; its detailed route had not ended when this record was written,
+  30 minutes in.
 - Utilization after the repair stage: 52.51% (4,069.1 um^2 of cells with
   taps, run 45's routed top: 3,962.4), 0.27 points over 52%, outside the step
   of one row (0.24 points). Channels 5.90 to 8.02 um.
