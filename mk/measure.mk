@@ -110,8 +110,10 @@ endef
 measure-bad-inputs: | $(KIT_LIBS)
 	@rm -rf $(BAD_DIR)
 	@mkdir -p $(BAD_DIR)
-	sed 's/^ *DFFHQNx1_ASAP7_75t_L \(.u_decoder.mask\[3\]_reg \)/ DFFHQNx9_ASAP7_75t_L \1/' $(LANE_NETLIST) > $(BAD_DIR)/unknown_cell.v
+	sed 's/^ *[SD][DF]FH[A-Za-z0-9]*_ASAP7_75t_L \(.u_decoder.mask\[3\]_reg \)/ DFFHQNx9_ASAP7_75t_L \1/' $(LANE_NETLIST) > $(BAD_DIR)/unknown_cell.v
+	grep -q DFFHQNx9_ASAP7_75t_L $(BAD_DIR)/unknown_cell.v || { echo "the unknown-cell case found no u_decoder.mask[3]_reg flop"; exit 1; }
 	sed 's/u_write_pointer_sync\.meta\[2\]_reg/u_write_pointer_sync.spare_reg/' $(LANE_NETLIST) > $(BAD_DIR)/missing_bit.v
+	grep -q spare_reg $(BAD_DIR)/missing_bit.v || { echo "the missing-bit case found no write pointer synchronizer bit 2"; exit 1; }
 	SOURCE_DB=$(LANE_DB) BAD_DB=$(BAD_DIR)/slvt_heavy.odb $(OPENROAD) -exit -no_init -threads $(MEASURE_THREADS) \
 	  -log $(BAD_DIR)/slvt_heavy_db.log $(BAD_CASES)/slvt_heavy.tcl
 	SOURCE_DB=$(LANE_DB) BAD_DB=$(BAD_DIR)/dense_lane.odb $(OPENROAD) -exit -no_init -threads $(MEASURE_THREADS) \
