@@ -75,7 +75,7 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 49   rx_codec, rows, M5 offset (draft)     draft    global route  -         -     -          20        -    -
 50   rx_codec, pins off lane edge strips   f3ae593  global route  -         -     -          46        -    -
 51   rx_codec, north gap of 7 rows         dbf5994  global route  -         -     -          3         -    -
-52   rx_codec, layer adjustment 0.20       2ede99a  repair stage  -616.8    -7k   -64.5      0         0    -
+52   rx_codec, layer adjustment 0.20       08e78d6  route repair  -554.3    -     -60.4      0         0    -
 ===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of

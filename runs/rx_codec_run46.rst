@@ -135,8 +135,10 @@ the layers by 0.20 (was 0.22).
   the stage was started again from the repair stage's database. Its repair
   (before its route, on the resizer's own wire estimates) reached -272.7 ps
   of setup at deskew slice 3's read pointer, split one net and sized up 13
-  drivers; its detailed route had not ended when this record was written,
-  30 minutes in.
+  drivers. Its detailed route (35 minutes) ended with 0 violations; on the
+  routed wires it swapped 25 drivers to a faster flavour and ended with setup
+  at -554.3 ps at SS, hold at -60.4 ps at FF and 64 slew or capacitance
+  misses.
 - Utilization after the repair stage: 52.51% (4,069.1 um^2 of cells with
   taps, run 45's routed top: 3,962.4), 0.27 points over 52%, outside the step
   of one row (0.24 points). Channels 5.90 to 8.02 um.

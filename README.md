@@ -22,8 +22,8 @@ commit 78c6411); it is not yet signed off on it. Run 52 (commit 2ede99a)
 routed it with zero global-route overflow and 0 detailed-route violations, but
 the repair stage's round (815 hold buffers, hold -52.1 ps at FF before it)
 left setup at -616.8 ps at SS on a net that legalization stretched, and the
-route repair stage had not finished its route at the end of this session
-(runs/rx_codec_run46.rst). The top's SIGNOFF PASS of run 45 (commit 0244b6d,
+route repair stage, routed to 0 violations again, ended at -554.3 ps of setup
+and -60.4 ps of hold (runs/rx_codec_run46.rst). The top's SIGNOFF PASS of run 45 (commit 0244b6d,
 29 checks, recorded in `runs/signoff.csv`) is on the old die of 77,666 um^2,
 which the locked goal now fails; its figures stay in the table, marked so.
 The chain ports of lanes 0 to 3 stand on the west edge beside their lanes,
