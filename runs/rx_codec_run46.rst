@@ -139,6 +139,15 @@ the layers by 0.20 (was 0.22).
   routed wires it swapped 25 drivers to a faster flavour and ended with setup
   at -554.3 ps at SS, hold at -60.4 ps at FF and 64 slew or capacitance
   misses.
+- Flat timing of the chain inputs on run 52's final netlists and parasitics
+  (``sta`` with ``scripts/flat_session.tcl``, func, SS; a probe outside the
+  repository, not ``make measure``): the chains of lanes 0 to 3, whose ports
+  now stand on the west edge, meet setup by 41.6 ps (lane 3), 104.6 ps
+  (lane 0), 146.2 ps (lane 1) and 153.3 ps (lane 2); run 45 read -5.0 ps on
+  scan_in[10] into lane 3. Lane 4's chain input, still on the notch's north
+  face, misses by 95.5 ps (codeword_data[16]_reg/SI) and lane 6's meets by
+  12.7 ps, on a run whose setup is 554 ps short elsewhere. Chain outputs
+  meet by 31.9 ps or more.
 - Utilization after the repair stage: 52.51% (4,069.1 um^2 of cells with
   taps, run 45's routed top: 3,962.4), 0.27 points over 52%, outside the step
   of one row (0.24 points). Channels 5.90 to 8.02 um.
@@ -155,8 +164,9 @@ the layers by 0.20 (was 0.22).
   skew between two groups of the top's own registers.
 - The top's utilization on the new die depends on that repair: at run 45's
   cell area the die gives 52.0%.
-- Flat timing with the chain ports of lanes 0 to 3 on the west edge has not
-  been measured on a routed top.
+- Flat timing has not been measured by ``make measure`` on a routed top of the
+  new die. The probe on run 52 shows the west-column chains met and lane 4's
+  chain input 95.5 ps short.
 - The lane's utilization is 58.33%, 0.007 points inside the step of one
   row; a lane rebuild that adds 0.4 um^2 of cells leaves the step, and the
   goal of 5,270 um^2 leaves no room to widen the core.

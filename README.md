@@ -28,7 +28,7 @@ and -60.4 ps of hold (runs/rx_codec_run46.rst). The top's SIGNOFF PASS of run 45
 which the locked goal now fails; its figures stay in the table, marked so.
 The chain ports of lanes 0 to 3 stand on the west edge beside their lanes,
 where run 45 put them on the notch's north face up to 318 um away (flat setup
--5.0 ps on scan_in[10]); no routed top has measured them yet.
+-5.0 ps on scan_in[10]); a flat probe on run 52 reads them at +41.6 ps or more.
 The table below gives each target of the specification
 against the latest measured figure. Figures that rest on the kit's
 typical-only SRAM models or on the lane's Liberty view are estimates.
@@ -49,7 +49,7 @@ from the bench's run time.
 | Lane outline (die area goal) | <= 5,270 um^2 | 5,264.7 um^2 (107.136 x 49.140 um) | signoff run rx_lane, a52209c (run 46) | met, SIGNOFF PASS; run 26: 5,505.1 um^2 |
 | Top bounding box (die area goal) | <= 75,750 um^2 | 75,611 um^2 drawn (339.444 x 222.750 um) | floorplan of run 52, 2ede99a | open: the drawn die meets the goal; signoff has not judged a routed top on it (run 45: 77,666.1 um^2) |
 | Top setup and hold | met | setup +3.8 ps at SS, hold +13.2 ps at FF, both modes | signoff run rx_codec, 0244b6d (run 45, runs/rx_codec_run37.rst) | met, SIGNOFF PASS, on the lane's Liberty view; run 34 (e120ce1) read +0.1 / +12.8 ps; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
-| Flat timing across the hierarchy | met | func: setup -5.0 ps at SS (1 endpoint: the chain input scan_in[10] into lane 3), hold +5.3 ps at FF; shift: setup met, hold +1.3 ps at FF | make measure-flat-timing on run 45, 0244b6d | open: the chain ports of lanes 0 to 3 now stand on the west edge beside their lanes (a52209c), which no routed top has measured yet; run 45 put them on the notch's north face, up to 318 um from a west-column lane's pins |
+| Flat timing across the hierarchy | met | func: setup -5.0 ps at SS (1 endpoint: the chain input scan_in[10] into lane 3), hold +5.3 ps at FF; shift: setup met, hold +1.3 ps at FF | make measure-flat-timing on run 45, 0244b6d | open: the chain ports of lanes 0 to 3 now stand on the west edge beside their lanes (a52209c); a flat probe on run 52's final netlists (not make measure) reads their chain inputs at +41.6 ps or more at SS, and lane 4's, still on the notch face, at -95.5 ps on a run 554 ps short elsewhere (runs/rx_codec_run46.rst) |
 | Top layout: routing, DRC, LVS | clean | DRC 0 markers, 0 routing markers, LVS clean | signoff run rx_codec, 0244b6d (run 45) | met, SIGNOFF PASS: the lanes' edge markers of run 34 went with the M7 strips in global routing (run 39), and the markers at one SRAM's west face (runs 37 to 43) with the route repair's M3 strips beside the SRAMs' faces (runs 44, 45); on the old die of run 45 (77,666 um^2), not yet measured on the new one |
 | Gate-level runs from random starts | pass | every top gate-level run passes | signoff run rx_codec, 0244b6d (run 45) | met since the decoder's assertions are armed at the first reset (ba252d6) |
 | Lane utilization at freeze | 58%, within one row's step (0.33 points) | 58.33% (2,876.5 um^2 of cells with taps over 4,931.8 um^2) | scripts/utilization.tcl on run 46's lane (a52209c) with run 45's top | met, 0.007 points inside the step; the goal of 5,270 um^2 bounds the core, so no outline within it puts these cells nearer 58% than 58.27% |
