@@ -69,7 +69,7 @@ The routed lane (standard cells blue):
 
 ![rx_lane routed](runs/rx_lane_routed.png)
 
-The routed top (lanes green, SRAMs orange, standard cells blue):
+The routed top on the new die, run 52, not signed off (lanes green, SRAMs orange, standard cells blue):
 
 ![rx_codec routed](runs/rx_codec_routed.png)
 
