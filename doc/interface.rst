@@ -114,9 +114,9 @@ The lane's ports are listed below. The PHY pins are on the west edge of the
 partition, and all others on the south edge. Every output comes straight from a
 register, and every input goes into a register first.
 
-=======================  =====  =========  ==========================================
+=======================  =====  =========  ===================================================
 Port                     Dir    Clock      Description
-=======================  =====  =========  ==========================================
+=======================  =====  =========  ===================================================
 rclk                     in     -          recovered clock, 800 MHz +/-200 ppm
 phy_rst_n                in     async      reset of the lane's rclk domain, active low
 phy_data[31:0]           in     rclk       PHY word
@@ -138,7 +138,7 @@ scan_mode                in     static     1 in scan shift
 scan_en                  in     scan_clk   scan enable
 scan_in[2:0]             in     scan_clk   chain inputs (chain 0 on rclk, 1 and 2 on core_clk)
 scan_out[2:0]            out    scan_clk   chain outputs
-=======================  =====  =========  ==========================================
+=======================  =====  =========  ===================================================
 
 A threshold of 0 is taken as 1. The thresholds and the enable are expected to
 come from registers of the top's core domain.
@@ -155,8 +155,9 @@ alignments are reached in turn. The alignment after a reset starts at bit 0 of
 the first valid word. The check at a new alignment starts at the latest two
 codewords after the bad one, so a lane whose codewords start s bits into its
 first valid word locks within 2s + 2 + T codewords, where T is the lock
-threshold. When the count reaches the lock threshold, the lane is locked and
-the words of the following codewords go to the decoder.
+threshold. When the count reaches the lock threshold, the lane is locked, and
+the codewords that start after that decision go to the decoder (at line rate,
+from the second codeword after the last one counted).
 
 In lock, only the decoder's outcome counts. A run of failed codewords as long as
 the loss threshold drops lock. A correctable codeword ends such a run, so
@@ -181,9 +182,10 @@ a probability of 1/4 and 1/8 per codeword, so a false lock is possible. The
 marker check then drops it within 2059 payload words. The hunt check needs
 varied payload. With a constant payload, every alignment passes it.
 
-While ``ctl_enable`` is low, the marker check is stopped. When it rises again,
-the marker phase is cleared, and the next marker must come within 2059 payload
-words as after lock.
+While ``ctl_enable`` is low, the marker check is stopped. The run of failed
+codewords is kept, and the codewords discarded then do not count. When
+``ctl_enable`` rises again, the marker phase is cleared, and the next marker
+must come within 2059 payload words as after lock.
 
 A change of ``ctl_lock_threshold`` reaches the rclk domain as a whole value
 through a request and acknowledge handshake. It takes effect for the next count
@@ -212,18 +214,19 @@ synchronizer in its own clock. Every other register resets synchronously. The
 minimum assertion length of each reset is 20 ns. The outcome of each reset alone
 is given below.
 
-=============  ===========================================================
+=============  ==============================================================
 Reset          Clears
-=============  ===========================================================
+=============  ==============================================================
 phy_rst_n      front end, lock state and elastic buffer write side; through
                a synchronizer, the read side, decoder, lock monitor and
                pending events, so that ``dec_valid`` falls and the lane
                reports unlocked
 core_rst_n     read side, decoder, lock monitor and output registers; through
                a synchronizer, the front end and elastic buffer write side
-=============  ===========================================================
+=============  ==============================================================
 
-No codeword is delivered from data that entered before the end of a reset.
+No codeword is delivered from data that entered before the end of a reset. A
+reset is not a loss of lock, and ``stat_lock_lost`` does not pulse for it.
 Both resets feed the reset synchronizers of both lane clocks. The first PHY
 word taken after a reset is the one sampled at the third rising rclk edge after
 the later of ``phy_rst_n`` and ``core_rst_n`` rises, and the words at the first
@@ -237,9 +240,9 @@ two edges are ignored.
 
 The top's ports are listed below, grouped by edge. L is the lane number, 0 to 7.
 
-=======================  =====  =========  ==========================================
+=======================  =====  =========  ==================================================
 Port                     Dir    Clock      Description
-=======================  =====  =========  ==========================================
+=======================  =====  =========  ==================================================
 rclkL                    in     -          lane L recovered clock (west edge)
 phyL_rst_n               in     async      lane L reset, active low
 phyL_data[31:0]          in     rclkL      lane L PHY word
@@ -278,7 +281,7 @@ scan_in[25:0]            in     scan_clk   chains 3L to 3L+2 in lane L, 24 and 2
                                            0 to 11 on the west edge beside lanes 0 to 3, the
                                            rest on the north face of the notch
 scan_out[25:0]           out    scan_clk   chain outputs, placed as the inputs
-=======================  =====  =========  ==========================================
+=======================  =====  =========  ==================================================
 
 3.2 Output Bus
 --------------
@@ -292,11 +295,11 @@ not aligned. The rows of a lane that is disabled, in reset, not locked or not
 aligned are zero.
 
 A block is written in about 381 core cycles and read in 256. The outer decoder
-can hold ``out_ready`` low for up to 95 cycles a block without loss. When a
-block is complete and no bank is free to take the next one, the next block is
-dropped whole, ``BLOCK_DROPS`` counts it and ``IRQ_STATUS[16]`` is set. A full bank
-waits while the read side is stalled, and is handed over when the last row of
-the bank being read has been taken.
+can hold ``out_ready`` low while ``out_valid`` is high for up to 95 cycles in
+each block without loss. When a block is complete and no bank is free to take
+the next one, the next block is dropped whole, ``BLOCK_DROPS`` counts it and
+``IRQ_STATUS[16]`` is set. A full bank waits while the read side is stalled,
+and is handed over when the last row of the bank being read has been taken.
 
 3.3 Deskew
 ----------
@@ -309,17 +312,20 @@ The other lanes are never realigned when a lane joins.
 
 When no enabled lane is aligned, the partial block is discarded, lane-enable
 changes apply at once, and the first marker to arrive starts the counter. The
-read then waits up to 28 cycles so that lanes with up to 24 cycles of skew join
-together. At every later marker position the read waits up to 28 cycles for an
-enabled, locked lane that is not aligned and whose marker has not arrived.
+discard is not counted in ``BLOCK_DROPS`` and does not set ``IRQ_STATUS[16]``.
+The read then waits up to 28 cycles so that lanes with up to 24 cycles of skew,
+measured between their marker words at the PHY pins, join together. At every
+later marker position the read waits up to 28 cycles for an enabled, locked
+lane that is not aligned and whose marker has not arrived.
 
-An aligned lane is dropped, and rejoins at a later marker, when it holds up the
-common read for 16 cycles with its buffer empty, when the word at a marker
-position is not its marker, or when its buffer overflows. A codeword of a
-dropped lane whose outcome is outstanding counts as failed for the error flag
-of the blocks that hold its words. ``FAILED_L`` and ``IRQ_STATUS[8+L]`` count
-only the outcomes that the lane delivers, so no codeword is counted twice. A lane-enable change
-takes effect at the next block boundary.
+An aligned lane is dropped, and rejoins at a later marker, when the common read
+waits 16 cycles in a row for a word from its empty buffer (the lane's normal
+gap between bursts counts toward them), when the word at a marker position is
+not its marker, or when its buffer overflows. A codeword of a dropped lane
+whose outcome is outstanding counts as failed for the error flag of the blocks
+that hold its words. ``FAILED_L`` and ``IRQ_STATUS[8+L]`` count only the
+outcomes that the lane delivers, so no codeword is counted twice. A lane-enable
+change takes effect at the next block boundary.
 
 3.4 Register Map
 ----------------
@@ -327,7 +333,8 @@ takes effect at the next block boundary.
 The register port is AXI4-Lite with 32-bit data and a 12-bit byte address.
 Address bits [1:0] are ignored. A read of an unmapped address returns 0, and a
 write to it is ignored, both with an OKAY response. Byte lanes whose
-``s_axi_wstrb`` bit is 0 are not written. The registers are listed below.
+``s_axi_wstrb`` bit is 0 are not written. Bits outside the listed fields read
+as 0, and writes to them are ignored. The registers are listed below.
 
 =================  ==================  ======  =================================================
 Address            Name                Access  Content
@@ -341,7 +348,8 @@ Address            Name                Access  Content
                                                [15:8] failed codeword, lane L in bit 8+L;
                                                [16] block dropped; [17] deskew overflow
 0x014              IRQ_ENABLE          RW      bits as IRQ_STATUS, reset 0
-0x018              BLOCK_COUNT         RO      blocks delivered
+0x018              BLOCK_COUNT         RO      blocks delivered, counted when the last row
+                                               is taken
 0x01C              BLOCK_DROPS         RO      blocks dropped
 0x020              OVERFLOWS           RO      deskew buffer overflows
 0x100 + 16L        CORRECTED_L         RO      bits corrected on lane L
@@ -388,17 +396,20 @@ transfer completed at the first cfg_clk edge after ``core_rst_n`` falls is
 answered OKAY and has no effect. The outcome of each reset alone is given
 below.
 
-=============  ===========================================================
+=============  =====================================================================
 Reset          Outcome
-=============  ===========================================================
+=============  =====================================================================
 core_rst_n     every core_clk register returns to its reset value, in the top
                and in every lane; through synchronizers, each lane's front end
                and elastic buffer write side are cleared; ``out_valid`` is low,
                and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low
-phyL_rst_n     lane L loses lock and is dropped from the deskew; its rows are
+phyL_rst_n     lane L is unlocked, with no count in ``LOCK_LOSSES_L`` or
+               ``IRQ_STATUS[L]``, and is dropped from the deskew; its rows are
                zero, with ``out_error`` set while it is enabled, until it locks
                again and rejoins at its marker; the other lanes run on
 cfg_rst_n      the AXI4-Lite handshake state only; a transfer in flight is lost,
-               and no register value or data path state changes; it must be
-               applied together with the AXI manager's reset
-=============  ===========================================================
+               except that a write whose address and data were both accepted
+               may or may not take effect, and its response is lost; no other
+               register value or data path state changes; it must be applied
+               together with the AXI manager's reset
+=============  =====================================================================
