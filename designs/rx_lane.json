@@ -43,10 +43,10 @@
       "+test=resets +seed=6",
       "+test=latency +seed=7",
       "+test=enable +seed=8",
-      "+test=errors +seed=9",
       "+test=sync +seed=10",
       "+test=slip +seed=11",
-      "+test=workload +seed=12"
+      "+test=boundary +seed=12",
+      "+test=pause +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -100,6 +100,7 @@ module elastic_buffer #(
   logic        reading;
   logic [3:0]  read_index;
   logic        discarding;
+  logic        missed;
   logic        begin_codeword;
   logic        take_word;
   logic        pop;
@@ -116,10 +117,12 @@ module elastic_buffer #(
   assign head       = entries[read_binary[3:0]];
   assign head_start = head[32];
 
-  // Idle: untagged words are discarded, a start waits for enough of its codeword
+  // Idle: untagged words are discarded, a start waits for enough of its codeword.
+  // After a word misses its cycle the rest of the codeword enters as zeros and
+  // its late words are discarded, because each of them has missed its own cycle.
   assign begin_codeword = !reading && !empty && head_start && fill >= 5'(START_THRESHOLD);
-  assign take_word      = reading && !empty && !head_start;
-  assign pop            = begin_codeword || take_word || (!reading && !empty && !head_start);
+  assign take_word      = reading && !missed && !empty && !head_start;
+  assign pop            = begin_codeword || (!empty && !head_start);
   assign read_next      = read_binary + 5'd1;
 
   always_ff @(posedge read_clk) begin
@@ -137,12 +140,17 @@ module elastic_buffer #(
       reading    <= 1'b0;
       read_index <= 4'd0;
       discarding <= 1'b0;
+      missed     <= 1'b0;
     end else if (begin_codeword) begin
       reading    <= 1'b1;
       read_index <= 4'd1;
       discarding <= ~read_enable;
+      missed     <= 1'b0;
     end else if (reading) begin
       read_index <= read_index + 4'd1;
+      if (!take_word) begin
+        missed <= 1'b1;
+      end
       if (read_index == 4'd15) begin
         reading <= 1'b0;
       end

@@ -88,18 +88,21 @@ module lane_frontend (
   logic [4:0]  offset;
   logic        skip_pending;
   logic        slip_seen;
-  logic [31:0] previous_data;
-  logic        previous_valid;
+  logic [31:1] previous_data;
   logic [62:0] window;
   logic [31:0] aligned_data;
   logic        aligned_valid;
   logic        aligned_slipped;
   logic        aligned_output;
 
-  assign window         = {capture_data[30:0], previous_data};
-  assign aligned_output = capture_valid & previous_valid & ~skip_pending;
+  // The window starts at bit 1 of the previous word, so offset 0 selects the
+  // captured word whole and it leaves without waiting for the next capture.
+  // Other offsets follow a slip, by which time the previous word is valid.
+  assign window         = {capture_data, previous_data};
+  assign aligned_output = capture_valid & ~skip_pending;
 
-  // A slip from offset 31 to 0 moves the start into the next word, so one word is skipped
+  // A slip from offset 0 to 1 would start the next word inside the word
+  // already sent, so one capture is skipped
   always_ff @(posedge clk) begin
     if (reset) begin
       offset       <= 5'd0;
@@ -108,7 +111,7 @@ module lane_frontend (
       if (slip) begin
         offset <= offset + 5'd1;
       end
-      if (slip && offset == 5'd31) begin
+      if (slip && offset == 5'd0) begin
         skip_pending <= 1'b1;
       end else if (capture_valid) begin
         skip_pending <= 1'b0;
@@ -119,19 +122,17 @@ module lane_frontend (
   always_ff @(posedge clk) begin
     if (reset) begin
       previous_data   <= '0;
-      previous_valid  <= 1'b0;
       aligned_data    <= '0;
       aligned_valid   <= 1'b0;
       aligned_slipped <= 1'b0;
       slip_seen       <= 1'b0;
     end else begin
       if (capture_valid) begin
-        previous_data  <= capture_data;
-        previous_valid <= 1'b1;
+        previous_data <= capture_data[31:1];
       end
       aligned_valid <= aligned_output;
       if (aligned_output) begin
-        aligned_data    <= 32'(window >> offset);
+        aligned_data    <= 32'(window >> (offset - 5'd1));
         aligned_slipped <= slip_seen;
         slip_seen       <= slip;
       end else begin

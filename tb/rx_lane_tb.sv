@@ -172,6 +172,9 @@ module rx_lane_tb;
   bit          tx_marker        [MAX_CODEWORDS];
   bit          tx_disturbed     [MAX_CODEWORDS];
   bit          tx_truncated     [MAX_CODEWORDS];
+  int          tx_missing_from  [MAX_CODEWORDS];
+  int          tx_zeros_seen    [MAX_CODEWORDS];
+  bit          tx_surely_late   [MAX_CODEWORDS];
   bit          tx_reference     [MAX_CODEWORDS];
   bit          tx_reference_fail[MAX_CODEWORDS];
   int          tx_reference_count[MAX_CODEWORDS];
@@ -204,7 +207,9 @@ module rx_lane_tb;
   int          forced_codeword    = -1;
   int          forced_count       = 0;
   int          pause_codeword     = -1;
-  bit          pause_at_last_word = 0;
+  int          pause_word         = -1;
+  bit          pause_surely_late  = 0;
+  int          start_junk         = -1;
   int          pause_rclk_cycles  = 0;
   bit          overspeed          = 0;
 
@@ -239,6 +244,9 @@ module rx_lane_tb;
     end
     tx_reference[k] = 1'b0;
     tx_truncated[k] = 1'b0;
+    tx_missing_from[k] = 16;
+    tx_zeros_seen[k]   = 16;
+    tx_surely_late[k]  = 1'b0;
     tx_must_fail[k] = 1'b0;
 
     // Reference case, kept off marker positions and never two in a row
@@ -407,9 +415,15 @@ module rx_lane_tb;
     words_sent  = words_sent + 1;
 
     if (pause_codeword >= 0 && pause_codeword < cw_generated) begin
-      if (pause_at_last_word) begin
-        pause_start_bit               = ((tx_first_bit[pause_codeword] + 511) / 32) * 32;
-        tx_truncated[pause_codeword]  = 1'b1;
+      // Pause ahead of the PHY word that completes aligned word pause_word;
+      // 16 pauses right after the codeword
+      if (pause_word >= 0) begin
+        pause_start_bit = ((tx_first_bit[pause_codeword] + 32 * pause_word + 31) / 32) * 32;
+        if (pause_word < 16) begin
+          tx_truncated[pause_codeword]    = 1'b1;
+          tx_missing_from[pause_codeword] = pause_word;
+          tx_surely_late[pause_codeword]  = pause_surely_late;
+        end
       end else begin
         pause_start_bit               = tx_first_bit[pause_codeword] + 8 * 32;
       end
@@ -433,7 +447,7 @@ module rx_lane_tb;
   // the hunt starts a few bits ahead of a codeword
   task automatic start_stream_after_reset();
     repeat (6) @(posedge rclk);
-    restart_stream($urandom_range(12, 0));
+    restart_stream((start_junk >= 0) ? start_junk : $urandom_range(12, 0));
     stream_started = 1'b1;
   endtask
 
@@ -528,6 +542,28 @@ module rx_lane_tb;
     return distance_to_raw(k) <= 2;
   endfunction
 
+  function automatic int first_difference(int k);
+    for (int i = 0; i < 484; i++)
+      if (rx_words[i / 44][i % 44] !== tx_raw[k][i / 44][i % 44])
+        return i / 32;
+    return 16;
+  endfunction
+
+  // Distance to the received codeword with aligned words first to 15 as zeros
+  function automatic int distance_to_zeroed(int k, int first);
+    logic [43:0] expected;
+    int          total;
+    total = 0;
+    for (int n = 0; n < 11; n++) begin
+      expected = tx_raw[k][n];
+      for (int b = 0; b < 44; b++)
+        if (44 * n + b >= 32 * first)
+          expected[b] = 1'b0;
+      total = total + $countones(rx_words[n] ^ expected);
+    end
+    return total;
+  endfunction
+
   task automatic report_mismatch(int k, bit fail_flag, logic [1:0] count);
     for (int j = 0; j < cw_generated; j++)
       if (words_equal(j, 1'b0) || words_equal(j, 1'b1))
@@ -544,13 +580,26 @@ module rx_lane_tb;
     int latency;
     errors = tx_errors[k];
 
-    if (tx_truncated[k]) begin
+    // Words taken before a pause keep their slots. The read outruns the PHY,
+    // so from the first word missing in its slot on, every slot is zeros; a
+    // pause that leaves no word missing leaves the codeword whole.
+    if (tx_truncated[k] && (fail_flag || tx_surely_late[k])) begin
       if (!fail_flag || count != 0)
-        fail($sformatf("codeword %0d with its last word missing: dec_fail %0b stat_corrected %0d",
-                       k, fail_flag, count));
-      tx_raw[k][10][43:40] = 4'b0000;
-      if (!near_raw(k))
-        report_mismatch(k, fail_flag, count);
+        fail($sformatf("codeword %0d with aligned words %0d to 15 late: dec_fail %0b stat_corrected %0d",
+                       k, tx_missing_from[k], fail_flag, count));
+      for (int first = tx_missing_from[k]; first < 16 && tx_zeros_seen[k] == 16; first++)
+        if (distance_to_zeroed(k, first) <= 2)
+          tx_zeros_seen[k] = first;
+      if (tx_zeros_seen[k] == 16) begin
+        for (int n = 0; n < 11; n++)
+          $display("  word %0d got %h received %h", n, rx_words[n], tx_raw[k][n]);
+        fail($sformatf("codeword %0d with aligned words %0d to 15 late: payload differs from the received one from aligned word %0d on, and is %0d bits off with words %0d to 15 as zeros",
+                       k, tx_missing_from[k], first_difference(k), distance_to_zeroed(k, tx_missing_from[k]),
+                       tx_missing_from[k]));
+      end
+      if (tx_surely_late[k] && tx_zeros_seen[k] != tx_missing_from[k])
+        fail($sformatf("codeword %0d with aligned words %0d to 15 surely late: zeros from word %0d",
+                       k, tx_missing_from[k], tx_zeros_seen[k]));
       truncated_failed = truncated_failed + 1;
     end else if (tx_reference[k]) begin
       if (fail_flag != tx_reference_fail[k] || count != tx_reference_count[k])
@@ -827,6 +876,17 @@ module rx_lane_tb;
     end
   endtask
 
+  // Until transmitted codeword k has been judged
+  task automatic wait_delivered(int k);
+    longint start;
+    start = core_cycle;
+    while (expect_next <= k) begin
+      cycles(1);
+      if (core_cycle - start > 4000)
+        fail($sformatf("codeword %0d not delivered", k));
+    end
+  endtask
+
   task automatic drain();
     cycles(DRAIN_CYCLES);
   endtask
@@ -997,17 +1057,18 @@ module rx_lane_tb;
     set_ctl(1'b1, 4, 31);
     cycles(20);
 
-    // Every position corrected, in groups of three errors in one run and of
-    // two in the other, over a shuffled order
-    group = (seed % 2 == 0) ? 3 : 2;
+    // Every position corrected, in groups of three errors and then of two,
+    // each over a shuffled order
     foreach (order[i])
       order[i] = i;
-    order.shuffle();
-    for (int i = 0; i < 512; i += group) begin
-      pattern = '0;
-      for (int j = i; j < i + group && j < 512; j++)
-        pattern[order[j]] = 1'b1;
-      queue_pattern(pattern, 1'b0);
+    for (group = 3; group >= 2; group--) begin
+      order.shuffle();
+      for (int i = 0; i < 512; i += group) begin
+        pattern = '0;
+        for (int j = i; j < i + group && j < 512; j++)
+          pattern[order[j]] = 1'b1;
+        queue_pattern(pattern, 1'b0);
+      end
     end
 
     // Single errors at the edges and at random, two and three with one at an edge
@@ -1062,15 +1123,14 @@ module rx_lane_tb;
     while (planned_patterns.size() > 0)
       cycles(100);
 
-    // Model's own cases, miscorrections included, half of them in each run
+    // Model's own cases, miscorrections included
     for (int number = 0; number < case_count; number++)
-      if (number % 2 == seed % 2)
-        reference_queue.push_back(number);
+      reference_queue.push_back(number);
     while (reference_queue.size() > 0)
       cycles(100);
     wait_codewords(4);
-    if (reference_checked != (case_count + 1 - seed % 2) / 2)
-      fail($sformatf("%0d of %0d reference cases checked", reference_checked, (case_count + 1 - seed % 2) / 2));
+    if (reference_checked != case_count)
+      fail($sformatf("%0d of %0d reference cases checked", reference_checked, case_count));
     if (four_bit_failed < 100)
       fail($sformatf("only %0d four-bit codewords checked", four_bit_failed));
     if (blind_failed != 8)
@@ -1278,16 +1338,94 @@ module rx_lane_tb;
     // the rest of it is dropped and the next one follows in order
     for (int i = 0; i < 3; i++) begin
       default_errors_max = (i == 0) ? 0 : 2;
-      pause_at_last_word = 1'b1;
+      pause_word         = 15;
+      pause_surely_late  = 1'b1;
       pause_rclk_cycles  = $urandom_range(300, 40);
       pause_codeword     = cw_generated + 1;
       wait_codewords(12);
-      pause_at_last_word = 1'b0;
+      pause_word         = -1;
+      pause_surely_late  = 1'b0;
     end
     if (truncated_failed != 3)
       fail($sformatf("%0d of 3 codewords with a missing last word checked", truncated_failed));
     if (lock_losses != losses)
       fail("lock lost at a PHY stop");
+  endtask
+
+  // Codewords on PHY word boundaries: a pause right after a codeword's last
+  // word leaves it whole, and a pause ahead of its last word loses that word alone
+  task automatic pause_after_codewords();
+    int lengths [4] = '{4, 5, 7, 40};
+    int paused;
+    int checked;
+    checked = truncated_failed;
+    foreach (lengths[i]) begin
+      pause_word        = 16;
+      pause_rclk_cycles = lengths[i];
+      paused            = cw_generated + 1;
+      pause_codeword    = paused;
+      forced_codeword   = paused;
+      forced_count      = 1 + i % 3;
+      wait_delivered(paused + 1);
+    end
+    pause_word        = 15;
+    pause_surely_late = 1'b1;
+    pause_rclk_cycles = $urandom_range(300, 40);
+    paused            = cw_generated + 1;
+    pause_codeword    = paused;
+    wait_delivered(paused + 1);
+    if (truncated_failed != checked + 1)
+      fail($sformatf("codeword %0d paused ahead of its last word not checked as failed", paused));
+    pause_word        = -1;
+    pause_surely_late = 1'b0;
+    forced_codeword   = -1;
+  endtask
+
+  task automatic test_boundary();
+    int losses;
+    losses = lock_losses;
+    pause_after_codewords();
+
+    // Stream 32 bits into the first valid word after a PHY reset
+    start_junk = 32;
+    pulse_reset(1'b1, 1'b0, RESET_LENGTH_PS);
+    wait_strict("relock 32 bits into the stream");
+    losses = lock_losses;
+    wait_codewords(5);
+    pause_after_codewords();
+    wait_codewords(4);
+    if (lock_losses != losses)
+      fail("lock lost at a PHY pause");
+  endtask
+
+  // Codewords off word boundaries: the PHY pauses ahead of aligned word k of a
+  // codeword that the read side has started reading with 9 words present. From
+  // 7 rclk cycles ahead of word 12 or earlier, or 6 ahead of word 13, word k
+  // reaches the read side after its slot at any rclk rate and phase.
+  task automatic test_pause();
+    int losses;
+    int failed;
+    int paused;
+    losses             = lock_losses;
+    failed             = truncated_failed;
+    default_errors_max = 2;
+    for (int k = 9; k <= 13; k++) begin
+      for (int length = (k == 13) ? 3 : 4; length <= 8; length++) begin
+        pause_word        = k;
+        pause_rclk_cycles = length;
+        pause_surely_late = length >= ((k == 13) ? 6 : 7);
+        paused            = cw_generated + 1;
+        pause_codeword    = paused;
+        wait_delivered(paused + 1);
+      end
+    end
+    pause_word        = -1;
+    pause_surely_late = 1'b0;
+    wait_codewords(4);
+    if (truncated_failed - failed < 12)
+      fail($sformatf("%0d of 26 paused codewords failed, expected 12 or more", truncated_failed - failed));
+    if (lock_losses != losses)
+      fail("lock lost at a PHY pause");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1348,6 +1486,7 @@ module rx_lane_tb;
     ctl_enable           = 1'b1;
     ctl_lock_threshold   = (test_name == "sync" || test_name == "slip") ? 5'd8 : 5'd4;
     ctl_loss_threshold   = 5'd8;
+    start_junk           = (test_name == "boundary") ? 0 : (test_name == "pause") ? int'($urandom_range(31, 1)) : -1;
     phy_valid            = 1'b0;
     phy_data             = '0;
     phy_rst_n            = 1'b0;
@@ -1403,6 +1542,8 @@ module rx_lane_tb;
       "resets":   test_resets();
       "latency":  test_latency();
       "enable":   test_enable();
+      "boundary": test_boundary();
+      "pause":    test_pause();
       default:    fail({"unknown test ", test_name});
     endcase
     drain();
