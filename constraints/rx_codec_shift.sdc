@@ -16,6 +16,12 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
 } else {
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
+  set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+  if {[llength $clock_gates] > 0} {
+    # Hold the lanes' clock gate test enables at 0 against the 1 from scan_mode, since OpenSTA passes no
+    # rising edge through the kit's ICG cell while SE is 1. Lanes read as timing views have no gates.
+    set_case_analysis 0 [get_pins -filter "lib_pin_name == SE" -of_objects $clock_gates]
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -18,6 +18,12 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
 } else {
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
+  if {![info exists ::scan_enable_free]} {
+    # Hold the clock gates' test enables at 0 against the 1 from scan_mode, since OpenSTA passes no rising
+    # edge through the kit's ICG cell while SE is 1. The flow's own reports clock the gate outputs instead.
+    set_case_analysis 0 [get_pins -filter "lib_pin_name == SE" \
+                           -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *]]
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -179,17 +179,6 @@ proc flat::open {} {
   set ::clock_tree_built 1
   step "constraints" "read_sdc $sdc"
 
-  # A clock gate passes no rising edge while its test enable is held at 1, because the kit's
-  # ICG cells time the rise on a default arc that their true fall condition disables, and a
-  # generated clock on the gate output then starts with no latency. In shift the gates' test
-  # enables are held at 0 instead, so that scan_clk passes every gate with its tree latency.
-  if {$mode eq "shift"} {
-    step "clock gates" {
-      set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
-      set_case_analysis 0 [get_pins [lmap gate $gates {string cat [get_full_name $gate] /SE}]]
-    }
-  }
-
   if {$design eq "rx_codec"} {
     check_macro_derates $sdc
     step "lane constraints" {
@@ -203,7 +192,8 @@ proc flat::open {} {
   }
   suppress_msg 1010
 
-  # Clock gates in shift
+  # The kit's ICG cells time the rise on a default arc that a true fall condition disables, so a gate
+  # whose test enable the shift constraints leave at 1 passes no rising edge of scan_clk.
   if {$mode eq "shift"} {
     foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
       if {[clock_arrival [get_pins [get_full_name $gate]/GCLK] scan_clk] eq ""} {
