@@ -163,7 +163,8 @@
       "+test=resets +seed=5",
       "+test=ready +seed=6",
       "+test=axi +seed=7",
-      "+test=stall +seed=8"
+      "+test=stall +seed=8",
+      "+test=restart +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

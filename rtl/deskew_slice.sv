@@ -108,11 +108,14 @@ module deskew_slice #(
     end
   end
 
-  // Marker capture
+  // Marker capture. A slice whose lane is disabled or unlocked drops its
+  // marker, since the words that reach it later do not follow that marker.
   always_ff @(posedge clk) begin
     if (reset) begin
       marker_valid   <= 1'b0;
       marker_address <= '0;
+    end else if (!enable || !locked) begin
+      marker_valid   <= 1'b0;
     end else if (write && marker_match) begin
       marker_valid   <= 1'b1;
       marker_address <= write_pointer;

@@ -1083,6 +1083,7 @@ module rx_codec_tb;
   semaphore write_lock     = new(1);
   semaphore read_lock      = new(1);
   longint   read_accept_ps = 0;
+  longint   write_accept_ps = 0;
   int       cfg_reset_cycles = 0;
   int       aw_count;
   int       w_count;
@@ -1141,6 +1142,7 @@ module rx_codec_tb;
         s_axi_wvalid = 1'b0;
       end
     join
+    write_accept_ps = now_ps() - 100;
 
     // The response comes two cycles after the later of AW and W; bready up to four
     // cycles after that holds it back
@@ -2363,6 +2365,75 @@ module rx_codec_tb;
       check_read(REG_LOCK_LOSSES + 12'(16 * lane), 32'h1, $sformatf("LOCK_LOSSES_%0d after a one-bit slip", lane));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // A lane ahead of the others leaves at a marker whose word waits in its deskew
+  // buffer; enabled alone later, it starts at a marker that arrives after the enable
+  // ---------------------------------------------------------------------------
+  task automatic test_restart();
+    int     lead_lane;
+    int     other_lane;
+    int     leave_block;
+    int     start_block;
+    int     written_block;
+    int     lead_cycles;
+    longint boundary_ps;
+
+    start_exact();
+    setup_lanes(1250.0, 0.0);
+    lead_lane  = random_below(test_random, LANES);
+    other_lane = (lead_lane + 1) % LANES;
+    for (int lane = 0; lane < LANES; lane++)
+      skew_cycles[lane] = (lane == lead_lane) ? 0 : 20;
+
+    // The lanes join at marker 10 and the lead lane leaves at marker 11, the first
+    // to start a codeword: the block ahead of it ends with a whole codeword, so the
+    // lane leaves with no codeword open and its marker stays in its buffer
+    start_streams(stream_base_ps, marker_codeword(10) - EXACT_LEAD);
+    show_setup();
+    setup_done = 1'b1;
+    release_resets();
+    leave_block = 11 * BLOCKS_A_PERIOD;
+    start_block = 12 * BLOCKS_A_PERIOD;
+    wait_block(leave_block - 3, first_block_ns + 3000);
+    check_read(REG_STATUS, 32'h0000_FFFF, "all lanes locked and aligned");
+
+    // The lead lane's bit cleared 440 to 475 cycles ahead of the first row of the
+    // marker block, which the codeword holding the previous block's last bit times
+    boundary_ps = block_time[last_block] + longint'(16.0 * rclk_period_ps[other_lane]
+                  * real'(codeword_of_bit(longint'(leave_block + 1) * BLOCK_BITS - 1)
+                          - codeword_of_bit(longint'(last_block + 1) * BLOCK_BITS - 1)));
+    lead_cycles = 448 + random_below(test_random, 20);
+    wait_until_ps(boundary_ps - longint'(real'(lead_cycles + 4) * core_period_ps));
+    axi_write(REG_LANE_ENABLE, 32'hFF & ~lane_bits(lead_lane));
+    set_mode(lead_lane, leave_block, start_block - 1, MODE_OFF);
+    note($sformatf("lane %0d disabled about %0d cycles ahead of block %0d", lead_lane, lead_cycles, leave_block));
+    wait_block(leave_block, 1500);
+    lead_cycles = int'(real'(block_time[leave_block] - write_accept_ps) / core_period_ps);
+    if (lead_cycles < 440 || lead_cycles > 475)
+      fail($sformatf("lane-enable write accepted %0d cycles ahead of block %0d, outside 440 to 475", lead_cycles, leave_block));
+
+    // The lead lane alone, 800 to 3000 cycles after it left: the deskew restarts
+    wait_until_ps(write_accept_ps + longint'(real'(900 + random_below(test_random, 1900)) * core_period_ps));
+    written_block = slowest_phy_block();
+    allow_skip    = 1'b1;
+    resumed_block = -1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != lead_lane) begin
+        set_mode(lane, written_block - 2, written_block + 1, MODE_ANY);
+        set_mode(lane, written_block + 2, MAX_BLOCKS - 1, MODE_OFF);
+      end
+    axi_write(REG_LANE_ENABLE, lane_bits(lead_lane));
+    note($sformatf("lane %0d enabled alone %0d cycles after it left, in block %0d", lead_lane,
+                   int'(real'(write_accept_ps - block_time[leave_block]) / core_period_ps) + lead_cycles, written_block));
+
+    // The first block after the restart starts at the lead lane's next marker
+    wait_block(start_block + 1, 6000);
+    if (resumed_block != start_block)
+      fail($sformatf("first block after the restart is block %0d, expected %0d at the lead lane's next marker",
+                     resumed_block, start_block));
+    check_read(REG_STATUS, 32'h0000_00FF | lane_bits(8 + lead_lane), "STATUS with the lead lane alone");
+  endtask
+
   // ===========================================================================
   // Cross-check against the model's case files
   // ===========================================================================
@@ -2489,6 +2560,7 @@ module rx_codec_tb;
       "ready":    begin watchdog_ns = 6000; test_ready();    end
       "axi":      begin watchdog_ns = 8000; test_axi();      end
       "stall":    begin watchdog_ns = 7000; test_stall();    end
+      "restart":  begin watchdog_ns = 16000; test_restart(); end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
