@@ -67,6 +67,8 @@ LANE_FILES   := $(if $(wildcard $(LANE_JSON)), \
                   $(wildcard rtl/*.sv))
 LANE_SDC     := constraints/rx_lane_func.sdc
 LANE_SHIFT   := $(LANE)/rx_lane_shift_flow.sdc
+# scan_clk tree paths in the lane at each corner, which the top's clock tree balances to
+LANE_SCAN_CLK = $(foreach corner,ss tt ff,$(LANE)/rx_lane_$(corner)_scan_clk.txt)
 CHIEN_WIDTH  ?=
 LANE_PARAMS  := $(if $(CHIEN_WIDTH),CHIEN_WIDTH=$(CHIEN_WIDTH))
 SESSION      := $(FLOW_DIR)/session.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/rx_lane.tcl
@@ -83,7 +85,7 @@ lane-grt:       $(LANE)/global_route.odb
 lane-route:     $(LANE)/routed.odb
 lane-final:     $(LANE)/final.odb
 lane-gds:       $(LANE)/final.gds
-lane-abstract:  $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lane_ff.lib
+lane-abstract:  $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lane_ff.lib $(LANE_SCAN_CLK)
 lane-views:     lane-gds lane-abstract $(LANE)/final.v $(LANE)/final.spef
 
 # The flow's shift constraints add a clock on the clock gates' outputs, since OpenSTA passes no edge
@@ -206,7 +208,7 @@ $(LANE)/final.gds: $(LANE)/stamps/gds.sum
 $(LANE)/stamps/abstract.sum: $(LANE)/final.odb $(LANE)/final.spef $(FLOW_DIR)/lane_abstract.tcl $(SESSION) $(LANE_SDC) FORCE
 	$(update_stamp)
 
-$(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lane_ff.lib &: $(LANE)/stamps/abstract.sum
+$(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lane_ff.lib $(LANE_SCAN_CLK) &: $(LANE)/stamps/abstract.sum
 	for corner in FF TT SS; do \
 	  $(LANE_ENV) STAGE=abstract VIEW_CORNER=$$corner $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    -log $(LANE)/logs/abstract_$$corner.log $(FLOW_DIR)/lane_abstract.tcl || exit 1; \
@@ -220,7 +222,7 @@ LANE_HANDOFF := build/handoff/rx_lane
 lane-handoff: lane-views
 	@mkdir -p $(LANE_HANDOFF)
 	cp $(LANE)/final.gds $(LANE_HANDOFF)/rx_lane.gds
-	cp $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lane_ff.lib $(LANE_HANDOFF)/
+	cp $(LANE)/rx_lane.lef $(LANE)/rx_lane_ss.lib $(LANE)/rx_lane_tt.lib $(LANE)/rx_lane_ff.lib $(LANE_SCAN_CLK) $(LANE_HANDOFF)/
 	cp $(LANE)/final.v $(LANE_HANDOFF)/rx_lane.v
 	cp $(LANE)/final.spef $(LANE_HANDOFF)/rx_lane.spef
 	cp constraints/rx_lane_func.sdc constraints/rx_lane_shift.sdc $(LANE_HANDOFF)/

@@ -74,3 +74,40 @@ set handle [open $view_lib w]
 puts -nonewline $handle [join $view_text "\n"]
 close $handle
 puts "Slew limit of $input_slew_limit ps on [llength $limited] input pins of $view_lib"
+
+# ---------------------------------------------------------------------------
+# Shift-mode insertion
+# ---------------------------------------------------------------------------
+
+# The views carry no scan_clk, since functional mode holds scan_mode at 0. The top balances its
+# scan_clk branches to the lane's registers, so the shift clocking is set here and a scratch model
+# gives scan_clk's tree paths by the same measure as the view gives core_clk's. The clock gates'
+# test enables are held at 0, as the shift constraints hold them, since OpenSTA passes no rising
+# edge through the kit's ICG cell while SE is 1.
+unset_case_analysis [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_pins -filter "lib_pin_name == SE" -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *]]
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+
+set shift_lib $out_dir/scratch_shift_${view_corner}.lib
+write_timing_model -library_name ${design}_shift_${view_corner} -cell_name $design $shift_lib
+set handle [open $shift_lib]
+set shift_model [read $handle]
+close $handle
+file delete $shift_lib
+
+set start [string first {pin("scan_clk")} $shift_model]
+set tree_paths {}
+foreach type {min_clock_tree_path max_clock_tree_path} {
+  set at [string first $type $shift_model $start]
+  if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $shift_model -> value]} {
+    utl::error FLW 63 "the shift-mode model of $design has no $type on scan_clk"
+  }
+  lappend tree_paths $value
+}
+set handle [open $out_dir/${design}_${view_corner}_scan_clk.txt w]
+puts $handle "# scan_clk tree paths in the lane at $view_corner, min and max (ps)"
+puts $handle $tree_paths
+close $handle
+puts "scan_clk tree paths at $view_corner: $tree_paths ps"

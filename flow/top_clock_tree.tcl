@@ -264,17 +264,17 @@ proc arrival {pin_name corner} {
   utl::error FLW 61 "no clock arrives at $pin_name"
 }
 
-# scan_clk reaches the lane's decoder clock mux through the lane's port buffer and test gate, which
-# core_clk skips, and the tree below the mux is shared, so the lane's core_clk registers see scan_clk
-# this much later than core_clk (ps). The lane's views carry no scan_clk clock, so the lag was measured
-# on the routed lane with its SPEF and an ideal edge at the pins, as the views are written. It must be
-# measured again whenever the lane is rebuilt.
-set lane_scan_clk_lag {ss 89.8 ff 42.7}
-
-# Insertion inside the lane from its Liberty view, midway between its shortest and longest tree path
+# Insertion inside the lane, midway between its shortest and longest tree path. The views carry
+# core_clk's, and the lane's view stage writes scan_clk's, taken with scan_mode at 1, beside them.
 proc lane_insertion {corner pin} {
   if {$pin eq "scan_clk"} {
-    return [expr {[lane_insertion $corner core_clk] + [dict get $::lane_scan_clk_lag $corner]}]
+    set handle [open $::lane_dir/rx_lane_${corner}_scan_clk.txt]
+    set times [lindex [lsearch -all -inline -not -regexp [split [read $handle] "\n"] {^\s*(#|$)}] 0]
+    close $handle
+    if {[llength $times] != 2 || ![string is double -strict [lindex $times 0]] || ![string is double -strict [lindex $times 1]]} {
+      utl::error FLW 64 "no scan_clk tree paths in $::lane_dir/rx_lane_${corner}_scan_clk.txt"
+    }
+    return [mean $times]
   }
   set handle [open $::lane_dir/rx_lane_$corner.lib]
   set text [read $handle]
@@ -826,6 +826,8 @@ dict for {name branch} $branches {
 puts $handle ""
 puts $handle [format "scan branches in shift mode, where the top's registers arrive at %.1f ps at SS and %.1f ps at FF" \
   [mean [dict get $shift_registers ss]] [mean [dict get $shift_registers ff]]]
+puts $handle [format "scan_clk insertion inside the lane %.1f ps at SS and %.1f ps at FF, core_clk %.1f ps and %.1f ps" \
+  [lane_insertion ss scan_clk] [lane_insertion ff scan_clk] [lane_insertion ss core_clk] [lane_insertion ff core_clk]]
 puts $handle ""
 puts $handle [format "%-6s %12s %12s %12s" lane "bus mean" "bus least" "bus most"]
 dict for {lane delays} $bus_delays {

@@ -12,6 +12,7 @@ TOP_SHIFT    := constraints/rx_codec_shift.sdc
 # The lane's views, from the lane's own build unless given
 LANE_VIEWS   ?= $(LANE)
 TOP_VIEWS    := $(LANE_VIEWS)/rx_lane.lef $(LANE_VIEWS)/rx_lane_ss.lib $(LANE_VIEWS)/rx_lane_tt.lib $(LANE_VIEWS)/rx_lane_ff.lib
+TOP_SCAN_CLK := $(LANE_VIEWS)/rx_lane_ss_scan_clk.txt $(LANE_VIEWS)/rx_lane_ff_scan_clk.txt
 TOP_SESSION  := $(FLOW_DIR)/session.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/rx_codec.tcl $(TOP_VIEWS)
 TOP_ENV      := DESIGN=rx_codec OUT_DIR=$(TOP) SDC=$(TOP_SDC) SDC_SHIFT=$(TOP_SHIFT) LANE_DIR=$(LANE_VIEWS)
 MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
@@ -92,7 +93,7 @@ top-views:     top-gds top-abstract $(TOP)/final.v $(TOP)/final.spef
 # repair in shift mode
 $(TOP)/stamps/cts.sum: $(TOP)/placed.odb $(FLOW_DIR)/top_clock_tree.tcl $(FLOW_DIR)/clock_repair.tcl \
                        $(FLOW_DIR)/shift_hold_repair.tcl $(FLOW_DIR)/stage_reports.tcl $(TOP_SESSION) $(TOP_SDC) \
-                       $(TOP_SHIFT) FORCE
+                       $(TOP_SHIFT) $(TOP_SCAN_CLK) FORCE
 	$(update_stamp)
 
 $(TOP)/cts.odb: $(TOP)/stamps/cts.sum

@@ -114,6 +114,41 @@ foreach {check side} {setup max hold min} {
     > $report_dir/${name}_$check.paths
 }
 
+# ---------------------------------------------------------------------------
+# Lane outputs into the top's registers
+# ---------------------------------------------------------------------------
+
+# Sign-off times the top in shift on the lanes' views, which carry no scan_clk, so the paths from
+# each lane's outputs to the top's registers are listed here, lane by lane
+if {$flat::design eq "rx_codec" && $flat::mode eq "shift"} {
+  set top_registers {}
+  foreach pin [all_registers -data_pins] {
+    if {![string match u_lane* [get_full_name $pin]]} {
+      lappend top_registers $pin
+    }
+  }
+  puts $handle ""
+  puts $handle "lane outputs to top registers, shift"
+  puts $handle [format "  %-8s %9s %9s  %s" lane setup hold "worst hold endpoint"]
+  foreach lane [lsort [get_full_name [get_cells u_lane*]]] {
+    set outputs [get_pins $lane/* -filter "direction == output"]
+    set slacks {}
+    set endpoint ""
+    foreach side {max min} {
+      set path [find_timing_paths -path_delay $side -through $outputs -to $top_registers \
+                  -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $path] != 1} {
+        flat::fault "no $side path from the outputs of $lane to a top register"
+        lappend slacks -
+        continue
+      }
+      lappend slacks [format %.1f [get_property $path slack]]
+      set endpoint [get_full_name [get_property $path endpoint]]
+    }
+    puts $handle [format "  %-8s %9s %9s  %s" $lane {*}$slacks $endpoint]
+  }
+}
+
 set status [flat::verdict $handle "FLAT TIMING $flat::mode $flat::corner"]
 close $handle
 puts [exec cat $report_dir/$name.rpt]
