@@ -164,7 +164,8 @@
       "+test=ready +seed=6",
       "+test=axi +seed=7",
       "+test=stall +seed=8",
-      "+test=restart +seed=9"
+      "+test=restart +seed=9",
+      "+test=restart +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

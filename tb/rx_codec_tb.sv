@@ -2366,22 +2366,37 @@ module rx_codec_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // A lane ahead of the others leaves at a marker whose word waits in its deskew
-  // buffer; enabled alone later, it starts at a marker that arrives after the enable
+  // A lane ahead of the others stops taking its stream while its marker waits in
+  // its deskew buffer; the next start uses a marker that arrives afterwards
   // ---------------------------------------------------------------------------
+  // Odd seeds disable the lead lane at a marker after it was aligned, and the lane
+  // later loses lock; even seeds disable it at the marker it waits at to join, and
+  // its PHY is later reset. Both first restart the output with the lead lane alone.
+  // The reset comes this many PHY words after the start of the marker's codeword.
+  // The marker then reaches the deskew about 22 cycles before the reset does, and
+  // the round waits 28 cycles, so the marker is held when the lane drops out.
+  localparam int RESET_DELAY_WORDS = 48;
+
   task automatic test_restart();
     int     lead_lane;
     int     other_lane;
     int     leave_block;
     int     start_block;
     int     written_block;
+    int     quiet_block;
     int     lead_cycles;
+    int     marker_index;
+    int     fail_index;
+    bit     waiting_path;
     longint boundary_ps;
+    longint block_ps;
+    logic [31:0] data;
 
     start_exact();
     setup_lanes(1250.0, 0.0);
-    lead_lane  = random_below(test_random, LANES);
-    other_lane = (lead_lane + 1) % LANES;
+    waiting_path = (seed % 2 == 0);
+    lead_lane    = random_below(test_random, LANES);
+    other_lane   = (lead_lane + 1) % LANES;
     for (int lane = 0; lane < LANES; lane++)
       skew_cycles[lane] = (lane == lead_lane) ? 0 : 20;
 
@@ -2394,15 +2409,29 @@ module rx_codec_tb;
     release_resets();
     leave_block = 11 * BLOCKS_A_PERIOD;
     start_block = 12 * BLOCKS_A_PERIOD;
+    if (waiting_path) begin
+      axi_write(REG_LANE_ENABLE, 32'hFF & ~lane_bits(lead_lane));
+      set_mode(lead_lane, 0, start_block - 1, MODE_OFF);
+      set_mode(lead_lane, leave_block - 1, leave_block - 1, MODE_UNALIGN);
+    end
     wait_block(leave_block - 3, first_block_ns + 3000);
-    check_read(REG_STATUS, 32'h0000_FFFF, "all lanes locked and aligned");
+    check_read(REG_STATUS, waiting_path ? 32'h0000_FFFF & ~lane_bits(8 + lead_lane) : 32'h0000_FFFF,
+               "lanes locked and aligned ahead of marker 11");
 
     // The lead lane's bit cleared 440 to 475 cycles ahead of the first row of the
-    // marker block, which the codeword holding the previous block's last bit times
+    // marker block, which the codeword holding the previous block's last bit times.
+    // On the waiting path the bit is set one block earlier, so the lane waits at
+    // marker 11 to join and leaves there instead.
     boundary_ps = block_time[last_block] + longint'(16.0 * rclk_period_ps[other_lane]
                   * real'(codeword_of_bit(longint'(leave_block + 1) * BLOCK_BITS - 1)
                           - codeword_of_bit(longint'(last_block + 1) * BLOCK_BITS - 1)));
+    block_ps    = longint'(16.0 * rclk_period_ps[other_lane] * real'(BLOCK_BITS) / 484.0);
     lead_cycles = 448 + random_below(test_random, 20);
+    if (waiting_path) begin
+      wait_until_ps(boundary_ps - block_ps - longint'(real'(lead_cycles + 4) * core_period_ps));
+      axi_write(REG_LANE_ENABLE, 32'hFF);
+      note($sformatf("lane %0d enabled about %0d cycles ahead of block %0d", lead_lane, lead_cycles, leave_block - 1));
+    end
     wait_until_ps(boundary_ps - longint'(real'(lead_cycles + 4) * core_period_ps));
     axi_write(REG_LANE_ENABLE, 32'hFF & ~lane_bits(lead_lane));
     set_mode(lead_lane, leave_block, start_block - 1, MODE_OFF);
@@ -2412,8 +2441,9 @@ module rx_codec_tb;
     if (lead_cycles < 440 || lead_cycles > 475)
       fail($sformatf("lane-enable write accepted %0d cycles ahead of block %0d, outside 440 to 475", lead_cycles, leave_block));
 
-    // The lead lane alone, 800 to 3000 cycles after it left: the deskew restarts
-    wait_until_ps(write_accept_ps + longint'(real'(900 + random_below(test_random, 1900)) * core_period_ps));
+    // The lead lane alone, 800 to 3000 cycles after it left: the deskew restarts.
+    // The waiting path turns every lane off first.
+    wait_until_ps(write_accept_ps + longint'(real'(900 + random_below(test_random, 1400)) * core_period_ps));
     written_block = slowest_phy_block();
     allow_skip    = 1'b1;
     resumed_block = -1;
@@ -2422,6 +2452,10 @@ module rx_codec_tb;
         set_mode(lane, written_block - 2, written_block + 1, MODE_ANY);
         set_mode(lane, written_block + 2, MAX_BLOCKS - 1, MODE_OFF);
       end
+    if (waiting_path) begin
+      axi_write(REG_LANE_ENABLE, 32'h0);
+      wait_quiet(200, 1500, "every lane disabled");
+    end
     axi_write(REG_LANE_ENABLE, lane_bits(lead_lane));
     note($sformatf("lane %0d enabled alone %0d cycles after it left, in block %0d", lead_lane,
                    int'(real'(write_accept_ps - block_time[leave_block]) / core_period_ps) + lead_cycles, written_block));
@@ -2432,6 +2466,57 @@ module rx_codec_tb;
       fail($sformatf("first block after the restart is block %0d, expected %0d at the lead lane's next marker",
                      resumed_block, start_block));
     check_read(REG_STATUS, 32'h0000_00FF | lane_bits(8 + lead_lane), "STATUS with the lead lane alone");
+
+    // The lead lane leaves, and is enabled alone again to wait for marker 13. With
+    // loss threshold 1 the failed codeword that holds the marker drops its lock just
+    // after the marker has reached the deskew. One bit inserted in its stream puts
+    // the next alignment right, so it locks again within a few codewords.
+    written_block = slowest_phy_block();
+    axi_write(REG_LANE_ENABLE, 32'h0);
+    set_mode(lead_lane, written_block - 1, written_block + 1, MODE_ANY);
+    set_mode(lead_lane, written_block + 2, MAX_BLOCKS - 1, MODE_DATA);
+    wait_quiet(200, 1500, "the lead lane disabled");
+    quiet_block  = last_block;
+    marker_index = marker_codeword(13);
+    if (!waiting_path) begin
+      axi_write(REG_THRESHOLD, 32'h0000_0104);
+      fail_index = marker_index;
+      plan_failure(lead_lane, fail_index, ERRORS_UNEXPLAINED);
+      insert_before[lead_lane] = fail_index + 3;
+    end
+    axi_write(REG_LANE_ENABLE, lane_bits(lead_lane));
+    if (waiting_path) begin
+      while (lane_index[lead_lane] * 16 + lane_position[lead_lane] / 32 < marker_index * 16 + RESET_DELAY_WORDS)
+        wait_ns(1);
+      phy_rst_n[lead_lane]   = 1'b0;
+      phy_request[lead_lane] = 1'b1;
+      wait (phy_armed[lead_lane]);
+      wait (!phy_armed[lead_lane]);
+      note($sformatf("lane %0d PHY reset while its marker in codeword %0d waits", lead_lane, marker_index));
+    end else begin
+      while (lane_index[lead_lane] <= fail_index + 1)
+        wait_ns(10);
+      note($sformatf("lane %0d lost lock at failed codeword %0d, which holds its marker", lead_lane, fail_index));
+
+      // Rows 0 and 1 of every marker block hold the same marker bits, so a failed
+      // codeword there lets the block matcher take any marker block for block 143.
+      // None of its words may be delivered, so its rows are held exact.
+      failed_codeword.delete(codeword_key(lead_lane, fail_index));
+    end
+
+    // The lane locks again but stays out until its next marker, and no block leaves
+    for (int step = 0; step < 2; step++) begin
+      while (lane_index[lead_lane] < marker_index + 16 + 44 * step)
+        wait_ns(10);
+      axi_read(REG_STATUS, data);
+      if (data[lead_lane] !== 1'b1 || data[8 + lead_lane] !== 1'b0)
+        fail($sformatf("lane %0d not locked, or aligned, %0d codewords after marker 13 (STATUS %08h)",
+                       lead_lane, 16 + 44 * step, data));
+    end
+    if (last_block != quiet_block)
+      fail($sformatf("block %0d delivered after marker 13 was dropped, expected none before marker 14", last_block));
+    if (!waiting_path)
+      check_read(REG_LOCK_LOSSES + 12'(16 * lead_lane), 32'h1, "LOCK_LOSSES of the lead lane");
   endtask
 
   // ===========================================================================
