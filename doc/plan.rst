@@ -113,7 +113,9 @@ inside the block once the clocks are propagated, and the sign-off
 configuration names the two clocks as related. A clock_mux wrapper at each clock root selects scan_clk in shift mode.
 Inside a lane that mux takes scan_clk from the lane's own scan_clk pin, so the top gives each lane's
 scan_clk pin a designed branch, balanced in shift mode to the arrival at the top's registers, as the
-core_clk branch to the lane's core_clk pin is in functional mode.
+core_clk branch to the lane's core_clk pin is in functional mode. The lane's own scan_clk insertion
+is the midpoint of the shortest and longest tree path that the lane's view stage writes beside the
+views for each corner, taken with scan_mode at 1 as the views take core_clk's.
 The branches are balanced on placement estimates. Routed, the branches to lanes 0 and 1, which share
 the channel between those lanes, differed by about 24 ps, so the repair stage on routed wires compares
 the extracted arrivals at the lanes' core_clk pins and takes one feed stage out of a branch for each

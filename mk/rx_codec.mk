@@ -109,13 +109,13 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts.sum
 TOP_GRT      := GRT_HOLD_REPAIR=0
 
 $(TOP)/stamps/global_route.sum: private STAMP_VALUES = $(TOP_GRT)
-$(TOP)/stamps/global_route.sum: $(TOP)/cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/stage_reports.tcl $(TOP_SESSION) \
-                                $(TOP_SDC) FORCE
+$(TOP)/stamps/global_route.sum: $(TOP)/cts.odb $(FLOW_DIR)/top_global_route.tcl $(FLOW_DIR)/global_route.tcl \
+                                $(FLOW_DIR)/stage_reports.tcl $(TOP_SESSION) $(TOP_SDC) FORCE
 	$(update_stamp)
 
 $(TOP)/global_route.odb: $(TOP)/stamps/global_route.sum
 	$(TOP_ENV) $(TOP_GRT) STAGE=global_route $(NICE) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(TOP)/logs/global_route.log $(FLOW_DIR)/global_route.tcl
+	  -log $(TOP)/logs/global_route.log $(FLOW_DIR)/top_global_route.tcl
 
 # Fill and detailed route
 $(TOP)/stamps/routed.sum: $(TOP)/global_route.odb $(FLOW_DIR)/detail_route.tcl $(TOP_SESSION) $(TOP_SDC) FORCE
