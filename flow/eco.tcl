@@ -192,9 +192,13 @@ proc delay_capture_clocks {} {
   global useful_skew_stage useful_skew_stages_max
   set block [ord::get_db_block]
   set count 0
+  # Each buffer below invalidates the timer's paths, so their endpoints and slacks are read first
+  # (run 53 crashed on a path read after the first buffer)
+  set misses {}
   foreach path [find_timing_paths -path_delay max -corner ss -slack_max 0.0 -group_path_count 20 -endpoint_path_count 1] {
-    set slack    [get_property $path slack]
-    set endpoint [get_full_name [get_property $path endpoint]]
+    lappend misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  foreach {endpoint slack} $misses {
     if {[string last / $endpoint] < 0} continue
     set name     [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
     # The timer prints bus brackets plain, while the database keeps them escaped (run 48: every
