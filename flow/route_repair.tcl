@@ -115,8 +115,17 @@ proc limit_violators {} {
       set pin [get_pins -quiet $name]
     }
     if {[llength $pin] == 1} {
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+      # The timer prints bus brackets plain and the database keeps them escaped (run 53 stopped on
+      # an SRAM's data pin, whose cell was not found and so not left out)
+      set cell_name [get_full_name [get_cells -of_objects $pin]]
+      set inst [[ord::get_db_block] findInst $cell_name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $cell_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "the limit report names $name, whose cell $cell_name is not in the database"
+      }
+      if {[[$inst getMaster] isBlock]} continue
       lappend names $name
     } elseif {[llength [get_ports -quiet $name]] == 1} {
       continue
