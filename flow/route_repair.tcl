@@ -666,11 +666,26 @@ proc repair_round {round violations} {
   set_max_transition $slew_limit_off [current_design]
   puts "ROUTE REPAIR $round: $sized drivers sized up"
 
+  # Port buffers stand FIRM beside their pins, where the legalizer leaves them, so one sized up here
+  # overlapped its neighbours (run 53: out_ready_bus_buffer638 to BUFx24, DPL-0033). Those that
+  # changed size are legalized with the new cells and stay FIRM after.
+  set freed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM"} continue
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus PLACED
+    lappend freed $inst
+  }
   set locked [lock_cells $masters]
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  foreach inst $freed {
+    $inst setPlacementStatus FIRM
+  }
+  puts "ROUTE REPAIR $round: [llength $freed] port buffers of a new size legalized"
   check_placement -verbose
 
   set after [net_signatures]
