@@ -76,6 +76,8 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 50   rx_codec, pins off lane edge strips   f3ae593  global route  -         -     -          46        -    -
 51   rx_codec, north gap of 7 rows         dbf5994  global route  -         -     -          3         -    -
 52   rx_codec, layer adjustment 0.20       08e78d6  route repair  -554.3    -     -60.4      0         0    -
+53   rx_lane, mended data path             3a144d3  signoff       +12.9     0     +5.4       0         0    2,836
+53   rx_codec, mended data path            524092a  repair stage  -929.5    -     -105.4     0         0    -
 ===  ====================================  =======  ============  ========  ====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -201,3 +203,7 @@ commit 30eb572 puts the same obstruction into the flow.
   utilization: the lane at 58% signed off (run 46), the utilization check
   held to one row, the top's die on the new lanes (grid, channels, north
   gap, global route) and its first full run, which is not signed off.
+- ``rx_codec_run53.rst``: run 53, both levels on the mended data path: the
+  bench tests of the three mends, the shift constraints, the lane's own
+  scan_clk insertion, the lane signed off, and the top's clock branches
+  that routing sends round the lanes.

@@ -12,23 +12,24 @@ macros at the top.
 The outline follows the specification's utilization at both levels (the
 locked goals on die_area_um2, plan section 5.1). The lane partition `rx_lane`
 is signed off on it: `signoff run signoff/rx_lane.toml` gave SIGNOFF PASS with
-27 checks passed on run 46 (commit a52209c, runs/rx_codec_run46.rst), recorded
+27 checks passed on run 53 (commit 3a144d3, runs/rx_codec_run53.rst), recorded
 in `runs/signoff.csv`: die 107.136 x 49.140 um (5,264.7 um^2 against 5,270),
-58.33% utilization, setup +30.8 ps at SS and hold +8.4 ps at FF, 0 router and
-DRC markers, LVS clean, IR drop 0.39%. It was signed off before on the old
-outline of 5,505.1 um^2 (runs 17 and 26). The top `rx_codec` on the new lanes
-has a die of 339.444 x 222.750 um (bounding box 75,611 um^2 against 75,750,
-commit 78c6411); it is not yet signed off on it. Run 52 (commit 2ede99a)
-routed it with zero global-route overflow and 0 detailed-route violations, but
-the repair stage's round (815 hold buffers, hold -52.1 ps at FF before it)
-left setup at -616.8 ps at SS on a net that legalization stretched, and the
-route repair stage, routed to 0 violations again, ended at -554.3 ps of setup
-and -60.4 ps of hold (runs/rx_codec_run46.rst). The top's SIGNOFF PASS of run 45 (commit 0244b6d,
-29 checks, recorded in `runs/signoff.csv`) is on the old die of 77,666 um^2,
-which the locked goal now fails; its figures stay in the table, marked so.
-The chain ports of lanes 0 to 3 stand on the west edge beside their lanes,
-where run 45 put them on the notch's north face up to 318 um away (flat setup
--5.0 ps on scan_in[10]); a flat probe on run 52 reads them at +41.6 ps or more.
+57.91% utilization, setup +12.9 ps at SS and hold +5.4 ps at FF, 0 router and
+DRC markers, LVS clean. Run 53 carries the mends of three data-path faults
+(a codeword ending on a PHY word boundary failing after a pause, late words
+shifting into later slots, and a marker held in a deskew slice starting a
+misaligned block), each with a bench test that fails on the RTL before it.
+The top `rx_codec` has a die of 339.444 x 222.750 um (bounding box 75,611
+um^2 against 75,750) and is not signed off on it. Run 53 routed it on the
+mended RTL with 0 detailed-route violations, but its clock branches along
+the row channels come out of routing 90 to 160 ps late, the repair stage's
+round ended at -929.5 ps of setup at SS and -105.4 ps of hold at FF, and
+the route repair stage's incremental global route had not ended after an
+hour, so the run has no final database or sign-off run
+(runs/rx_codec_run53.rst).
+The top's SIGNOFF PASS of run 45 (commit 0244b6d, 29 checks, recorded in
+`runs/signoff.csv`) is on the old die of 77,666 um^2, which the locked goal
+now fails; its figures stay in the table, marked so.
 The table below gives each target of the specification
 against the latest measured figure. Figures that rest on the kit's
 typical-only SRAM models or on the lane's Liberty view are estimates.
@@ -36,25 +37,26 @@ typical-only SRAM models or on the lane's Liberty view are estimates.
 RTL freeze: commit 5556360. After it, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The decoder change
 of commit ba252d6 came from the top's gate-level runs from random starts and
-from the bench's run time.
+from the bench's run time, and the mends of commits 691bc70 and 41caded from
+faults on legal input, each with a bench test that fails on the RTL before it.
 
 ## Targets and measured figures
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, top bench workload | >= 193.6 Gb/s | 193.64 Gb/s | signoff run rx_codec, 0244b6d (run 45) | met |
-| Top bench run time | <= 40 s for the eight runs (sign-off's bar) | 13.3 s in Verilator | signoff run rx_codec --only lock,design,bench,mutants, 1f30b56 | met since the constant powers of alpha became localparams (ba252d6); 52 s before |
+| Throughput, top bench workload | >= 193.6 Gb/s | 193.64 Gb/s | signoff run rx_codec --only lock,design,bench,mutants,coverage, 44d3fbb; full run 45, 0244b6d | met |
+| Top bench run time | <= 40 s for the runs (sign-off's bar) | 16.6 s for the ten runs in Verilator | signoff run rx_codec --only lock,design,bench,mutants,coverage, 44d3fbb | met; the restart runs (seeds 9 and 10) added 5.6 s |
 | Decoder latency | <= 30 core cycles | 17 to 19 cycles at the lane ports | signoff run rx_lane, ba252d6 (run 17) | met |
-| Lane setup and hold, func and shift, SS/TT/FF | met | setup +30.8 ps (func SS), hold +8.4 ps (FF) | signoff run rx_lane, a52209c (run 46, runs/rx_codec_run46.rst) | met, SIGNOFF PASS on the outline at 58%; runs 17 and 26 (old outline): +23.2 / +5.3 ps |
-| Lane outline (die area goal) | <= 5,270 um^2 | 5,264.7 um^2 (107.136 x 49.140 um) | signoff run rx_lane, a52209c (run 46) | met, SIGNOFF PASS; run 26: 5,505.1 um^2 |
-| Top bounding box (die area goal) | <= 75,750 um^2 | 75,611 um^2 drawn (339.444 x 222.750 um) | floorplan of run 52, 2ede99a | open: the drawn die meets the goal; signoff has not judged a routed top on it (run 45: 77,666.1 um^2) |
+| Lane setup and hold, func and shift, SS/TT/FF | met | setup +12.9 ps (func SS), hold +5.4 ps (FF) | signoff run rx_lane, 3a144d3 (run 53, runs/rx_codec_run53.rst) | met, SIGNOFF PASS with the mended front end and elastic buffer; run 46: +30.8 / +8.4 ps |
+| Lane outline (die area goal) | <= 5,270 um^2 | 5,264.7 um^2 (107.136 x 49.140 um) | signoff run rx_lane, 3a144d3 (run 53) | met, SIGNOFF PASS |
+| Top bounding box (die area goal) | <= 75,750 um^2 | 75,611 um^2 drawn (339.444 x 222.750 um) | floorplan of runs 52 and 53, 2ede99a | open: the drawn die meets the goal; no routed top on it has reached sign-off (run 53 stopped in the route repair stage; run 45: 77,666.1 um^2) |
 | Top setup and hold | met | setup +3.8 ps at SS, hold +13.2 ps at FF, both modes | signoff run rx_codec, 0244b6d (run 45, runs/rx_codec_run37.rst) | met, SIGNOFF PASS, on the lane's Liberty view; run 34 (e120ce1) read +0.1 / +12.8 ps; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
 | Flat timing across the hierarchy | met | func: setup -5.0 ps at SS (1 endpoint: the chain input scan_in[10] into lane 3), hold +5.3 ps at FF; shift: setup met, hold +1.3 ps at FF | make measure-flat-timing on run 45, 0244b6d | open: the chain ports of lanes 0 to 3 now stand on the west edge beside their lanes (a52209c); a flat probe on run 52's final netlists (not make measure) reads their chain inputs at +41.6 ps or more at SS, and lane 4's, still on the notch face, at -95.5 ps on a run 554 ps short elsewhere (runs/rx_codec_run46.rst) |
 | Top layout: routing, DRC, LVS | clean | DRC 0 markers, 0 routing markers, LVS clean | signoff run rx_codec, 0244b6d (run 45) | met, SIGNOFF PASS: the lanes' edge markers of run 34 went with the M7 strips in global routing (run 39), and the markers at one SRAM's west face (runs 37 to 43) with the route repair's M3 strips beside the SRAMs' faces (runs 44, 45); on the old die of run 45 (77,666 um^2), not yet measured on the new one |
 | Gate-level runs from random starts | pass | every top gate-level run passes | signoff run rx_codec, 0244b6d (run 45) | met since the decoder's assertions are armed at the first reset (ba252d6) |
-| Lane utilization at freeze | 58%, within one row's step (0.33 points) | 58.33% (2,876.5 um^2 of cells with taps over 4,931.8 um^2) | scripts/utilization.tcl on run 46's lane (a52209c) with run 45's top | met, 0.007 points inside the step; the goal of 5,270 um^2 bounds the core, so no outline within it puts these cells nearer 58% than 58.27% |
-| Top utilization at freeze | 52%, within one row's step (0.24 points) | 52.51% after the repair stage of run 52 (4,069.1 um^2 of cells with taps and 6,435.1 um^2 of SRAMs over 20,005.1 um^2); drawn for 52.0% at run 45's cells | scripts/utilization.tcl on run 52's eco.odb, 2ede99a | open: the repair stage's round added 815 hold buffers (hold -52.1 ps at FF before it); run 45: 52.79% on the old die |
-| Channels between partitions | <= 12 um | 5.90 to 8.02 um | scripts/utilization.tcl on run 52's eco.odb, 2ede99a | met |
+| Lane utilization at freeze | 58%, within one row's step (0.33 points) | 57.91% (2,856.0 um^2 of cells with taps over 4,931.8 um^2) | scripts/utilization.tcl on run 53's lane (3a144d3) | met |
+| Top utilization at freeze | 52%, within one row's step (0.24 points) | 52.32% after the repair stage of run 53 (4,032.4 um^2 of cells with taps and 6,435.1 um^2 of SRAMs over 20,005.1 um^2) | scripts/utilization.tcl on run 53's eco.odb, 524092a | open: 1,476 hold buffers in the repair stage on late clock branches; 51.69% before it |
+| Channels between partitions | <= 12 um | 5.90 to 8.02 um | scripts/utilization.tcl on run 53's eco.odb, 524092a | met |
 | core_clk insertion and skew | <= 600 ps, <= 100 ps across the hierarchy | flat with derates: 505.4 ps and 98.9 ps at SS; FF 316.6 ps and 78.8 ps | make measure-clock-insertion on run 45, 0244b6d | met since cfg_clk aims 22 ps after the core_clk target (0f09f35); run 34 (e120ce1) read 100.1 ps; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
 | rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 487.7 ps (lane 7) and 17.7 ps at SS | make measure-clock-insertion on run 45, 0244b6d | met; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
 | Gray buses, delay and spread | <= 700 ps, <= 150 ps | flat, all 16 buses: write pointer 256.3 / 70.5 ps and read pointer 179.7 / 103.9 ps at SS (worst), FF 125.4 ps at most | make measure-gray on run 45, 0244b6d | met; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
@@ -65,7 +67,7 @@ from the bench's run time.
 
 ## Layout
 
-The routed lane (standard cells blue):
+The routed lane of run 53 (standard cells blue):
 
 ![rx_lane routed](runs/rx_lane_routed.png)
 
