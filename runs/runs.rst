@@ -82,6 +82,7 @@ Run  Level and step                        Commit   Stage         WNS (ps)  TNS 
 55   rx_lane, enable-gap discard           d6b8db7  signoff       +36.1     0      +7.2       0         0    2,859
 55   rx_codec, out_ready over a channel    6c2f328  global route  -539.2    -5917  -98.6      4         -    -
 55   rx_codec, grid vias to M8             83cd8f4  routed        +1.1      0      -3.0       0         0    -
+55   rx_codec, repair stages               83cd8f4  signoff       +10.7     0      +12.8      0         44   3,560
 ===  ====================================  =======  ============  ========  =====  =========  ========  ===  =========
 
 The WNS is that of core_clk, the tightest clock at both levels. The TNS of
@@ -160,7 +161,10 @@ Run 55's lane gives sign-off's figures and cell area. Its first top start
 (commit 6c2f328) was stopped after the global route stage, whose figures
 after repair it gives, with the overflow of the full route. The second
 start (commit 83cd8f4) gives the extracted routed database at the start of
-the repair stage, which was still running when these figures were taken.
+the repair stage in one row, and sign-off's figures on its final views, from
+the route repair stage, in the next (SIGNOFF FAIL; its DRC column counts the
+route repair stage's router markers, which sign-off's routing check also
+found).
 
 2 Records
 =========
@@ -223,4 +227,6 @@ the repair stage, which was still running when these figures were taken.
 - ``rx_codec_run55.rst``: run 55, the discard at a lane's enable gap (bench
   tests and the mutants they catch), the lane signed off on it, the top's
   grid vias to M8 in the row channels, the first start with out_ready over
-  a column channel, and the second start routed with no marker.
+  a column channel, the second start routed with no marker, and its repair
+  stages and sign-off (setup and hold met, 44 router markers, 11 slew
+  misses, VSS drop 2.12%).

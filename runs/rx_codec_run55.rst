@@ -156,27 +156,101 @@ The detailed route took about 73 minutes (14 optimization passes) and
 ended with no violation. On the extracted wires, at the start of the repair
 stage, the one hold miss is the chain input u_lane7/scan_in[0] (-3.0 ps at
 FF), 222 pins miss the slew or capacitance limit, and core_clk's registers
-arrive from 232.8 to 506.4 ps at SS (mean 469.1). The repair stage and the
-route repair stage were still running when this record was written, so
-run 55 has no final views and no top sign-off yet. The README's picture of
-the top is drawn from this stage's database (routed.odb) by
-flow/layout_boxes.tcl and flow/layout_image.py, the scripts of ``make
-pictures``, and the lane's from its final database.
+arrive from 232.8 to 506.4 ps at SS (mean 469.1).
 
-5 Open
+5 Repair Stages and Sign-off
+============================
+
+The repair stage and the route repair stage then ran on, as ``make
+top-views THREADS=12`` from the routed database (about 1 h 50 min and 1 h
+50 min; each routes the whole die again). The table below gives their flow
+reports (SS setup and FF hold in ps) and the router's count at the end of
+each stage's detailed route.
+
+==============================  =======  =====  ===========  ==========
+Stage                           Setup    Hold   Limit pins   Router
+==============================  =======  =====  ===========  ==========
+repair stage, before its round  +1.1     -3.0   222          0
+repair stage, after its round   +30.5    +13.3  27           2
+route repair stage              +10.7    +13.7  11           44
+==============================  =======  =====  ===========  ==========
+
+The repair stage's route left two markers, each a wire against a lane's
+edge (lanes 1 and 4). The route repair stage sized up 55 drivers, took the
+wires of 177 nets with new or moved pins and of the two nets of those
+markers, routed the whole die again from the guides, and ended its 16
+passes with 44 markers: 26 on M6 by deskew slice 0's SRAM and lane 1's
+east edge (114 to 117 um, 57 to 65 um), where the M6 supply straps run, and
+18 on M2 to M4 along lane 4's west edge at the mouth of the column channel
+between lanes 2 and 4 (119 um, 112 to 157 um). Its clock branches stayed
+within 18.1 ps of the top's mean register arrival.
+
+The final views were written from that database, and ``signoff run
+signoff/rx_codec.toml -j 10 --out build/signoff/rx_codec_r55`` (without
+--record) gave SIGNOFF FAIL with 24 checks passed, in about 25 minutes:
+
+::
+
+    SIGNOFF FAIL rx_codec (not signed off): 24 passed; failed: routing, ir, drc, lvs, electrical, record
+
+=================  ======================================================
+Check              Result
+=================  ======================================================
+slack              passed: setup +10.7 ps at SS, hold +12.8 ps at FF
+                   (estimates, on the lane's Liberty view; run 54:
+                   -31.4 / +7.4)
+clocks             passed: core_clk port skew 35.7 ps at SS against
+                   44.4 (out_data[42]_reg; run 54: 73.9 ps)
+mutants, bench     passed
+electrical         11 pins over the 0.32 ns slew limit at every corner,
+                   worst place5744/A at 0.396 ns at SS (run 54: 11)
+routing, drc, lvs  the route repair stage's 44 markers: 13 shorts in the
+                   router's check, 9 in LVS, M4.AUX.3, M6.AUX.3, M6.S.1
+                   and M6.S.2 in the deck, all at the two places above
+ir                 VDD 1.46% (run 54: 4.13%), VSS 2.12% against 2.0%,
+                   worst at 172.2, 113.9 um
+record             the die of 75,611 um^2 and the wire length differ from
+                   the recorded figures of run 45's old die
+=================  ======================================================
+
+The 11 slew misses lie on six nets of one to three loads, each 60 to 150
+um long, whose drivers are already the largest of their kind (BUFx24,
+BUFx8, INVx13, AO21x2): the wire's resistance sets the slew, so sizing
+cannot mend them, and the route repair stage's split (four loads or more)
+does not take them. A repeater at the middle of each wire is the fix that
+fits. The VSS drop of 2.12% lies in a band 3 um high and 20 um long (154
+to 174 um, 112.9 to 115.6 um), a row channel where a shortened M7 VSS
+piece has no via to M8 (4 of 40 pieces have none, section 3). The VDD
+drop met its limit with the grid stage's new vias.
+
+6 Open
 ======
 
-- The top is not signed off on the new die. Run 55's repair stage, route
-  repair stage and final views are still to come, then sign-off, whose
-  port skew, slew and drop checks failed on run 54; the grid's vias to M8
-  and the useful skew's port-skew window have not been judged by it.
+- The top is not signed off on the new die. Sign-off on run 55 fails on
+  the route repair stage's 44 router markers, on 11 slew misses and on
+  the VSS drop (section 5). The three VSS pieces of M7 without a via to
+  M8 in the row channel below lane 4 (140.1, 161.7 and 183.3 um, 114.18
+  to 115.27 um) overlap the VSS strap of M8 (114.87 to 116.87 um) by 0.4
+  um only, which the grid stage's shorter via array does not fit; they
+  lie in the band of the worst drop. Mending it changes the grid, so the
+  top is laid out again from its grid stage.
+- The slew misses want a repeater at the middle of each of the six long
+  nets, and the markers a route of the nets that they name with the other
+  wires kept, or a whole-die route that ends clean. Neither has been run
+  to sign-off.
+- ``make measure-flat-timing`` on run 55's final views: func met at both
+  corners (setup +10.7 ps at SS, hold +7.2 ps at FF), shift setup met,
+  shift hold -2.3 ps at FF on the chain input scan_in[8] into lane 2
+  (signoff/pending). The lanes' outputs into the top's registers read
+  +26.1 ps of hold at FF at worst in shift (lane 0). The shift report's
+  lane list stopped on its first run, since get_full_name took the list
+  of lanes at once; the script now names each lane in turn.
 - ``out_ready``'s input wire (97 ps behind the constraints' BUFx2 drive
   in run 54) is back in place; the first start's move over a column
   channel coincided with a global route that overflowed, and the cause of
   that overflow is not settled, since the second start placed 1,280 cells
   in the same channel and routed clean.
 - The lane's utilization is 2.3 um^2 over its window (signoff/pending).
-- make measure has not run on a routed top of this commit.
 - Weaknesses of the benches: at the top the AXI manager cannot write
   ``LANE_ENABLE`` twice within about 16 core cycles, so enable gaps
   shorter than that are tested at the lane only, and only too many

@@ -130,7 +130,11 @@ if {$flat::design eq "rx_codec" && $flat::mode eq "shift"} {
   puts $handle ""
   puts $handle "lane outputs to top registers, shift"
   puts $handle [format "  %-8s %9s %9s  %s" lane setup hold "worst hold endpoint"]
-  foreach lane [lsort [get_full_name [get_cells u_lane*]]] {
+  set lanes {}
+  foreach cell [get_cells u_lane*] {
+    lappend lanes [get_full_name $cell]
+  }
+  foreach lane [lsort $lanes] {
     set outputs [get_pins $lane/* -filter "direction == output"]
     set slacks {}
     set endpoint ""
