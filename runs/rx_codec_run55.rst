@@ -223,6 +223,21 @@ to 174 um, 112.9 to 115.6 um), a row channel where a shortened M7 VSS
 piece has no via to M8 (4 of 40 pieces have none, section 3). The VDD
 drop met its limit with the grid stage's new vias.
 
+A trial stage, whose script is not in the repository, then took the wires
+of the 31 signal nets that the 44 markers name and ran the detailed router
+on the route repair stage's database with every other wire in place. The
+router laid the whole die again from the guides (track assignment of every
+wire; 841 violations after its first pass, 190 after its second) and
+stopped in its third pass with DRT-1231 on an untouched pin:
+
+::
+
+    [ERROR DRT-1231] Pin u_deinterleaver.g_bank\[0\].g_part\[0\].u_memory.wd_in\[34\]_reg/D does not have access point
+
+The trial was stopped there, after 75 minutes, as the repair stage's own
+notes on run 26 foresaw for a route over old wires. The final views and
+sign-off above are those of the route repair stage's database.
+
 6 Open
 ======
 
@@ -235,9 +250,9 @@ drop met its limit with the grid stage's new vias.
   lie in the band of the worst drop. Mending it changes the grid, so the
   top is laid out again from its grid stage.
 - The slew misses want a repeater at the middle of each of the six long
-  nets, and the markers a route of the nets that they name with the other
-  wires kept, or a whole-die route that ends clean. Neither has been run
-  to sign-off.
+  nets, which has not been run. The markers want a whole-die route that
+  ends clean: a route of only the nets that they name, with the other
+  wires kept, routed the whole die again and stopped on DRT-1231 (above).
 - ``make measure-flat-timing`` on run 55's final views: func met at both
   corners (setup +10.7 ps at SS, hold +7.2 ps at FF), shift setup met,
   shift hold -2.3 ps at FF on the chain input scan_in[8] into lane 2
