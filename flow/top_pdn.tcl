@@ -591,7 +591,10 @@ foreach net {VDD VSS} {
 # An M8 strap that runs past a piece's new end keeps a shorter via array inside the piece. Without
 # it, the VDD pieces of the row channels reached M8 nowhere, since each VDD strap of M8 there runs
 # 0.16 um into the lane above, and the channels' cells drew VDD along M6 from the column channels
-# (run 54: 4.13% of drop on VDD against 2.29% on VSS, in the channel between lanes 0 and 1).
+# (run 54: 4.13% of drop on VDD against 2.29% on VSS, in the channel between lanes 0 and 1). Any
+# overlap that holds two rows of cuts gets its array: three VSS pieces below lane 4 overlap their
+# strap by 0.4 um only, which a floor of 0.5 um had left without a via (run 55: 2.12% of drop on VSS
+# there, against 1.46% on VDD).
 proc shorter_via {via height} {
   set block  [ord::get_db_block]
   set params [$via getViaParams]
@@ -628,7 +631,7 @@ foreach trim $trims {
       set master [$via getBlockVia]
       odb::dbSBox_destroy $via
       incr trimmed_vias
-      if {$level ne "M7" || $master eq "NULL" || $top - $bottom < round(0.5 * $dbu)} continue
+      if {$level ne "M7" || $master eq "NULL"} continue
       set shorter [shorter_via $master [expr {$top - $bottom}]]
       set place   [list [$swire getNet] $x [expr {($bottom + $top) / 2}]]
       if {$shorter ne "NULL" && $place ni $shortened} {

@@ -247,8 +247,12 @@ sign-off above are those of the route repair stage's database.
   M8 in the row channel below lane 4 (140.1, 161.7 and 183.3 um, 114.18
   to 115.27 um) overlap the VSS strap of M8 (114.87 to 116.87 um) by 0.4
   um only, which the grid stage's shorter via array does not fit; they
-  lie in the band of the worst drop. Mending it changes the grid, so the
-  top is laid out again from its grid stage.
+  lie in the band of the worst drop. The grid stage now gives any such
+  overlap that holds two rows of cuts its via array (a 0.5 um floor had
+  left these three out): on the grid stage's database, VSS pieces without
+  a via to M8 fall from 4 to 1 and VDD's stay at 6 (the south gap's five
+  and one by lane 1). The drop on that grid has not been measured, and
+  the top has not been laid out on it past the grid stage.
 - The slew misses want a repeater at the middle of each of the six long
   nets, which has not been run. The markers want a whole-die route that
   ends clean: a route of only the nets that they name, with the other
