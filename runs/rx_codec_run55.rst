@@ -249,7 +249,8 @@ sign-off above are those of the route repair stage's database.
   um only, which the grid stage's shorter via array does not fit; they
   lie in the band of the worst drop. The grid stage now gives any such
   overlap that holds two rows of cuts its via array (a 0.5 um floor had
-  left these three out): on the grid stage's database, VSS pieces without
+  left these three out): on the grid stage's database, 24 of the 63
+  removed vias to M8 come back shorter (run 55: 10), VSS pieces without
   a via to M8 fall from 4 to 1 and VDD's stay at 6 (the south gap's five
   and one by lane 1). The drop on that grid has not been measured, and
   the top has not been laid out on it past the grid stage.
