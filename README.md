@@ -68,7 +68,7 @@ RTL before it.
 | rclk insertion and skew | <= 600 ps, <= 80 ps in a lane | flat: at most 487.7 ps (lane 7) and 17.7 ps at SS | make measure-clock-insertion on run 45, 0244b6d | met; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
 | Gray buses, delay and spread | <= 700 ps, <= 150 ps | flat, all 16 buses: write pointer 256.3 / 70.5 ps and read pointer 179.7 / 103.9 ps at SS (worst), FF 125.4 ps at most | make measure-gray on run 45, 0244b6d | met; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
 | SLVT share | <= 35% of cells | lane 2.9%, top 4.6%, whole 3.2% on the routed views | make measure-slvt on run 45, 0244b6d | met; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
-| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.76%, sum 2.08%; VSS: lane 0.33%, top 1.73%, sum 2.06% | signoff run rx_codec on run 45, 0244b6d, and rx_lane on run 26; make measure-ir | met on the old die of run 45. On the new die, run 55 (83cd8f4, with the grid stage's vias from the row channels' shortened M7 pieces to M8): sign-off's ir reads VDD 1.46% (run 54: 4.13%) and VSS 2.12% against 2.0% at the top, worst in a row channel at 154 to 174 um, 112.9 to 115.6 um, where three shortened VSS pieces overlapping their M8 strap by 0.4 um had no via to it: open. The grid stage gives them a via array from the commit after 942878e (VSS pieces without one: 4 to 1 on the grid stage's database); the drop on that grid has not been measured. Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not |
+| Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.76%, sum 2.08%; VSS: lane 0.33%, top 1.73%, sum 2.06% | signoff run rx_codec on run 45, 0244b6d, and rx_lane on run 26; make measure-ir | met on the old die of run 45. On the new die, run 55 (83cd8f4, with the grid stage's vias from the row channels' shortened M7 pieces to M8): sign-off's ir reads VDD 1.46% (run 54: 4.13%) and VSS 2.12% against 2.0% at the top, worst in a row channel at 154 to 174 um, 112.9 to 115.6 um, where three shortened VSS pieces overlapping their M8 strap by 0.4 um had no via to it: open. The grid stage gives them a via array from commit 669975c (VSS pieces without one: 4 to 1 on the grid stage's database); the drop on that grid has not been measured. Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not |
 | Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup; the shift simulation of the placed top netlist of 3ea7aa0 with the routed lane netlist passes through all 26 chains (2,260 cycles) | make lane-scan-check; tests/scan_shift/run_shift.tcl rx_codec on build/rx_codec/placed.v, 3ea7aa0 | met |
 | Top mutants | >= 85% | 26 of 30 (86.7%; two proved equivalent and redrawn), control 18 of 20 | signoff run rx_codec on run 55, 83cd8f4 (full run, machine otherwise quiet); --only lock,design,bench,mutants,coverage, d6b8db7 | met at the bar; a run under a loaded machine left the Chien search failure flag mutant unproven and counted it a survivor (25 of 30), as in earlier CI runs at patience 4; survivors listed in runs/rx_codec_mutants.rst |
 
