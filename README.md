@@ -58,7 +58,7 @@ RTL before it.
 | Lane outline (die area goal) | <= 5,270 um^2 | 5,264.7 um^2 (107.136 x 49.140 um) | signoff run rx_lane, d6b8db7 (run 55) | met, SIGNOFF PASS |
 | Top bounding box (die area goal) | <= 75,750 um^2 | 75,611.2 um^2 (339.444 x 222.750 um) | signoff run rx_codec on run 54, 03cd8d4 | met: the goals check passes on it; the top is not signed off on this die (run 45: 77,666.1 um^2) |
 | Top setup and hold | met | sign-off on run 55: setup +10.7 ps at SS, hold +12.8 ps at FF (estimates, on the lane's Liberty view and the typical-only SRAM models); 11 pins over the 0.32 ns slew limit, worst place5744/A 0.396 ns at SS | signoff run rx_codec on run 55, 83cd8f4 (runs/rx_codec_run55.rst) | setup and hold met on the new die; open: the slew misses (electrical), on six 60 to 150 um nets whose drivers are the largest of their kind; run 54 read -31.4 / +7.4 ps |
-| Flat timing across the hierarchy | met | func: setup +10.7 ps at SS, hold +7.2 ps at FF; shift: setup met, hold -2.3 ps at FF on the chain input scan_in[8] into lane 2 (2 endpoints); the lanes' outputs into the top's registers in shift: hold +26.1 ps at FF at worst (lane 0) | make measure-flat-timing on run 55's final views (top 83cd8f4, lane d6b8db7) | func met on the new die; open: the shift hold miss on two chain inputs (signoff/pending), which sign-off passes on the lane's Liberty view; run 45 (old die) read -5.0 ps of func setup on a chain input |
+| Flat timing across the hierarchy | met | func: setup +10.7 ps at SS, hold +7.2 ps at FF; shift: setup met, hold -2.3 ps at FF on the chain input scan_in[8] into lane 2 (2 endpoints); the lanes' outputs into the top's registers in shift: hold +26.1 ps at FF at worst (lane 0) | make measure-flat-timing (scripts of 60dfec3) on run 55's final views (top 83cd8f4, lane d6b8db7) | func met on the new die; open: the shift hold miss on two chain inputs (signoff/pending), which sign-off passes on the lane's Liberty view; run 45 (old die) read -5.0 ps of func setup on a chain input |
 | Top layout: routing, DRC, LVS | clean | sign-off on run 55: 44 routing markers (13 shorts), DRC M4.AUX.3, M6.AUX.3, M6.S.1 and M6.S.2 at the same places, LVS 9 shorts | signoff run rx_codec on run 55, 83cd8f4 | open: the route repair stage's whole-die route ended with 44 markers by deskew slice 0's SRAM and along lane 4's west edge, where the repair stage's route had left 2; run 45 (0244b6d, old die) was clean, SIGNOFF PASS |
 | Gate-level runs from random starts | pass | every top gate-level run passes | signoff run rx_codec, 0244b6d (run 45) | met since the decoder's assertions are armed at the first reset (ba252d6) |
 | Lane utilization at freeze | 58%, within one row's step (0.33 points) | 58.38% (2,879.0 um^2 of cells with taps over 4,931.8 um^2) | scripts/utilization.tcl on run 55's lane (d6b8db7) | open, 2.3 um^2 over the window (signoff/pending); run 53 read 57.91% |
@@ -70,7 +70,7 @@ RTL before it.
 | SLVT share | <= 35% of cells | lane 2.9%, top 4.6%, whole 3.2% on the routed views | make measure-slvt on run 45, 0244b6d | met; on the old die of run 45 (77,666 um^2), not yet measured on the new one |
 | Static IR drop | <= 2.5% per rail, 0.5% lane and 2.0% top | VDD: lane 0.32%, top 1.76%, sum 2.08%; VSS: lane 0.33%, top 1.73%, sum 2.06% | signoff run rx_codec on run 45, 0244b6d, and rx_lane on run 26; make measure-ir | met on the old die of run 45. On the new die, run 55 (83cd8f4, with the grid stage's vias from the row channels' shortened M7 pieces to M8): sign-off's ir reads VDD 1.46% (run 54: 4.13%) and VSS 2.12% against 2.0% at the top, worst in a row channel at 154 to 174 um, 112.9 to 115.6 um, where three shortened VSS pieces overlapping their M8 strap by 0.4 um had no via to it: open. The grid stage gives them a via array from commit 669975c (VSS pieces without one: 4 to 1 on the grid stage's database); the drop on that grid has not been measured. Sign-off adds the specified SRAM power to each SRAM's Liberty power (8.2 mW a deskew SRAM against 2 mW), which the specification does not |
 | Scan chains | <= 2,000 flops, lockups, no synchronizer last | lane 744, 1,200, 1,201; top 1,960 and 1,960 with one lockup; the shift simulation of the placed top netlist of 3ea7aa0 with the routed lane netlist passes through all 26 chains (2,260 cycles) | make lane-scan-check; tests/scan_shift/run_shift.tcl rx_codec on build/rx_codec/placed.v, 3ea7aa0 | met |
-| Top mutants | >= 85% | 26 of 30 (86.7%; two proved equivalent and redrawn), control 18 of 20 | signoff run rx_codec on run 55, 83cd8f4 (full run, machine otherwise quiet); --only lock,design,bench,mutants,coverage, d6b8db7 | met at the bar; a run under a loaded machine left the Chien search failure flag mutant unproven and counted it a survivor (25 of 30), as in earlier CI runs at patience 4; survivors listed in runs/rx_codec_mutants.rst |
+| Top mutants | >= 85% | 26 of 30 (86.7%; two proved equivalent and redrawn), control 18 of 20 | signoff run rx_codec on run 55, 83cd8f4 (full run, beside a layout run of 12 threads); --only lock,design,bench,mutants,coverage, d6b8db7 | met at the bar; a run under a loaded machine left the Chien search failure flag mutant unproven and counted it a survivor (25 of 30), as in earlier CI runs at patience 4; survivors listed in runs/rx_codec_mutants.rst |
 
 ## Layout
 
